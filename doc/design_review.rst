@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and
+the plan, and later once more from the plan alone. Each row gives the failing case that
+was shown, its severity, the fix, and the test or run that covers it. Bench runs are
+the ``+test=`` runs of ``tb/hog_tb.sv``; layout runs are recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With five columns only three of eight register-file entries fill while five are
+       scored, so a group takes about 1,345 clocks, 271 per block position against 200.
+     - serious if five columns are chosen
+     - Five columns only with a normalizer of at most 185 clocks a block and a two-block
+       buffer; otherwise four
+     - ``+test=workload`` (``FIGURE cycles_per_block`` at the chosen ``COLUMNS``)
+   * - R2
+     - The first block row needs 21 pixel rows, so a short workload counted from the
+       first beat reads 260 clocks per block position.
+     - moderate
+     - The sustained figure is measured on full rows over whole block rows after the
+       first, on at least 16 block rows; the fill counts in the frame time
+     - ``+test=workload``; ``make frame``
+   * - R3
+     - Two window updates in one step that share a P0 word (windows 4 and 6 at offset
+       (1,0) of group 1) overwrite each other with read, read, write, write.
+     - moderate
+     - Same-word updates of one step are merged into one read-modify-write
+     - ``+test=partial`` and ``+test=workload`` compare every score with the model, at
+       every alignment of a group to a word
+   * - R4
+     - The input stage takes one beat in about 30 clocks at level 0, not one in 8.
+     - minor
+     - Both rates stated in the specification
+     - Documentation only
+   * - R5
+     - Nothing crosses a macro row from north to south, and the planned 60 um channel
+       had 119% of its vertical tracks in demand.
+     - serious
+     - A 150 um channel for the configuration bus and a 250 um east gap for the
+       memory-test bus and the register-file writes
+     - Global-route overflow map at the first placement; ``scripts/check_floorplan.py``
+       in CI
+   * - R6
+     - ``cells = 68000`` with the size check's factor of 1.5 allowed three times the
+       specified size.
+     - moderate
+     - ``cells = 45400`` in the locked limits
+     - ``size`` check of the sign-off command
+   * - R7
+     - 7,100 scan flip-flops alone are 0.45 mm2, so the cells are 0.72 to 0.77 mm2 and
+       the placed count nears 40,000.
+     - moderate
+     - Revised area and outline, tie cells shared by up to eight pins, south band 1.7
+       times the north band
+     - Cell and area counts at synthesis and placement in ``runs/``
+   * - R8
+     - The SRAM read time was taken at the smallest slew and load; at 0.19 ns and 5 fF
+       it is 6.48 ns, leaving about 1.0 ns to the capture register.
+     - minor
+     - Corrected budget; capture registers at the macro pins and the macro clock
+       advance
+     - SRAM read paths in the placed and routed timing reports in ``runs/``
+   * - R9
+     - An asynchronous reset assertion clears ``pix_tready`` in mid-cycle, so the DMA
+       counts a beat that the block dropped, and SRAM inputs move in their hold window.
+     - serious
+     - The reset is asserted and released through the synchronizer, at least 3 clocks
+     - ``+test=reset`` (``rst_n`` falling at several points of a cycle and in every
+       phase of a transfer, no beat lost or duplicated, W unchanged)
+   * - R10
+     - A weight packet cut by reset resumes at a data beat that a fresh input stage
+       decodes as a header.
+     - serious
+     - ``pix_tuser[1]`` marks each packet's first beat, and after reset beats are dropped
+       until one is seen
+     - ``+test=reset`` (reset in a weight load and in a level, then a clean level)
+   * - R11
+     - The height register says 270 rows and the level has 269, so an engine that counts
+       rows waits for row 270 while the next beat is a header.
+     - moderate
+     - TLAST alone ends a level; the height only sets the flags of the end-of-level
+       record
+     - ``+test=height`` (one row too many and one too few)
+   * - R12
+     - Raising ``bist_en`` while the columns read W switches the macro under them,
+       against the datasheet's rule of no access one clock around the change.
+     - moderate
+     - The engine's accesses and ``pix_tready`` are held off while memory test is on and
+       one clock around each change
+     - ``+test=bist`` (every macro written and read back, weights reloaded, clean level)
+   * - R13
+     - With a ring stride of 120, pixels 956 to 959 vote into cell 120, which aliases
+       cell 0 of the next ring row.
+     - minor
+     - Stride 128 and votes outside the level dropped
+     - ``+test=edges`` (full width, strong edges at both sides)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A detection packet cut by a reset has no TLAST, and the next level's records
+       continue it. The receiver across the interconnect gets stale and new records under
+       one end-of-level record, and an interconnect that holds its grant until TLAST
+       stays locked to the port.
+     - serious
+     - After every reset the detection output first sends an end-of-level record with
+       TLAST and the ``reset`` flag; the receiver discards the packet that it closes
+     - ``+test=reset`` (the first beat after each reset is the reset record)

@@ -1,0 +1,519 @@
+Benue-HOG specification
+=======================
+
+Benue-HOG finds pedestrians in the rear-camera image of the SoC. It takes 8-bit luma
+frames of 960 x 540 from the DMA, builds an image pyramid at a step of the square root
+of two, computes HOG descriptors on every level and scores every 64 x 128 window of
+every level with a linear SVM. Windows whose score is greater than a programmed
+threshold leave as 64-bit records. The block ``hog`` (top module ``hog_engine``) is
+hardened flat in IHP SG13G2 at 117.5 MHz with about 34,000 placed standard cells and
+seven SRAM macros.
+
+The ports, packet formats, registers and reset behaviour are in the interface document.
+This document gives the processing, its exact arithmetic, the schedule, the memories,
+the clocking and the floorplan. The reference model (``model/hog_model.py``) follows
+the arithmetic below step by step, and the RTL matches it bit for bit.
+
+Processing
+----------
+
+The DMA sends level 0 (the camera frame) on the pixel stream. While the engine computes
+the HOG descriptors and scores of a level, the rescaler builds the next level and sends
+it back on the level output. The DMA writes it to memory and later sends it in as the
+next level, with new ``width``, ``height`` and ``level`` registers. Five levels make the
+pyramid of a 960 x 540 frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Size
+     - Cells
+     - Block positions
+     - Windows
+     - Clocks at four columns
+   * - 0
+     - 960 x 540
+     - 120 x 67
+     - 7,854
+     - 5,876
+     - 1,871,100
+   * - 1
+     - 678 x 381
+     - 84 x 47
+     - 3,818
+     - 2,464
+     - 912,870
+   * - 2
+     - 479 x 269
+     - 59 x 33
+     - 1,856
+     - 936
+     - 453,600
+   * - 3
+     - 338 x 190
+     - 42 x 23
+     - 902
+     - 280
+     - 228,690
+   * - 4
+     - 239 x 134
+     - 29 x 16
+     - 420
+     - 22
+     - 99,225
+
+The data of a level flows from west to east through these units:
+
+#. The input stage takes beats through a skid buffer, decodes configuration packets and
+   unpacks pixel beats into one pixel per clock.
+#. The rescaler resamples the level by the square root of two in both directions, using
+   the previous input row held in L0, and packs the next level into beats.
+#. The gradient unit takes centered differences from rows ``y - 1`` and ``y`` (held in
+   L1) and the streaming row ``y + 1``, and gives each pixel a magnitude, two
+   orientation bins and their weights.
+#. The cell accumulator collects the votes of each pixel row in registers and adds the
+   finished row sums into the cell histogram ring (H0, H1).
+#. The block normalizer reads 2 x 2 cells from the ring, applies L2-Hys and writes 36
+   features to the register file.
+#. ``COLUMNS`` columns of four MACs score neighbouring block positions against the
+   weights in W, and the partial-sum unit adds each dot product into the window sums in
+   P0 and P1, compares finished windows with the threshold and queues records.
+#. The detection output sends the records, and the end-of-level record closes the level.
+
+Arithmetic
+----------
+
+Every value below is an integer. ``>>`` is an arithmetic shift right (the floor of a
+division by a power of two, also for negative numbers), ``isqrt(n)`` is the largest
+integer whose square is at most ``n``, and ``/`` between integers is the floor.
+``I(x, y)`` is pixel ``x`` of row ``y`` of the level, ``W`` its ``width`` register and
+``H`` its rows received.
+
+Rescaler
+^^^^^^^^
+
+The step is the square root of two in 16.16 fixed point, ``S = 92682``. The next level
+has ``Wn = (W * 46341) >> 16`` pixels per row. Output pixel ``X`` of output row ``Y``
+takes its source position from
+
+::
+
+    x0 = (X * S) >> 16        fx = ((X * S) >> 8) & 255
+    y0 = (Y * S) >> 16        fy = ((Y * S) >> 8) & 255
+
+and interpolates horizontally, then vertically:
+
+::
+
+    top    = (256 - fx) * I(x0, y0)     + fx * I(x0 + 1, y0)
+    bottom = (256 - fx) * I(x0, y0 + 1) + fx * I(x0 + 1, y0 + 1)
+    out    = ((256 - fy) * top + fy * bottom + 32768) >> 16
+
+``x0 + 1`` is at most ``W - 1`` for every ``X`` below ``Wn`` and every width from 16 to
+960. The rows follow the same rule through the ``height`` register: output row ``Y``
+exists when ``Y < (height * 46341) >> 16`` and ``y0 + 1 <= H - 1``. When the level has
+the rows that ``height`` gives, the next level has ``(height * 46341) >> 16`` rows (381
+for 540); when it has fewer, the rescaler stops at the last row that it can compute.
+Output row ``Y`` is computed
+while input row ``y0 + 1`` streams in, and output pixel ``X`` when input pixel
+``x0 + 1`` of that row arrives. Because the step is greater than one, an input pixel
+gives at most one output pixel and an input row at most one output row.
+
+The last beat of the output level carries ``lvl_tlast``. It is known as the last when
+it ends row ``((height * 46341) >> 16) - 1``, and otherwise it is held back until the
+next output beat exists or the input level has ended.
+
+Gradient
+^^^^^^^^
+
+For ``1 <= x <= W - 2`` and ``1 <= y <= H - 2``:
+
+::
+
+    gx = I(x + 1, y) - I(x - 1, y)
+    gy = I(x, y + 1) - I(x, y - 1)
+
+Pixels on the border of the level (first and last row and column) have magnitude 0 and
+give no vote.
+
+The orientation is unsigned, from 0 up to 180 degrees, in units of 1/256 of a 20-degree
+bin, so that 180 degrees is 2,304 units. It comes from eight steps of a vectoring
+CORDIC:
+
+::
+
+    if gy < 0 or (gy == 0 and gx < 0):  gx, gy = -gx, -gy
+    if gx < 0:  x, y, z = gy * 8, -gx * 8, 1152
+    else:       x, y, z = gx * 8,  gy * 8, 0
+    for i in 0 .. 7:
+        if y > 0:  x, y, z = x + (y >> i), y - (x >> i), z + A[i]
+        else:      x, y, z = x - (y >> i), y + (x >> i), z - A[i]
+    theta = z mod 2304
+    magnitude = min(255, (x * 2487) >> 15)
+
+with ``A = 576, 340, 180, 91, 46, 23, 11, 6`` (the arc tangent of ``2^-i`` in these
+units, rounded). The right-hand sides of each step use the values from before the step.
+The factor 2487 / 32768 undoes the CORDIC gain of 1.6467 and the three fraction bits.
+
+The pixel votes into the two bins whose centres are nearest:
+
+::
+
+    t  = (theta + 2304 - 128) mod 2304
+    b0 = t >> 8                         b1 = (b0 + 1) mod 9
+    w1 = (t >> 4) & 15                  w0 = 16 - w1
+    m1 = magnitude * w1                 m0 = magnitude * 16 - m1
+
+``m0`` goes to bin ``b0`` and ``m1`` to bin ``b1``.
+
+Cell histograms
+^^^^^^^^^^^^^^^
+
+Cells are 8 x 8 pixels. The level has ``NCX = W / 8`` cell columns and ``NCY = H / 8``
+cell rows. A pixel votes into the four cells whose centres surround it, with weights in
+sixteenths:
+
+::
+
+    dx = 2 * x - 7      cx0 = dx >> 4      fx = dx & 15
+    dy = 2 * y - 7      cy0 = dy >> 4      fy = dy & 15
+
+Cell column ``cx0`` gets weight ``16 - fx`` and ``cx0 + 1`` gets ``fx``, and likewise
+for the rows. Votes into cells outside ``0 <= cx < NCX``, ``0 <= cy < NCY`` are dropped.
+
+The weights are applied in two stages, and each stage truncates. Along pixel row ``y``,
+each cell column ``cx`` sums its votes:
+
+::
+
+    R[y][cx][b] = sum over the pixels x of row y that vote into cx of
+                  m(b) * (16 - fx  if cx == cx0  else fx)
+
+where ``m(b)`` is ``m0`` for ``b = b0``, ``m1`` for ``b = b1`` and 0 for the other
+bins. At the end of the row, the row sum goes into both cell rows:
+
+::
+
+    hist[cy0][cx][b]     += (R[y][cx][b] * (16 - fy)) >> 12
+    hist[cy0 + 1][cx][b] += (R[y][cx][b] * fy) >> 12
+
+The histogram bins are 14-bit unsigned. The largest bin is 16,320, which a cell reaches
+only when every pixel that votes into it has magnitude 255 and the same bin. ``R``
+needs 19 bits.
+
+Block normalization
+^^^^^^^^^^^^^^^^^^^
+
+A block is 2 x 2 cells. Block ``(bx, by)`` holds cells ``(bx, by)``, ``(bx + 1, by)``,
+``(bx, by + 1)`` and ``(bx + 1, by + 1)``, in that order, and its 36 values are
+``v[9 * c + b]`` for cell ``c`` and bin ``b``. The level has ``NBX = NCX - 1`` block
+columns and ``NBY = NCY - 1`` block rows. L2-Hys is computed as:
+
+::
+
+    s1 = sum of v[f]^2                     (up to 34 bits)
+    n1 = isqrt(s1)
+    clip = (n1 * 13107) >> 16               (0.2 * n1, truncated)
+    w[f] = min(v[f], clip)
+    s2 = sum of w[f]^2 + 1
+    n2 = isqrt(s2)
+    L = bit length of n2                    (1 to 17)
+    r = 2^(L + 11) / n2                     (2,049 to 4,096)
+    feature[f] = min(255, (w[f] * r) >> (L + 3))
+
+Clipping before the first division gives the same features as clipping the normalized
+values at 0.2, and needs one square root fewer. ``feature`` approximates
+``256 * w / |w|``, so a block whose energy sits in one bin gives 255 there.
+
+Scoring
+^^^^^^^
+
+A window of 64 x 128 pixels holds 7 x 15 block positions. The window with its top-left
+block at ``(wx, wy)`` exists for ``0 <= wx <= NBX - 7`` and ``0 <= wy <= NBY - 15``.
+Offset ``o = 7 * oy + ox`` (``0 <= ox < 7``, ``0 <= oy < 15``) is the block at
+``(wx + ox, wy + oy)``. The score is
+
+::
+
+    d(o)  = sum over f of feature[f] of block (wx + ox, wy + oy) * weight[36 * o + f]
+    score = sum over o of d(o)
+
+with signed 8-bit weights. A dot product needs at most 22 bits and the score at most 28
+bits, so the 28-bit signed sum never wraps. A window is reported when ``score`` is
+greater than the signed ``threshold``.
+
+Schedule and throughput
+-----------------------
+
+The columns score ``COLUMNS`` neighbouring block positions of one block row at a time,
+each against the same weights. A group is ``COLUMNS`` block positions. Each block
+position meets all 105 offsets, and each offset is a 36-feature dot product that takes
+9 clocks at four features a clock. A group therefore takes 105 x 9 = 945 clocks, and a
+block position costs 945 / ``COLUMNS`` clocks, 236.25 at four columns.
+
+The offsets are stepped in the order of ``o``. Block ``(bx, by)`` at offset ``o``
+contributes to window ``(bx - ox, by - oy)``. The first contribution to any window is
+offset 0 from its top-left block, which writes the partial sum without reading it, and
+the last is offset 104 from its bottom-right block, which completes the score. A block
+row is scored in groups from west to east, and block rows follow each other from north
+to south, so the detection records leave in raster order of windows.
+
+All columns use the same weights in a clock, so one 32-bit weight quad is broadcast to
+every column. A 64-bit W word holds two quads, and W is read once every two clocks.
+While one half of the register file (four entries at four columns) is scored, the
+normalizer fills the other half.
+
+Groups do not span block rows. A block row of level 0 has 119 block positions, which
+makes 30 groups, the last one three-quarters full. Level 0 then costs 30 x 66 x 945 =
+1,871,100 clocks, or 238.2 per block position, before pipeline fill. The bound is 250
+clocks per block position at four columns (1,000 divided by ``COLUMNS``), which leaves
+about 12 clocks a block position for the turn between groups and rows and for output
+stalls.
+
+The first block row needs 21 pixel rows, about 20,000 clocks at 960 pixels a row. The
+sustained figure therefore leaves out the fill. It is measured on full 960-pixel rows
+and at least 16 block rows, over whole block rows after the first. The testbench sees
+only the ports, so it takes the time between the first detection record of window row
+0 and the first detection record of the last window row, with a threshold that reports
+every window. Window row ``r`` completes in block row ``r + 14``, so that time covers
+whole block rows, and it is divided by the block positions that they hold. The fill
+counts in the frame time, which the full-frame run reports. A frame and its pyramid
+take 3.57 million clocks, 30.3 ms, and about 30.8 ms with the fill of each level,
+against 33.3 ms at 30 frames a second.
+
+Memories
+--------
+
+All seven macros are kit SRAMs with a BIST port. Each sits behind a wrapper that ties
+``A_DLY`` to 1 and ``A_BM`` high, clocks the macro from ``clk``, and registers
+``A_DOUT`` in flip-flops at the macro's pins with no logic between. A read issued in
+cycle ``t`` gives its data on the wrapper's output from cycle ``t + 2``. Functional
+writes are whole words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Kit macro
+     - Holds
+     - Organization
+   * - L0
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - Rescaler's previous input row
+     - Pixels ``4a`` to ``4a + 3`` in word ``a``, 240 words at 960 pixels
+   * - L1
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - Gradient unit's rows ``y - 1`` and ``y``
+     - Two row slots of 240 words, 480 words at 960 pixels
+   * - H0, H1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist, side by side
+     - Four-row ring of cell histograms
+     - One cell a 128-bit word, bin ``b`` in bits ``14b + 13`` to ``14b``, H0 bits 0 to
+       63, address ``(cy mod 4) * 128 + cx``, 480 of 512 words used
+   * - P0, P1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Partial sums of even (P0) and odd (P1) window columns, 15 window rows in flight
+     - Two 28-bit sums a word: window ``(wx, wy)`` in word ``(wy mod 15) * 29 + wx / 4``,
+       low half for ``(wx / 2)`` even, high half for odd; 435 words
+   * - W
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - SVM weights
+     - Eight weights a word, 473 words
+
+The ring needs four rows because a pixel row votes into two cell rows. While the
+normalizer reads cell rows ``r`` and ``r + 1``, the cell accumulator writes rows
+``r + 2`` and ``r + 3``. The ring row and the cell column are separate address fields
+with a stride of 128, so a vote never lands in a neighbouring ring row. Cell row ``c``
+may be written once block row ``c - 4`` has been read, and the first pixel row that
+votes into a cell row writes its sum without reading the old one.
+
+Each 9-clock step gives each partial-sum bank at most two window updates at four
+columns. When both fall in the same word they are merged into one read-modify-write,
+so that neither overwrites the other.
+
+Register file and columns
+-------------------------
+
+The register file holds eight block entries of 36 features, 2,304 bits of flip-flops,
+with one write port of four features from the normalizer and ``COLUMNS`` read ports of
+four features. Entry ``e`` holds quad ``q`` (features ``4q`` to ``4q + 3``, feature
+``4q + j`` in bits ``8j + 7`` to ``8j``). It is built in 32 bit slices, each holding
+one bit of every quad of every entry (72 flip-flops) and the first levels of the read
+multiplexers, so most read-port nets stay inside a slice. Each read port has its own
+address register. A read takes one clock from the address register through the 72-to-1
+multiplexer to the column's operand register, and each column's 28-bit accumulator
+closes its loop in one clock. Both are fixed by the architecture, and neither can be
+pipelined away.
+
+A read-port net is any net from a storage flip-flop output or a read-address register
+output to the operand register inputs, buffers included. Every such net must be at
+most 250 um of routed wire. Long nets are split by buffers placed for that purpose, and
+our own script measures every one on the routed design.
+
+Each column registers the four products (16 bits), their sum (18 bits) and the
+accumulated dot product in turn. The partial-sum unit adds a 22-bit dot product to a
+28-bit window sum.
+
+Clocks, reset and test
+----------------------
+
+There is one clock, ``clk``. The SRAM clock pins are taken from the tree ahead of the
+register leaves, so that each macro sees its edge 0.3 to 0.6 ns before its capture
+registers at the slow corner. The read data then has more time to reach its register,
+and hold at the macro inputs (up to 1.06 ns at the slow corner and 0.41 ns at the fast
+corner on data pins) needs fewer delay cells.
+
+``rst_n`` passes through a two-stage synchronizer, and the synchronized reset drives the
+asynchronous reset pins of the flip-flops that have a reset. It changes only on a clock
+edge, so the reset is both asserted and released on a clock edge. An asynchronous
+assertion would clear the ready and valid registers in mid-cycle, so a DMA could count
+a beat that the block dropped, and the SRAM inputs would move inside their hold window.
+
+The minimum reset length is 3 clocks with ``clk`` running. The synchronizer takes two
+edges to assert the internal reset, and the third edge clears every register with a
+reset. Every pipeline and handshake register is cleared in that one edge, because all
+of them have the reset. The SRAM contents and the other flip-flops without a reset (the
+register file, the SRAM capture registers, the record FIFO storage and the datapath
+registers) are kept, and nothing reads them before it has written them again.
+
+Scan is full: every flip-flop becomes a scan flip-flop, stitched by placement into 16
+chains of at most 500 flip-flops. Every register bank of four bits or more with an
+enable is clocked through a clock-gate wrapper around ``sg13g2_slgcp_1``, whose test
+enable is ``scan_en``. In ``test_mode`` the reset synchronizer is bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - ``scan_en``, ``test_mode``
+     - Port budgets
+   * - ``func``
+     - 8.51 ns
+     - 0, 0
+     - pixel and level streams 3.4 ns, detection stream 4.3 ns, memory test and scan
+       3.4 ns, in and out
+   * - ``shift``
+     - 40 ns
+     - 1, 1
+     - 10 ns in and out on every port
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (slow corner)
+     - Budget
+   * - Period less setup uncertainty
+     - 8.51 - 0.25 = 8.26 ns
+   * - SRAM clock to read data at 0.19 ns clock slew and 5 fF
+     - 6.48 ns, 6.81 ns with 5% derate
+   * - Read data to capture register
+     - 8.26 - 6.81 - 0.35 (scan flip-flop setup) - 0.12 (derate on unshared clock
+       branches) = about 1.0 ns, before the macro clock advance
+   * - Pixel input to first register
+     - 8.26 - 3.4 = 4.86 ns, less clock insertion offsets
+   * - Last register to detection output
+     - 8.26 - 4.3 = 3.96 ns
+   * - Register-file read, MAC, accumulate
+     - One clock each, at least 5% of the period left at placement
+
+Setup is checked at the slow corner (1.08 V, 125 C) with maximum RC and 5% OCV, hold at
+the fast and slow corners with 50 ps of uncertainty.
+
+Floorplan
+---------
+
+The die is a rectangle of 1.4:1, wider than tall, sized so that the standard cells and
+macros fill 56% of the core at the start of placement, with scan flip-flops in. The
+SRAM macros are 0.91 mm2 (two 416.64 x 191.34 um and five 784.48 x 191.34 um). With
+about 0.72 mm2 of cells the core comes out near 2,020 x 1,440 um.
+
+The macros form three rows, each facing the logic that uses it, in orientation R0 or
+MX only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macros, west to east
+     - Pins face
+   * - North edge
+     - H0, H1
+     - South, to the front end and the normalizer
+   * - Middle
+     - L0, L1, a routing channel of about 150 um, W, an east gap of about 250 um
+     - L0 and L1 north, W south
+   * - South edge, east-aligned
+     - P0, P1
+     - North, to the partial-sum unit
+
+The band between the north and middle rows holds the input stage, rescaler, gradient
+unit, cell accumulator and normalizer, with the pixel input on its west edge and the
+level output on its east edge. The band between the middle and south rows holds the
+register file and columns, centred under W, with the partial-sum unit along P0 and P1
+and the detection output at its east end. That band carries about 1.7 times the cell
+area of the north band, and the band heights are in that ratio.
+
+The SRAMs block Metal1 to Metal4 over their whole area and Metal5 runs east and west,
+so no signal crosses a macro row from north to south. Everything that passes between
+the bands goes through the two gaps in the middle row. The east gap carries the
+normalizer's writes into the register file (about 45 nets) and the memory-test bus to
+the four northern macros (about 210 nets). The channel between L1 and W carries the
+configuration bus to W (about 75 nets). Narrow gaps between macros and the die edge get
+placement blockages.
+
+The power grid uses Metal1 followpins, horizontal Metal5 straps that also cross the
+SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps that are the block's
+supply pins. TopMetal2 is the chip's. Signals route on Metal1 to Metal5. Static IR drop
+stays within 3% on each rail, with the chip's feed at the TopMetal1 straps' crossings
+with its TopMetal2 straps at a 150 um pitch.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Cells (estimate)
+   * - Stream stages, configuration, memory-test mux
+     - 900
+     - 3,000
+   * - Rescaler
+     - 300
+     - 2,000
+   * - Gradient unit and cell accumulator
+     - 1,050
+     - 6,500
+   * - Block normalizer
+     - 500
+     - 3,500
+   * - Register file
+     - 2,400
+     - 5,500
+   * - Four columns
+     - 700
+     - 5,000
+   * - Scheduler, partial sums, record FIFO
+     - 900
+     - 2,500
+   * - SRAM capture registers
+     - 384
+     - 400
+   * - Total after synthesis
+     - about 7,100
+     - about 28,000
+
+Tie cells for the reset pins of flip-flops without a reset (one for at most eight
+pins), the clock tree and the ``scan_en`` and read-select buffer trees under the kit's
+fanout limit of 8, and repair and hold buffers bring the placed count to between 34,000
+and 40,000. ``COLUMNS`` is set after the first synthesis to 4 or 5, whichever comes
+nearer the specification's size. Five columns meet the bound of 200 clocks per block
+position only with a normalizer that delivers a block in at most 185 clocks and holds
+two finished blocks of its own, because only three of the eight entries fill while five
+are scored.

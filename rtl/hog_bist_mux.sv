@@ -1,0 +1,119 @@
+// Memory-test bus at the south edge. Every bus input is registered once and
+// drives the BIST pins of all seven macros, and A_BIST_EN follows one clock
+// later. The engine is held off the macros while memory test is on and for one
+// clock around each change of A_BIST_EN, and BIST accesses are blocked in those
+// clocks too. bist_dout returns the capture register of the macro that was read.
+module hog_bist_mux (
+  input  logic        clk,
+  input  logic        reset_n,
+
+  input  logic        bist_en,
+  input  logic [2:0]  bist_sel,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic [63:0] bist_din,
+  input  logic [63:0] bist_bm,
+  output logic [63:0] bist_dout,
+
+  output logic        sram_bist_enable,
+  output logic [6:0]  sram_bist_memory_enable,
+  output logic        sram_bist_write,
+  output logic        sram_bist_read,
+  output logic [8:0]  sram_bist_address,
+  output logic [63:0] sram_bist_data,
+  output logic [63:0] sram_bist_mask,
+
+  input  logic [31:0] l0_read_data,
+  input  logic [31:0] l1_read_data,
+  input  logic [63:0] h0_read_data,
+  input  logic [63:0] h1_read_data,
+  input  logic [63:0] p0_read_data,
+  input  logic [63:0] p1_read_data,
+  input  logic [63:0] w_read_data,
+
+  output logic        engine_hold
+);
+
+  logic        enable_stage1;
+  logic        enable_stage2;
+  logic        access_allowed;
+  logic [6:0]  select_decoded;
+  logic [2:0]  select_stage1;
+  logic [2:0]  select_stage2;
+  logic [2:0]  select_stage3;
+  logic [63:0] north_read_data;
+  logic [63:0] south_read_data;
+  logic [63:0] selected_read_data;
+
+  // Mode pipeline
+  // engine_hold and the memory enables are registered from the port side, so
+  // each leaves a flop. engine_hold is high after an edge if bist_en was high at
+  // that edge or one of the two before, and a BIST access sampled at an edge
+  // passes only if bist_en was high at that edge and the two before.
+  assign access_allowed = bist_men & bist_en & enable_stage1 & enable_stage2;
+  assign select_decoded = 7'd1 << bist_sel;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      enable_stage1 <= 1'b0;
+      enable_stage2 <= 1'b0;
+      engine_hold <= 1'b0;
+      sram_bist_memory_enable <= 7'd0;
+    end
+    else begin
+      enable_stage1 <= bist_en;
+      enable_stage2 <= enable_stage1;
+      engine_hold <= bist_en | enable_stage1 | enable_stage2;
+      sram_bist_memory_enable <= select_decoded & {7{access_allowed}};
+    end
+  end
+
+  assign sram_bist_enable = enable_stage2;
+
+  // Bus registers
+  always_ff @(posedge clk) begin
+    sram_bist_write <= bist_wen;
+    sram_bist_read <= bist_ren;
+    sram_bist_address <= bist_addr;
+    sram_bist_data <= bist_din;
+    sram_bist_mask <= bist_bm;
+  end
+
+  // Select of each read, aligned with its data
+  always_ff @(posedge clk) begin
+    select_stage1 <= bist_sel;
+    select_stage2 <= select_stage1;
+    select_stage3 <= select_stage2;
+  end
+
+  // The north group (L0, L1, H0, H1) is selected on its own first, so that only
+  // one word of its read data has to cross the east gap of the middle row.
+  always_comb begin
+    case (select_stage3[1:0])
+      2'd0: north_read_data = {32'd0, l0_read_data};
+      2'd1: north_read_data = {32'd0, l1_read_data};
+      2'd2: north_read_data = h0_read_data;
+      default: north_read_data = h1_read_data;
+    endcase
+  end
+
+  always_comb begin
+    case (select_stage3[1:0])
+      2'd0: south_read_data = p0_read_data;
+      2'd1: south_read_data = p1_read_data;
+      2'd2: south_read_data = w_read_data;
+      default: south_read_data = 64'd0;
+    endcase
+  end
+
+  assign selected_read_data = select_stage3[2] ? south_read_data : north_read_data;
+
+  // Read data port
+  // A read sampled on the bus at edge E is on bist_dout after edge E+3.
+  always_ff @(posedge clk) begin
+    bist_dout <= enable_stage1 ? selected_read_data : 64'd0;
+  end
+
+endmodule
