@@ -142,10 +142,11 @@ the count are accepted and dropped. A packet that ends before its count writes o
 beats that it carries. Writes inside one packet happen in beat order, so of two beats
 that reach the same address the later one stays.
 
-A packet's first beat is taken only when the engine is idle: the previous level has
+A packet's first beat is decoded only when the engine is idle: the previous level has
 left the level output, its last detection record and its end-of-level record have left
-``det_``, and no memory test is on. Until then ``pix_tready`` stays low on that beat.
-Configuration therefore always takes effect between levels.
+``det_``, and no memory test is on. Until then the input skid buffer holds the first
+two beats of the packet and ``pix_tready`` stays low. Configuration therefore always
+takes effect between levels.
 
 Weights
 ^^^^^^^
@@ -345,7 +346,7 @@ Order and collisions
    * - Where requests meet
      - Outcome
    * - Packet header while a level is in progress
-     - Waits, with ``pix_tready`` low, until the engine is idle
+     - Waits in the skid buffer, with ``pix_tready`` low, until the engine is idle
    * - Two weight or register writes to one address
      - The later beat of the packet stays
    * - Register write and the level that uses it

@@ -166,7 +166,7 @@ The normalizer starts block row ``b`` when ``cell_rows_complete >= b + 2`` or
 Register file and groups
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The normalizer writes features through ``rf_write_enable``, ``rf_write_entry[2:0]``,
+The normalizer writes features through ``rf_write_enable``, ``rf_write_entry[3:0]``,
 ``rf_write_quad[3:0]`` and ``rf_write_data[31:0]``. Block ``k`` of a group goes into
 entry ``half * 4 + k`` at four columns (``half * COLUMNS + k`` in general, with eight
 entries for four columns and ten for five). The register file's half ``h`` is free at

@@ -219,7 +219,7 @@ columns and ``NBY = NCY - 1`` block rows. L2-Hys is computed as:
     s2 = sum of w[f]^2 + 1
     n2 = isqrt(s2)
     L = bit length of n2                    (1 to 17)
-    r = 2^(L + 11) / n2                     (2,049 to 4,096)
+    r = 2^(L + 11) / n2                     (2,048 to 4,096)
     feature[f] = min(255, (w[f] * r) >> (L + 3))
 
 Clipping before the first division gives the same features as clipping the normalized

@@ -241,7 +241,7 @@ def normalize_block_trace(values36):
     length = n2.bit_length()
     assert 1 <= length <= 17
     r = (1 << (length + 11)) // n2
-    assert 2049 <= r <= 4096
+    assert 2048 <= r <= 4096
     features = [min(255, (value * r) >> (length + 3)) for value in w]
     return dict(s1=s1, n1=n1, clip=clip, w=w, s2=s2, n2=n2, L=length, r=r,
                 features=features)

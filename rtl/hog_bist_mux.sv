@@ -40,6 +40,7 @@ module hog_bist_mux (
   logic        enable_stage2;
   logic        access_allowed;
   logic [6:0]  select_decoded;
+  logic        read_reaches_macro;
   logic [2:0]  select_stage1;
   logic [2:0]  select_stage2;
   logic [2:0]  select_stage3;
@@ -81,10 +82,15 @@ module hog_bist_mux (
     sram_bist_mask <= bist_bm;
   end
 
-  // Select of each read, aligned with its data
+  // Select of each read, aligned with its data. It moves only with a read that
+  // reaches a macro, so bist_dout keeps the last word read until the next read.
+  assign read_reaches_macro = (|sram_bist_memory_enable) & sram_bist_read;
+
   always_ff @(posedge clk) begin
     select_stage1 <= bist_sel;
-    select_stage2 <= select_stage1;
+    if (read_reaches_macro) begin
+      select_stage2 <= select_stage1;
+    end
     select_stage3 <= select_stage2;
   end
 
