@@ -71,7 +71,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/hog_func.sdc"
+      "constraints/hog_flow.sdc"
     ]
   },
   "goal": {

@@ -161,7 +161,10 @@ with ``level_cell_rows[7:0]`` (``NCY``) valid from then on. Both are cleared by
 row ``c`` only when ``block_rows_read >= c - 3``.
 
 The normalizer starts block row ``b`` when ``cell_rows_complete >= b + 2`` or
-``cells_final`` is high, for ``b <= NCY - 2``.
+``cells_final`` is high, for ``b <= NCY - 2``. It keeps no copy of a block: it reads the
+block's four cells once for each of its three passes (sums of squares, clipped sums of
+squares, features), twelve reads a block with one read in flight, and it counts a block
+row in ``block_rows_read`` after the last read of its last pass.
 
 Register file and groups
 ^^^^^^^^^^^^^^^^^^^^^^^^

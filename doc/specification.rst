@@ -335,15 +335,18 @@ so that neither overwrites the other.
 Register file and columns
 -------------------------
 
-The register file holds eight block entries of 36 features, 2,304 bits of flip-flops,
+The register file holds ``2 * COLUMNS`` block entries of 36 features, eight entries and
+2,304 bits of flip-flops at four columns,
 with one write port of four features from the normalizer and ``COLUMNS`` read ports of
 four features. Entry ``e`` holds quad ``q`` (features ``4q`` to ``4q + 3``, feature
 ``4q + j`` in bits ``8j + 7`` to ``8j``). It is built in 32 bit slices, each holding
 one bit of every quad of every entry (72 flip-flops) and the first levels of the read
 multiplexers, so most read-port nets stay inside a slice. Each read port has its own
-address register. A read takes one clock from the address register through the 72-to-1
-multiplexer to the column's operand register, and each column's 28-bit accumulator
-closes its loop in one clock. Both are fixed by the architecture, and neither can be
+address register. Column ``k`` always scores block ``k`` of a group, so its port reads
+only entries ``k`` and ``COLUMNS + k``, and synthesis reduces its multiplexer from 72
+quads to 18. A read takes one clock from the address register through that multiplexer
+to the column's operand register, and each column's 28-bit accumulator closes its loop
+in one clock. Both are fixed by the architecture, and neither can be
 pipelined away.
 
 A read-port net is any net from a storage flip-flop output or a read-address register
@@ -513,7 +516,8 @@ Tie cells for the reset pins of flip-flops without a reset (one for at most eigh
 pins), the clock tree and the ``scan_en`` and read-select buffer trees under the kit's
 fanout limit of 8, and repair and hold buffers bring the placed count to between 34,000
 and 40,000. ``COLUMNS`` is set after the first synthesis to 4 or 5, whichever comes
-nearer the specification's size. Five columns meet the bound of 200 clocks per block
-position only with a normalizer that delivers a block in at most 185 clocks and holds
-two finished blocks of its own, because only three of the eight entries fill while five
-are scored.
+nearer the specification's size. The register file always has two halves of
+``COLUMNS`` entries, so at five columns it has ten entries and the normalizer must
+deliver a block in at most 189 clocks (945 / 5) to keep the columns busy. With eight
+entries, five columns would miss the bound of 200 clocks per block position, because
+only three entries could fill while five are scored.

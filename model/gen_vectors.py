@@ -183,7 +183,7 @@ def case_small():
 
 def case_edges():
     stream = Stream()
-    image = scene(301, 152, 960, edges=True)
+    image = scene(301, 128, 960, edges=True)
     weights = random_weights(302)
     chain(stream, image, weights, threshold_for(image, weights, 0.3), 1)
     return stream

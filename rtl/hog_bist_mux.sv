@@ -86,12 +86,19 @@ module hog_bist_mux (
   // reaches a macro, so bist_dout keeps the last word read until the next read.
   assign read_reaches_macro = (|sram_bist_memory_enable) & sram_bist_read;
 
-  always_ff @(posedge clk) begin
-    select_stage1 <= bist_sel;
-    if (read_reaches_macro) begin
-      select_stage2 <= select_stage1;
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      select_stage1 <= 3'd7;
+      select_stage2 <= 3'd7;
+      select_stage3 <= 3'd7;
     end
-    select_stage3 <= select_stage2;
+    else begin
+      select_stage1 <= bist_sel;
+      if (read_reaches_macro) begin
+        select_stage2 <= select_stage1;
+      end
+      select_stage3 <= select_stage2;
+    end
   end
 
   // The north group (L0, L1, H0, H1) is selected on its own first, so that only

@@ -1,8 +1,9 @@
-// Normalizes one block position at a time, in raster order. The four cells are
-// read from the histogram ring into a store of nine quads, which rotates through
-// the four multipliers three times: for the sum of squares, the clipped sum of
-// squares and the final products, with the square-root and reciprocal units in
-// between. Blocks fill the two register-file halves in turn, in groups of
+// Normalizes one block position at a time, in raster order. Each block takes
+// three passes over its four cells, each reading them from the histogram ring
+// again: the sum of squares, the clipped sum of squares and the final products,
+// with the square-root and reciprocal units in between. A pass stages one cell
+// at a time and streams its nine bins through the four multipliers in three
+// clocks. Blocks fill the two register-file halves in turn, in groups of
 // COLUMNS positions that are offered to the scheduler once written.
 module hog_block_normalizer #(
   parameter int COLUMNS = 4
@@ -43,16 +44,14 @@ module hog_block_normalizer #(
   localparam logic [3:0] STATE_IDLE = 4'd0;
   localparam logic [3:0] STATE_ROW = 4'd1;
   localparam logic [3:0] STATE_CLAIM = 4'd2;
-  localparam logic [3:0] STATE_REQUEST = 4'd3;
-  localparam logic [3:0] STATE_READ = 4'd4;
-  localparam logic [3:0] STATE_SQUARE = 4'd5;
-  localparam logic [3:0] STATE_ROOT = 4'd6;
-  localparam logic [3:0] STATE_CLIP = 4'd7;
-  localparam logic [3:0] STATE_SCALE = 4'd8;
-  localparam logic [3:0] STATE_DIVIDE = 4'd9;
-  localparam logic [3:0] STATE_WRITE = 4'd10;
-  localparam logic [3:0] STATE_GROUP = 4'd11;
-  localparam logic [3:0] STATE_FINAL = 4'd12;
+  localparam logic [3:0] STATE_SUM = 4'd3;
+  localparam logic [3:0] STATE_ROOT = 4'd4;
+  localparam logic [3:0] STATE_CLIP = 4'd5;
+  localparam logic [3:0] STATE_CLIPPED_SUM = 4'd6;
+  localparam logic [3:0] STATE_DIVIDE = 4'd7;
+  localparam logic [3:0] STATE_FEATURES = 4'd8;
+  localparam logic [3:0] STATE_GROUP = 4'd9;
+  localparam logic [3:0] STATE_FINAL = 4'd10;
 
   localparam logic [2:0] LAST_INDEX = 3'(COLUMNS - 1);
   localparam logic [3:0] SECOND_HALF = 4'(COLUMNS);
@@ -88,48 +87,52 @@ module hog_block_normalizer #(
   logic               row_skip;
   logic               row_begin;
   logic               claim;
-  logic               cell_arrives;
-  logic               cells_done;
   logic               rows_read_count;
-  logic               write_done;
   logic               drained;
   logic               group_decided;
   logic               offer_group;
   logic               offer_empty;
 
+  logic               reading;
+  logic               pass_start;
+  logic               sum_start;
+  logic               clipped_sum_start;
+  logic               features_start;
+  logic               features_done;
+
   logic               grant_taken;
-  logic [1:0]         cells_sent;
-  logic [1:0]         cells_received;
+  logic               cell_arrives;
+  logic               request_next;
+  logic [2:0]         cells_received;
   logic [1:0]         address_cell;
   logic [6:0]         address_column;
   logic [1:0]         address_row;
   logic               address_clk;
 
-  logic [35:0][13:0]  values;
+  logic [8:0][13:0]   cell_bins;
+  logic [8:0][13:0]   staged;
+  logic               staged_full;
+  logic [1:0]         staged_step;
+  logic [1:0]         staged_cell;
+  logic               staged_clk;
   logic               feed;
+  logic               last_feed;
+  logic               cells_fed;
 
   logic [14:0]        clip;
   logic               clip_clk;
-  logic               square_first;
   logic               clip_first;
   logic               clip_last;
 
-  logic [3:0][13:0]   operand;
-  logic               operand_square;
-  logic               operand_product;
-  logic               operand_clk;
+  logic               scale_operands;
   logic [3:0][13:0]   multiplier_b;
   logic [3:0][27:0]   product;
+  logic [1:0]         product_cell;
+  logic [1:0]         product_step;
+  logic               product_last_bin;
   logic               product_square;
   logic               product_final;
   logic               product_clk;
-  logic [28:0]        pair_low;
-  logic [28:0]        pair_high;
-  logic               pair_valid;
-  logic               pair_clk;
-  logic [29:0]        quad_sum;
-  logic               quad_valid;
-  logic               quad_clk;
 
   logic [33:0]        accumulator;
   logic [33:0]        clip_addend;
@@ -138,12 +141,18 @@ module hog_block_normalizer #(
   logic               accumulator_enable;
   logic               accumulator_clk;
 
+  logic               root_clear;
   logic [16:0]        root;
+  logic [16:0]        remainder_next;
+  logic               quotient_bit;
   logic [12:0]        quotient;
   logic [4:0]         shift;
 
   logic [3:0][27:0]   shifted;
   logic [3:0][7:0]    feature;
+  logic [3:0][7:0]    quad_features;
+  logic [2:0][7:0]    carried;
+  logic               quad_complete;
   logic               write_clk;
   logic               entry_clk;
   logic               group_clk;
@@ -166,12 +175,13 @@ module hog_block_normalizer #(
   assign row_begin = (state == STATE_ROW) & row_ready & ~row_empty;
   assign offer_empty = (state == STATE_ROW) & ~row_ready & cells_final;
   assign claim = (state == STATE_CLAIM) & half_free[half];
-  assign grant_taken = ring_read_request & ring_read_grant;
-  assign cell_arrives = (state == STATE_READ) & ring_read_valid;
-  assign cells_done = cell_arrives & (cells_received == 2'd3);
-  assign rows_read_count = row_skip | (cells_done & last_in_row);
-  assign write_done = (state == STATE_WRITE) & (step == 5'd8);
-  assign drained = ~(operand_product | product_final);
+  assign features_done = (state == STATE_FEATURES) & last_feed;
+  assign drained = ~product_final;
+
+  // The ring rows of a block row may be overwritten once block_rows_read counts
+  // it, so the count waits for the last cell of the last pass of its last block.
+  assign rows_read_count = row_skip
+                         | ((state == STATE_FEATURES) & cell_arrives & (cells_received == 3'd3) & last_in_row);
 
   // The last group of a block row waits until the next block row is known to
   // exist or the level is known to end, because only the last group of the
@@ -193,43 +203,37 @@ module hog_block_normalizer #(
       end
       STATE_CLAIM: begin
         if (claim) begin
-          state_next = STATE_REQUEST;
+          state_next = STATE_SUM;
         end
       end
-      STATE_REQUEST: begin
-        state_next = STATE_READ;
-      end
-      STATE_READ: begin
-        if (cells_done) begin
-          state_next = STATE_SQUARE;
-        end
-      end
-      STATE_SQUARE: begin
-        if (step == 5'd12) begin
+      STATE_SUM: begin
+        if (cells_fed) begin
           state_next = STATE_ROOT;
         end
       end
       STATE_ROOT: begin
         if (step == 5'd16) begin
-          state_next = second_pass ? STATE_SCALE : STATE_CLIP;
+          state_next = second_pass ? STATE_DIVIDE : STATE_CLIP;
         end
       end
       STATE_CLIP: begin
         if (clip_last) begin
-          state_next = STATE_SQUARE;
+          state_next = STATE_CLIPPED_SUM;
         end
       end
-      STATE_SCALE: begin
-        state_next = STATE_DIVIDE;
+      STATE_CLIPPED_SUM: begin
+        if (cells_fed) begin
+          state_next = STATE_ROOT;
+        end
       end
       STATE_DIVIDE: begin
         if (step == 5'd12) begin
-          state_next = STATE_WRITE;
+          state_next = STATE_FEATURES;
         end
       end
-      STATE_WRITE: begin
-        if (write_done) begin
-          state_next = last_in_group ? STATE_GROUP : STATE_REQUEST;
+      STATE_FEATURES: begin
+        if (features_done) begin
+          state_next = last_in_group ? STATE_GROUP : STATE_SUM;
         end
       end
       STATE_GROUP: begin
@@ -270,10 +274,16 @@ module hog_block_normalizer #(
 
   assign normalizer_idle = (state == STATE_IDLE);
 
-  // Step within a state
+  // Pass starts
   assign state_change = (state_next != state);
-  assign stepping = (state == STATE_SQUARE) | (state == STATE_ROOT) | (state == STATE_CLIP)
-                  | (state == STATE_DIVIDE) | (state == STATE_WRITE);
+  assign sum_start = state_change & (state_next == STATE_SUM);
+  assign clipped_sum_start = state_change & (state_next == STATE_CLIPPED_SUM);
+  assign features_start = state_change & (state_next == STATE_FEATURES);
+  assign pass_start = sum_start | clipped_sum_start | features_start;
+  assign reading = (state == STATE_SUM) | (state == STATE_CLIPPED_SUM) | (state == STATE_FEATURES);
+
+  // Step within a state
+  assign stepping = (state == STATE_ROOT) | (state == STATE_CLIP) | (state == STATE_DIVIDE);
 
   hog_clock_gate u_step_gate (
     .clk       (clk),
@@ -298,7 +308,7 @@ module hog_block_normalizer #(
     if (!reset_n) begin
       second_pass <= 1'b0;
     end
-    else if (cells_done) begin
+    else if (sum_start) begin
       second_pass <= 1'b0;
     end
     else if (clip_last) begin
@@ -329,7 +339,7 @@ module hog_block_normalizer #(
   // Block column and place in the group
   hog_clock_gate u_column_gate (
     .clk       (clk),
-    .enable    (row_begin | (write_done & ~last_in_group) | offer_group),
+    .enable    (row_begin | (features_done & ~last_in_group) | offer_group),
     .scan_en   (scan_en),
     .gated_clk (column_clk)
   );
@@ -392,41 +402,49 @@ module hog_block_normalizer #(
   end
 
   // Ring requests
+  // A pass keeps one cell in flight. The next cell is asked for when the last
+  // one arrives, so it can arrive no earlier than the clock in which the staged
+  // cell feeds its last bin, whatever the read latency.
+  assign grant_taken = ring_read_request & ring_read_grant;
+  assign cell_arrives = reading & ring_read_valid;
+  assign request_next = cell_arrives & (cells_received != 3'd3);
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       ring_read_request <= 1'b0;
-      cells_sent <= '0;
       cells_received <= '0;
     end
     else if (level_start) begin
       ring_read_request <= 1'b0;
-      cells_sent <= '0;
       cells_received <= '0;
     end
-    else if (state == STATE_REQUEST) begin
+    else if (pass_start) begin
       ring_read_request <= 1'b1;
-      cells_sent <= '0;
       cells_received <= '0;
     end
     else begin
-      if (grant_taken) begin
-        ring_read_request <= (cells_sent != 2'd3);
-        cells_sent <= cells_sent + 2'd1;
+      if (request_next) begin
+        ring_read_request <= 1'b1;
+      end
+      else if (grant_taken) begin
+        ring_read_request <= 1'b0;
       end
       if (cell_arrives) begin
-        cells_received <= cells_received + 2'd1;
+        cells_received <= cells_received + 3'd1;
       end
     end
   end
 
-  // Cells in the order (bx, by), (bx + 1, by), (bx, by + 1), (bx + 1, by + 1)
-  assign address_cell = (state == STATE_REQUEST) ? 2'd0 : cells_sent + 2'd1;
-  assign address_column = block_column + {6'd0, address_cell[0]};
+  // Cells in the order (bx, by), (bx + 1, by), (bx, by + 1), (bx + 1, by + 1).
+  // The first pass of the next block in a group starts in the clock that moves
+  // block_column on, so its first address takes the next column.
+  assign address_cell = pass_start ? 2'd0 : cells_received[1:0] + 2'd1;
+  assign address_column = block_column + {6'd0, address_cell[0] | features_done};
   assign address_row = block_row[1:0] + {1'b0, address_cell[1]};
 
   hog_clock_gate u_address_gate (
     .clk       (clk),
-    .enable    ((state == STATE_REQUEST) | grant_taken),
+    .enable    (pass_start | request_next),
     .scan_en   (scan_en),
     .gated_clk (address_clk)
   );
@@ -435,38 +453,63 @@ module hog_block_normalizer #(
     ring_read_address <= {address_row, address_column};
   end
 
-  // Block values
-  // Value f of the block sits at position f while the store is at rest. Each
-  // pass rotates it by one quad a clock for nine clocks, so quad 0 meets the
-  // multipliers in turn and the store ends where it started.
-  assign feed = ((state == STATE_SQUARE) | (state == STATE_WRITE)) & (step < 5'd9);
+  // Staged cell
+  // The cell is clipped as it arrives, then shifts down by four bins a clock,
+  // so the multipliers always take bins 0 to 3: bins 0-3, 4-7, and bin 8 with
+  // three zeros.
+  for (genvar b = 0; b < 9; b++) begin : gen_bin
+    logic [13:0] bin_value;
 
-  for (genvar c = 0; c < 4; c++) begin : gen_cell
-    logic cell_enable;
-    logic cell_clk;
+    assign bin_value = ring_read_data[14 * b +: 14];
+    assign cell_bins[b] = ({1'b0, bin_value} <= clip) ? bin_value : clip[13:0];
+  end
 
-    assign cell_enable = feed | (cell_arrives & (cells_received == 2'(c)));
+  assign feed = staged_full;
+  assign staged_cell = cells_received[1:0] - 2'd1;
+  assign last_feed = feed & (staged_step == 2'd2) & (staged_cell == 2'd3);
 
-    hog_clock_gate u_cell_gate (
-      .clk       (clk),
-      .enable    (cell_enable),
-      .scan_en   (scan_en),
-      .gated_clk (cell_clk)
-    );
+  hog_clock_gate u_staged_gate (
+    .clk       (clk),
+    .enable    (cell_arrives | feed),
+    .scan_en   (scan_en),
+    .gated_clk (staged_clk)
+  );
 
-    for (genvar b = 0; b < 9; b++) begin : gen_bin
-      logic [13:0] bin_value;
-
-      always_ff @(posedge cell_clk) begin
-        if (feed) begin
-          bin_value <= values[(9 * c + b + 4) % 36];
-        end
-        else begin
-          bin_value <= ring_read_data[14 * b +: 14];
-        end
+  always_ff @(posedge staged_clk) begin
+    for (int b = 0; b < 9; b++) begin
+      if (cell_arrives) begin
+        staged[b] <= cell_bins[b];
       end
+      else if (b < 5) begin
+        staged[b] <= staged[b + 4];
+      end
+      else begin
+        staged[b] <= '0;
+      end
+    end
+  end
 
-      assign values[9 * c + b] = bin_value;
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      staged_full <= 1'b0;
+      staged_step <= '0;
+      cells_fed <= 1'b0;
+    end
+    else if (level_start) begin
+      staged_full <= 1'b0;
+      staged_step <= '0;
+      cells_fed <= 1'b0;
+    end
+    else begin
+      if (cell_arrives) begin
+        staged_full <= 1'b1;
+        staged_step <= '0;
+      end
+      else if (feed) begin
+        staged_full <= (staged_step != 2'd2);
+        staged_step <= staged_step + 2'd1;
+      end
+      cells_fed <= (last_feed | cells_fed) & ~pass_start;
     end
   end
 
@@ -474,13 +517,12 @@ module hog_block_normalizer #(
   // The clip is at its maximum through the first pass, so that every value
   // passes unchanged. It is 0.2 * n1 = n1 * 0x3333 >> 16, built as
   // n1 * 3 * 0x1111 by three shifted additions in the accumulator.
-  assign square_first = (state == STATE_SQUARE) & (step == 5'd0);
   assign clip_first = (state == STATE_CLIP) & (step == 5'd0);
   assign clip_last = (state == STATE_CLIP) & (step == 5'd3);
 
   hog_clock_gate u_clip_gate (
     .clk       (clk),
-    .enable    ((state == STATE_REQUEST) | clip_last),
+    .enable    (sum_start | clip_last),
     .scan_en   (scan_en),
     .gated_clk (clip_clk)
   );
@@ -494,88 +536,57 @@ module hog_block_normalizer #(
     end
   end
 
-  // Operand registers
-  hog_clock_gate u_operand_gate (
-    .clk       (clk),
-    .enable    (feed),
-    .scan_en   (scan_en),
-    .gated_clk (operand_clk)
-  );
-
-  always_ff @(posedge operand_clk) begin
-    for (int j = 0; j < 4; j++) begin
-      operand[j] <= ({1'b0, values[j]} <= clip) ? values[j] : clip[13:0];
+  // Multipliers
+  // The last pass multiplies by the reciprocal, the others square
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      scale_operands <= 1'b0;
+    end
+    else begin
+      scale_operands <= (state_next == STATE_FEATURES);
     end
   end
 
-  // Multipliers
   for (genvar j = 0; j < 4; j++) begin : gen_multiplier_b
-    assign multiplier_b[j] = operand_product ? {1'b0, quotient} : operand[j];
+    assign multiplier_b[j] = scale_operands ? {1'b0, quotient} : staged[j];
   end
 
   hog_clock_gate u_product_gate (
     .clk       (clk),
-    .enable    (operand_square | operand_product),
+    .enable    (feed),
     .scan_en   (scan_en),
     .gated_clk (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
     for (int j = 0; j < 4; j++) begin
-      product[j] <= operand[j] * multiplier_b[j];
+      product[j] <= staged[j] * multiplier_b[j];
     end
+    product_cell <= staged_cell;
+    product_step <= staged_step;
   end
+
+  assign product_last_bin = (product_step == 2'd2);
 
   // Pipeline flags
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      operand_square <= 1'b0;
-      operand_product <= 1'b0;
       product_square <= 1'b0;
       product_final <= 1'b0;
-      pair_valid <= 1'b0;
-      quad_valid <= 1'b0;
       rf_write_enable <= 1'b0;
     end
     else begin
-      operand_square <= feed & (state == STATE_SQUARE);
-      operand_product <= feed & (state == STATE_WRITE);
-      product_square <= operand_square;
-      product_final <= operand_product;
-      pair_valid <= product_square;
-      quad_valid <= pair_valid;
-      rf_write_enable <= product_final;
+      product_square <= feed & ~scale_operands;
+      product_final <= feed & scale_operands;
+      rf_write_enable <= quad_complete;
     end
-  end
-
-  // Adder tree
-  hog_clock_gate u_pair_gate (
-    .clk       (clk),
-    .enable    (product_square),
-    .scan_en   (scan_en),
-    .gated_clk (pair_clk)
-  );
-
-  always_ff @(posedge pair_clk) begin
-    pair_low <= {1'b0, product[0]} + {1'b0, product[1]};
-    pair_high <= {1'b0, product[2]} + {1'b0, product[3]};
-  end
-
-  hog_clock_gate u_quad_gate (
-    .clk       (clk),
-    .enable    (pair_valid),
-    .scan_en   (scan_en),
-    .gated_clk (quad_clk)
-  );
-
-  always_ff @(posedge quad_clk) begin
-    quad_sum <= {1'b0, pair_low} + {1'b0, pair_high};
   end
 
   // Accumulator
   // It sums the squares of a pass (starting at 1 in the second pass), then
   // shifts its total into the square-root unit two bits a clock, then forms the
-  // clip level from n1.
+  // clip level from n1. After n2 it holds the divider's remainder (bits 29:13)
+  // and quotient (bits 12:0), and the quotient stays there through the last pass.
   always_comb begin
     case (step[1:0])
       2'd1: clip_addend = {accumulator[32:0], 1'b0};
@@ -584,10 +595,13 @@ module hog_block_normalizer #(
     endcase
   end
 
-  assign addend = quad_valid ? {4'd0, quad_sum} : clip_addend;
-  assign accumulator_sum = accumulator + addend;
-  assign accumulator_enable = square_first | quad_valid | (state == STATE_ROOT)
-                            | (state == STATE_CLIP);
+  assign addend = product_square ? {6'd0, product[0]} : clip_addend;
+  assign accumulator_sum = accumulator + addend
+                         + ({34{product_square}} & {6'd0, product[1]})
+                         + ({34{product_square}} & {6'd0, product[2]})
+                         + ({34{product_square}} & {6'd0, product[3]});
+  assign accumulator_enable = sum_start | clipped_sum_start | product_square
+                            | (state == STATE_ROOT) | (state == STATE_CLIP) | (state == STATE_DIVIDE);
 
   hog_clock_gate u_accumulator_gate (
     .clk       (clk),
@@ -597,8 +611,8 @@ module hog_block_normalizer #(
   );
 
   always_ff @(posedge accumulator_clk) begin
-    if (square_first) begin
-      accumulator <= {33'd0, second_pass};
+    if (sum_start | clipped_sum_start) begin
+      accumulator <= {33'd0, clipped_sum_start};
     end
     else if (state == STATE_ROOT) begin
       accumulator <= {accumulator[31:0], 2'b00};
@@ -606,16 +620,23 @@ module hog_block_normalizer #(
     else if (clip_first) begin
       accumulator <= {17'd0, root};
     end
+    else if (state == STATE_DIVIDE) begin
+      accumulator <= {4'd0, remainder_next, accumulator[11:0], quotient_bit};
+    end
     else begin
       accumulator <= accumulator_sum;
     end
   end
 
   // Square root, n1 after the first pass and n2 after the second
+  // The root is cleared when the first cell of a sum arrives, because n2 sets
+  // the feature shift until the last features of the block have left.
+  assign root_clear = cell_arrives & (cells_received == 3'd0) & (state != STATE_FEATURES);
+
   hog_isqrt u_isqrt (
     .clk          (clk),
     .scan_en      (scan_en),
-    .clear        (square_first),
+    .clear        (root_clear),
     .step         (state == STATE_ROOT),
     .operand_pair (accumulator[33:32]),
     .root         (root)
@@ -623,14 +644,15 @@ module hog_block_normalizer #(
 
   // Reciprocal of n2
   hog_reciprocal u_reciprocal (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .load     (state == STATE_SCALE),
-    .step     (state == STATE_DIVIDE),
-    .divisor  (root),
-    .quotient (quotient),
-    .shift    (shift)
+    .divisor        (root),
+    .first          (step == 5'd0),
+    .remainder      (accumulator[29:13]),
+    .remainder_next (remainder_next),
+    .quotient_bit   (quotient_bit),
+    .shift          (shift)
   );
+
+  assign quotient = accumulator[12:0];
 
   // Features
   // w * r >> (L + 3) is at most 256, which saturates to 255
@@ -639,21 +661,76 @@ module hog_block_normalizer #(
     assign feature[j] = (|shifted[j][27:8]) ? 8'hff : shifted[j][7:0];
   end
 
+  // Quads of features
+  // Cells 0 to c - 1 give 9 * c features, c more than whole quads, so every quad
+  // written while cell c streams begins with c features carried from an earlier
+  // clock. The last bin of cell c is carried as feature c, except that of cell
+  // 3, which completes the block's last quad.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (i < int'(product_cell)) begin
+        quad_features[i] = carried[i];
+      end
+      else begin
+        quad_features[i] = feature[i - int'(product_cell)];
+      end
+    end
+  end
+
+  assign quad_complete = product_final & (~product_last_bin | (product_cell == 2'd3));
+
+  for (genvar i = 0; i < 3; i++) begin : gen_carried
+    logic       carry_enable;
+    logic       carry_clk;
+    logic [7:0] carry_feature;
+    logic [7:0] carried_byte;
+
+    assign carry_enable = product_final
+                        & (product_last_bin ? (product_cell == 2'(i)) : (product_cell > 2'(i)));
+
+    always_comb begin
+      carry_feature = feature[0];
+      for (int c = i + 1; c < 4; c++) begin
+        if (!product_last_bin && product_cell == 2'(c)) begin
+          carry_feature = feature[4 + i - c];
+        end
+      end
+    end
+
+    hog_clock_gate u_carry_gate (
+      .clk       (clk),
+      .enable    (carry_enable),
+      .scan_en   (scan_en),
+      .gated_clk (carry_clk)
+    );
+
+    always_ff @(posedge carry_clk) begin
+      carried_byte <= carry_feature;
+    end
+
+    assign carried[i] = carried_byte;
+  end
+
   hog_clock_gate u_write_gate (
     .clk       (clk),
-    .enable    (product_final),
+    .enable    (quad_complete),
     .scan_en   (scan_en),
     .gated_clk (write_clk)
   );
 
   always_ff @(posedge write_clk) begin
-    rf_write_data <= feature;
-    rf_write_quad <= rf_write_enable ? rf_write_quad + 4'd1 : 4'd0;
+    rf_write_data <= quad_features;
+    if ((product_cell == 2'd0) && (product_step == 2'd0)) begin
+      rf_write_quad <= '0;
+    end
+    else begin
+      rf_write_quad <= rf_write_quad + 4'd1;
+    end
   end
 
   hog_clock_gate u_entry_gate (
     .clk       (clk),
-    .enable    ((state == STATE_WRITE) & (step == 5'd0)),
+    .enable    (features_start),
     .scan_en   (scan_en),
     .gated_clk (entry_clk)
   );

@@ -71,8 +71,8 @@ module hog_detection_output (
     end
   end
 
-  // Idle from flip-flops only, so that it falls in the clock after a group is
-  // taken, together with the normalizer's own busy state
+  // Idle is made of flip-flop outputs alone, so it falls in the clock after a
+  // group is taken, when the normalizer's own busy state rises
   assign backend_scoring_idle = ~scheduler_busy & ~partial_sums_busy & fifo_empty & ~reset_pending & ~det_tvalid;
 
   // Output stage

@@ -2,27 +2,22 @@
 // by restoring division, one quotient bit a clock. The dividend is a single one
 // at bit L + 11, so the partial remainder of the first quotient bit (bit 12) is
 // the top bit of d, and every later step only doubles the remainder. No
-// normalizing shifter is needed. After load and 13 steps, quotient holds r
-// (2,049 to 4,096) and shift holds L + 3.
+// normalizing shifter is needed. The caller holds the remainder and collects the
+// quotient bits, most significant first; 13 steps give r (2,048 to 4,096).
 module hog_reciprocal (
-  input  logic        clk,
-  input  logic        scan_en,
-  input  logic        load,
-  input  logic        step,
   input  logic [16:0] divisor,
-  output logic [12:0] quotient,
+  input  logic        first,
+  input  logic [16:0] remainder,
+  output logic [16:0] remainder_next,
+  output logic        quotient_bit,
   output logic [4:0]  shift
 );
 
   logic [16:0] top_bit;
   logic [4:0]  top_index;
-  logic [16:0] remainder;
-  logic        first;
   logic [17:0] partial;
   logic [17:0] difference;
   logic        borrow;
-  logic        divide_clk;
-  logic        shift_clk;
 
   // Leading one of the divisor
   always_comb begin
@@ -38,41 +33,13 @@ module hog_reciprocal (
     end
   end
 
+  // Feature shift, L + 3
+  assign shift = top_index + 5'd4;
+
   // Trial subtraction
-  assign partial = first ? {1'b0, remainder} : {remainder, 1'b0};
+  assign partial = first ? {1'b0, top_bit} : {remainder, 1'b0};
   assign {borrow, difference} = {1'b0, partial} - {2'b00, divisor};
-
-  // Remainder and quotient
-  hog_clock_gate u_divide_gate (
-    .clk       (clk),
-    .enable    (load | step),
-    .scan_en   (scan_en),
-    .gated_clk (divide_clk)
-  );
-
-  always_ff @(posedge divide_clk) begin
-    if (load) begin
-      remainder <= top_bit;
-      first <= 1'b1;
-      quotient <= '0;
-    end
-    else begin
-      remainder <= borrow ? partial[16:0] : difference[16:0];
-      first <= 1'b0;
-      quotient <= {quotient[11:0], ~borrow};
-    end
-  end
-
-  // Feature shift
-  hog_clock_gate u_shift_gate (
-    .clk       (clk),
-    .enable    (load),
-    .scan_en   (scan_en),
-    .gated_clk (shift_clk)
-  );
-
-  always_ff @(posedge shift_clk) begin
-    shift <= top_index + 5'd4;
-  end
+  assign remainder_next = borrow ? partial[16:0] : difference[16:0];
+  assign quotient_bit = ~borrow;
 
 endmodule

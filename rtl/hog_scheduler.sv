@@ -159,7 +159,7 @@ module hog_scheduler #(
     current_level_end <= pending_level_end;
   end
 
-  // Partial-sum ring row of the group's block row; 16 is 1 modulo 15
+  // Ring row of the block row in P0 and P1, with 16 = 1 modulo 15
   assign by_digit_sum = 5'(pending_by[6:4]) + 5'(pending_by[3:0]);
   assign start_ring = (by_digit_sum >= 5'd15) ? 4'(by_digit_sum - 5'd15) : by_digit_sum[3:0];
   assign start_row_base = 9'(start_ring) * 9'd29;
@@ -256,7 +256,7 @@ module hog_scheduler #(
   end
 
   // W reads
-  // A 64-bit word holds quads 2m and 2m + 1, so only even quads read. The
+  // A 64-bit word holds quads 2m and 2m + 1, so even quads read it. The
   // address is zero while no read is made, so that it can be ORed with the
   // configuration writes.
   assign weight_read = issue & ~quad_index[0];

@@ -59,8 +59,15 @@ module hog_skid_buffer #(
     .gated_clk (out_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
+  // The output entry is reset so that TLAST and TDATA are known from reset on,
+  // although they are read only with TVALID.
+  always_ff @(posedge out_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      out_data <= '0;
+    end
+    else begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
   end
 
   // Skid entry

@@ -1,0 +1,116 @@
+# Benue-HOG block build. A stage runs again when the hashes in its .sum file change, never on file dates.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+NUM_CORES ?= 8
+include flow/config.mk
+include $(PLATFORM_DIR)/config.mk
+export PLATFORM_DIR
+export QT_QPA_PLATFORM = offscreen
+
+BUILD = build
+FLOW = $(BUILD)/flow
+SUMS = $(FLOW)/sums
+LOGS = $(FLOW)/logs
+OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
+CONSTRAINTS = $(wildcard constraints/*.sdc)
+OPEN_FILES = flow/libraries.tcl flow/constraints.tcl flow/config.mk $(CONSTRAINTS)
+
+.PHONY: all ci synth floorplan scan grid global place congestion check-floorplan early FORCE
+
+all: place check-floorplan early
+
+# Continuous integration: sources and bench, the flow through placement, the floorplan and constraint checks
+ci:
+	signoff run signoff/hog.toml --only lock,design,bench
+	$(MAKE) place check-floorplan early
+
+# $(call sum,FILES): rewrite the target only when the hashes of FILES differ from its content
+define sum
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+$(BUILD):
+	mkdir -p $$(readlink -m $(BUILD))
+
+# Synthesis
+synth: $(FLOW)/synth.v
+
+ORFS_RESULTS = $(CURDIR)/$(FLOW)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
+
+$(SUMS)/synth.sum: FORCE | $(BUILD)
+	$(call sum,$(patsubst $(CURDIR)/%,%,$(RTL_FILES)) flow/config.mk $(CONSTRAINTS))
+
+$(FLOW)/synth.v: $(SUMS)/synth.sum
+	@mkdir -p $(LOGS)
+	TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW)/orfs \
+	  NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" do-yosys-canonicalize do-yosys 2>&1 | tee $(LOGS)/synth.log > /dev/null
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	grep -E " cells$$|Chip area" $(FLOW)/orfs/reports/$(PLATFORM)/$(DESIGN_NAME)/base/synth_stat.txt
+
+# Floorplan, scan swap and power grid
+floorplan: $(FLOW)/floorplan.odb
+scan: $(FLOW)/scan.odb
+grid: $(FLOW)/grid.odb
+
+$(SUMS)/floorplan.sum: $(SUMS)/synth.sum FORCE
+	$(call sum,$< flow/floorplan.tcl flow/ties.tcl $(OPEN_FILES))
+
+$(FLOW)/floorplan.odb: $(SUMS)/floorplan.sum | $(FLOW)/synth.v
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+
+$(SUMS)/scan.sum: $(SUMS)/floorplan.sum FORCE
+	$(call sum,$< flow/scan.tcl $(OPEN_FILES))
+
+$(FLOW)/scan.odb: $(SUMS)/scan.sum | $(FLOW)/floorplan.odb
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/scan.log
+
+$(SUMS)/grid.sum: $(SUMS)/scan.sum FORCE
+	$(call sum,$< flow/grid.tcl $(OPEN_FILES))
+
+$(FLOW)/grid.odb: $(SUMS)/grid.sum | $(FLOW)/scan.odb
+	$(OPENROAD) flow/grid.tcl 2>&1 | tee $(LOGS)/grid.log
+
+# Placement
+global: $(FLOW)/global.odb
+place: $(FLOW)/placed.odb
+
+$(SUMS)/global.sum: $(SUMS)/grid.sum FORCE
+	$(call sum,$< flow/global.tcl flow/ties.tcl $(OPEN_FILES))
+
+$(FLOW)/global.odb: $(SUMS)/global.sum | $(FLOW)/grid.odb
+	$(OPENROAD) flow/global.tcl 2>&1 | tee $(LOGS)/global.log
+
+$(SUMS)/placed.sum: $(SUMS)/global.sum FORCE
+	$(call sum,$< flow/place.tcl $(OPEN_FILES))
+
+$(FLOW)/placed.odb: $(SUMS)/placed.sum | $(FLOW)/global.odb
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+
+# Global-route overflow of the placed design
+congestion: $(FLOW)/congestion.odb
+
+$(SUMS)/congestion.sum: $(SUMS)/placed.sum FORCE
+	$(call sum,$< flow/congestion.tcl $(OPEN_FILES))
+
+$(FLOW)/congestion.odb: $(SUMS)/congestion.sum | $(FLOW)/placed.odb
+	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log
+
+# Checks
+$(SUMS)/report.sum: $(SUMS)/placed.sum FORCE
+	$(call sum,$< scripts/floorplan_report.py)
+
+$(FLOW)/floorplan.json: $(SUMS)/report.sum | $(FLOW)/placed.odb
+	openroad -python -no_init scripts/floorplan_report.py --start $(FLOW)/grid.odb --placed $(FLOW)/placed.odb --out $@
+
+check-floorplan: $(FLOW)/floorplan.json
+	python3 scripts/check_floorplan.py $(FLOW)/floorplan.json
+
+early: $(FLOW)/placed.odb
+	signoff run signoff/hog.toml --early $(FLOW)/placed.odb
