@@ -20,14 +20,24 @@ OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 OPEN_FILES = flow/libraries.tcl flow/constraints.tcl flow/config.mk $(CONSTRAINTS)
 
-.PHONY: all ci synth floorplan scan grid global place congestion check-floorplan early FORCE
+.PHONY: all ci frame tcl synth floorplan scan grid global place congestion check-floorplan early FORCE
 
 all: place check-floorplan early
 
 # Continuous integration: sources and bench, the flow through placement, the floorplan and constraint checks
 ci:
-	signoff run signoff/hog.toml --only lock,design,bench
-	$(MAKE) place check-floorplan early
+	scripts/ci.sh
+
+# Full frame and its pyramid against the model, outside sign-off
+FRAME = $(BUILD)/frame
+SRAM_MODELS = $(addprefix $(SRAM_DIR)/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v)
+
+frame: | $(BUILD)
+	python3 model/gen_vectors.py --out $(FRAME)/cases frame
+	verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module hog_tb \
+	  --Mdir $(FRAME)/obj -o hog_tb tb/models/sg13g2_slgcp_1.sv $(SRAM_MODELS) $(RTL_FILES) tb/hog_tb.sv > $(FRAME)/build.log
+	$(FRAME)/obj/hog_tb +test=frame +cases=$(FRAME)/cases +period_ns=8.51 | tee $(FRAME)/run.log | grep -E "FIGURE|SUMMARY|ERROR|BENCH"
 
 # $(call sum,FILES): rewrite the target only when the hashes of FILES differ from its content
 define sum
@@ -114,3 +124,7 @@ check-floorplan: $(FLOW)/floorplan.json
 
 early: $(FLOW)/placed.odb
 	signoff run signoff/hog.toml --early $(FLOW)/placed.odb
+
+# One Tcl script in the flow's environment: make tcl SCRIPT=path
+tcl:
+	$(OPENROAD) $(SCRIPT)

@@ -24,14 +24,16 @@ First review
      - serious if five columns are chosen
      - Five columns only with a normalizer of at most 185 clocks a block and a two-block
        buffer; otherwise four
-     - ``+test=workload`` (``FIGURE cycles_per_block`` at the chosen ``COLUMNS``)
+     - ``+test=workload``: 238.24 clocks per block position at ``COLUMNS = 4``; the
+       register file has two halves of ``COLUMNS`` entries, so five columns would get
+       ten entries
    * - R2
      - The first block row needs 21 pixel rows, so a short workload counted from the
        first beat reads 260 clocks per block position.
      - moderate
      - The sustained figure is measured on full rows over whole block rows after the
        first, on at least 16 block rows; the fill counts in the frame time
-     - ``+test=workload``; ``make frame``
+     - ``+test=workload``; ``make frame`` (five levels in 30.85 ms)
    * - R3
      - Two window updates in one step that share a P0 word (windows 4 and 6 at offset
        (1,0) of group 1) overwrite each other with read, read, write, write.
@@ -50,7 +52,7 @@ First review
      - serious
      - A 150 um channel for the configuration bus and a 250 um east gap for the
        memory-test bus and the register-file writes
-     - Global-route overflow map at the first placement; ``scripts/check_floorplan.py``
+     - Run r03: no global-route overflow on any layer; ``scripts/check_floorplan.py``
        in CI
    * - R6
      - ``cells = 68000`` with the size check's factor of 1.5 allowed three times the
@@ -64,14 +66,16 @@ First review
      - moderate
      - Revised area and outline, tie cells shared by up to eight pins, south band 1.7
        times the north band
-     - Cell and area counts at synthesis and placement in ``runs/``
+     - Runs r01 and r03: 0.87 mm2 of cells with scan and 54,188 placed cells, more
+       than this finding's estimate too
    * - R8
      - The SRAM read time was taken at the smallest slew and load; at 0.19 ns and 5 fF
        it is 6.48 ns, leaving about 1.0 ns to the capture register.
      - minor
      - Corrected budget; capture registers at the macro pins and the macro clock
        advance
-     - SRAM read paths in the placed and routed timing reports in ``runs/``
+     - Run r03: 0.63 to 1.07 ns of slack on the SRAM read paths at placement; the routed
+       report follows with the first full run
    * - R9
      - An asynchronous reset assertion clears ``pix_tready`` in mid-cycle, so the DMA
        counts a beat that the block dropped, and SRAM inputs move in their hold window.

@@ -1,0 +1,50 @@
+Runs
+====
+
+Every run that decided something, newest last. Slacks are at the slow corner (setup)
+and at the slow and fast corners (hold), with ideal clocks until the clock tree exists.
+Area is the standard-cell area placed in the core, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - r01
+     - d53b67c
+     - Synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 0.78 without ABC buffers
+     - ``r01_first_synthesis.rst``
+   * - r02
+     - d53b67c
+     - Detailed placement
+     - +0.17
+     - 0
+     - -0.69 / -0.29
+     - not routed
+     - not run
+     - 0.91
+     - ``r02_first_placement.rst``
+   * - r03
+     - 8ffb5fd
+     - Global route
+     - +0.096 placed, -3.245 routed
+     - 0 placed, -73.5 routed
+     - -0.692 / -0.287
+     - 0
+     - not run
+     - 0.929
+     - ``r03_placement_and_global_route.rst``

@@ -1,0 +1,79 @@
+# Benue-HOG
+
+Benue-HOG is the HOG feature and linear-SVM window scoring engine of a rear-camera
+pedestrian-detection SoC. It takes 960 x 540 luma frames from the DMA, builds an image
+pyramid at a step of the square root of two, computes HOG descriptors on every level
+and scores every 64 x 128 window with a linear SVM, reporting the windows that clear a
+programmed threshold. The block `hog` (top module `hog_engine`) is hardened flat in
+IHP SG13G2 at 117.5 MHz with seven SRAM macros.
+
+![Placed layout, run r03](doc/hog_layout.png)
+
+The design is placed but not yet routed, and it is not signed off.
+
+## Targets
+
+| Target | Specification | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Clock, slow corner with OCV | 8.51 ns | setup WNS +0.096 ns at placement, -3.245 ns on global-route parasitics before repair | r03, 8ffb5fd |
+| Hold, fast and slow | no violation | -0.287 / -0.692 ns, before the clock tree and hold repair | r03, 8ffb5fd |
+| Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload`, 8ffb5fd |
+| Frame and pyramid | within 33.3 ms | 30.85 ms | `make frame`, 8ffb5fd |
+| Placed standard cells | about 34,000 | 54,188 before the clock tree | r03, 8ffb5fd |
+| Starting utilization, outline | 56%, 1.4:1 | 55.9%, core 2,109 x 1,508 um | r03, 8ffb5fd |
+| Scan | 16 chains of at most 500 | 16 chains of 483 to 485 | r03, 8ffb5fd |
+| Global-route overflow | none | 0 on every layer | r03, 8ffb5fd |
+| Static IR drop | 3% per rail | not measured | |
+| Register-file read-port nets | at most 250 um | not measured (no routing) | |
+| Sign-off | SIGNOFF PASS | open: no routed database | |
+
+Closed: the specification and interface, the reference model, the full RTL at
+`COLUMNS = 4`, the testbench (nine runs that compare every output beat with the model,
+all passing, with 99% line and branch coverage and the mutant bars met), the
+constraints by mode, and the flow through placement and global route. Open: the clock
+tree, timing repair on routed parasitics, detailed routing, GDS and every sign-off check
+that needs them; `signoff/pending` and `tb/pending` list each item with its reason.
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `doc/` | specification, interface, micro-architecture, integration notes, design review |
+| `rtl/` | SystemVerilog, one module a file; `hog_pkg.sv` holds `COLUMNS` |
+| `model/` | bit-exact reference model and the vector generator |
+| `tb/` | top-level testbench `hog_tb.sv`, unit testbenches in `tb/unit/`, four-state check |
+| `tests/` | model self-test; `tests/cases/` holds the generated vectors |
+| `constraints/` | SDC for the `func` and `shift` modes, and the flow's SDC |
+| `flow/` | ORFS synthesis settings and our own OpenROAD stages |
+| `scripts/` | own checks: floorplan and scan targets, four-state reset simulation, CI driver |
+| `signoff/` | sign-off configuration, the specification's locked limits, open items |
+| `runs/` | table of runs and a record of each run that decided something |
+
+## Tools
+
+The flow uses OpenROAD-flow-scripts and OpenROAD, Yosys, Verilator, Icarus Verilog and
+KLayout, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. Sign-off is the installed
+`signoff` command, which the project needs and configures in `signoff/hog.toml`; the
+project writes no check of its own that the command makes.
+
+## Building and testing
+
+`build/` may be a link to a scratch folder; the Makefile creates it when it is missing.
+Each stage runs again only when the content of its inputs changes.
+
+    make synth          # ORFS synthesis
+    make place          # floorplan, scan swap, grid, global placement, repair, detailed placement
+    make congestion     # global route of the placed design and its overflow
+    make check-floorplan
+    make early          # signoff run --early on the placed database
+    make frame          # full frame and its pyramid against the model, outside sign-off
+
+The test command, which `.ci/run` calls, is:
+
+    make ci
+
+It runs the model self-test, checks that the committed vectors are what the generator
+writes, runs `signoff run signoff/hog.toml --only lock,design,bench,coverage,mutants`,
+the unit testbenches, the four-state reset simulation, the flow through detailed
+placement, the floorplan and scan check (and the same check on a bad input, which must
+fail), and the early sign-off run. Its last line counts the passed and failed steps.
