@@ -305,7 +305,7 @@ writes are whole words.
    * - L1
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - Gradient unit's rows ``y - 1`` and ``y``
-     - Two row slots of 240 words, 480 words at 960 pixels
+     - Two row slots at word 0 and word 256, 240 words each at 960 pixels
    * - H0, H1
      - RM_IHPSG13_1P_512x64_c2_bm_bist, side by side
      - Four-row ring of cell histograms
@@ -511,6 +511,13 @@ Size
    * - Total after synthesis
      - about 7,100
      - about 28,000
+
+The table is the plan's estimate. The first synthesis and placement (runs r01 and r03)
+give 38,600 logic cells, 7,742 flip-flops and 54,188 placed cells before the clock
+tree, with 0.87 mm2 of cells after the scan swap. The normalizer's multipliers, the
+cell accumulator's row-sum adders and weight multipliers and the rescaler's
+interpolation take most of the difference. The core at 56% starting utilization is
+therefore 2,109 x 1,508 um rather than the 2,020 x 1,440 um derived above.
 
 Tie cells for the reset pins of flip-flops without a reset (one for at most eight
 pins), the clock tree and the ``scan_en`` and read-select buffer trees under the kit's

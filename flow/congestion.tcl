@@ -16,12 +16,26 @@ global_route -verbose -allow_congestion -congestion_iterations 30 \
   -congestion_report_file build/flow/reports/congestion.rpt
 
 # Timing with global-route parasitics
-estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) {
-  puts [format "Corner %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-    [sta::worst_slack -corner $corner -min]]
+proc report_corners {stage} {
+  foreach corner $::env(CORNERS) {
+    puts [format "%s, corner %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min]]
+  }
 }
+estimate_parasitics -global_routing
+report_corners "Global route"
+
+# Repair on routed parasitics
+# Placement estimates miss the detours of the nets between the bands, so slew, load and
+# setup are repaired again here and the changed nets routed again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_corners "Repaired"
 report_checks -path_delay max -corner slow -group_path_count 20 -format end
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 3
 

@@ -48,3 +48,13 @@ Area is the standard-cell area placed in the core, macros excluded.
      - not run
      - 0.929
      - ``r03_placement_and_global_route.rst``
+   * - r04
+     - see record
+     - Global route with repair
+     - -3.245 routed, -0.145 after repair
+     - -73.5 routed, -0.374 after repair
+     - -0.685 / -0.285
+     - 0 before repair
+     - not run
+     - 0.93
+     - ``r04_repair_on_global_route.rst``

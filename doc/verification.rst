@@ -1,0 +1,102 @@
+Benue-HOG verification
+======================
+
+The reference model (``model/hog_model.py``) follows the specification's arithmetic
+step by step, and its generator writes the vectors of the top-level testbench into
+``tests/cases/``. The testbench ``tb/hog_tb.sv`` was written from the specification and
+the interface, without reading the RTL. It drives the pixel stream with random gaps,
+checks every level beat and every detection record against the model, and checks the
+stream rules, the reset rules and the memory-test latency on its own.
+
+Top-level runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``+test=workload``
+     - 960 x 260, every window reported; prints ``FIGURE cycles_per_block`` over 16 whole
+       block rows and ``FIGURE columns``; gives the activity for power; the level
+       output's last beat leaves as soon as the last output row is complete
+   * - ``+test=backpressure``
+     - Stalls of hundreds of clocks on ``lvl_tready`` and ``det_tready``, apart and
+       together
+   * - ``+test=config``
+     - New registers and weights between levels, dropped and overlapping packets
+   * - ``+test=edges``
+     - Full width with strong edges at both sides (review R13)
+   * - ``+test=partial``
+     - Partly filled last groups at every alignment of a group to a P word (R3)
+   * - ``+test=height``, ``+test=rowcut``
+     - Too many and too few rows, and a cut last row (R11)
+   * - ``+test=reset``
+     - Resets of 3 clocks from random points, ``rst_n`` falling at several points of a
+       clock and in every phase of a transfer on each stream, a transfer in the first
+       cycle after reset, the reset record, and resets in a weight load and in a level
+       followed by a clean level (R9, R10, second review S1)
+   * - ``+test=bist``
+     - Every macro written and read back through the memory-test bus, ``pix_tready``
+       held low, weights reloaded, then a clean level (R12)
+
+``make frame`` streams a full 960 x 540 frame and its four pyramid levels and compares
+every beat with the model, outside sign-off.
+
+Own checks
+----------
+
+Each check that the project writes was run once on a bad input and failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input that it failed on
+   * - ``tb/hog_tb.sv``
+     - A corrupted expected record (``det_ beat 2: expected ..., got ...``); a
+       rescaler whose last-row flag is stuck at 0 (the workload fails)
+   * - ``scripts/xcheck.sh``
+     - An undriven ``scan_out`` in a scratch copy of the RTL, a missing file, and the
+       memory-test read mux before its select had a reset
+   * - ``scripts/check_floorplan.py``
+     - ``tests/cases/floorplan_mirrored_macro.json`` (W mirrored); CI runs this case
+       and requires the failure
+   * - Flow stages
+     - Scratch copies with an unconstrained endpoint, an SDC name that matches
+       nothing, an overlapping macro, a mirrored (MY) macro, an unconnected
+       ``VDDARRAY!`` pin and a floating Metal5 strap each stopped the flow
+   * - Unit testbenches in ``tb/unit/``
+     - Each has a run with a deliberately wrong expectation that must fail; the
+       runners report an error when it passes
+
+Mutants
+-------
+
+The sign-off command's mutant check passes. Three mutants survive, and no test at the
+ports can tell them from the design:
+
+* ``u_gradient.u_cordic.stage_vote`` without its reset. Stale vote bits leave the
+  CORDIC within nine clocks of a reset, before any level can start, and the next
+  ``level_start`` clears the accumulator's column state.
+* ``u_cell_accumulator.level_done`` stuck at 1 in the logic of ``level_cell_rows``.
+  The value it loads is the one that the level ends with, and nothing reads it before
+  ``cells_final``.
+* ``u_normalizer.rf_write_enable`` stuck at 1. The data and quad registers load only
+  with a real write, and the entry register moves only when the next block starts in
+  a half that is free, so the extra writes repeat the last quad or put it into the
+  entry being filled, whose quad is written again before its group is offered.
+
+These are readings of the RTL, not proofs; the mutant check could not decide them.
+
+Coverage
+--------
+
+The nine runs reach 99.4% of the RTL's lines and 98.9% of its branches (sign-off
+coverage check, commit 8ffb5fd).
+
+Not covered yet
+---------------
+
+``test_mode`` and scan shift are not simulated, nor is a reset during memory test.
+The scan shift simulation through every chain waits for the stitched final netlist.
