@@ -126,6 +126,7 @@ module hog_block_normalizer #(
 
   logic               scale_operands;
   logic [3:0][13:0]   multiplier_b;
+  logic [3:0][13:0]   multiplier_b_next;
   logic [3:0][27:0]   product;
   logic [1:0]         product_cell;
   logic [1:0]         product_step;
@@ -475,7 +476,16 @@ module hog_block_normalizer #(
     .gated_clk (staged_clk)
   );
 
+  // The second operands of the multipliers load with the staged bins, so that
+  // every multiplier runs from flops with no select in front of it.
+  for (genvar j = 0; j < 4; j++) begin : gen_multiplier_b
+    assign multiplier_b_next[j] = scale_operands ? {1'b0, quotient}
+                                : cell_arrives   ? cell_bins[j]
+                                :                  staged[j + 4];
+  end
+
   always_ff @(posedge staged_clk) begin
+    multiplier_b <= multiplier_b_next;
     for (int b = 0; b < 9; b++) begin
       if (cell_arrives) begin
         staged[b] <= cell_bins[b];
@@ -545,10 +555,6 @@ module hog_block_normalizer #(
     else begin
       scale_operands <= (state_next == STATE_FEATURES);
     end
-  end
-
-  for (genvar j = 0; j < 4; j++) begin : gen_multiplier_b
-    assign multiplier_b[j] = scale_operands ? {1'b0, quotient} : staged[j];
   end
 
   hog_clock_gate u_product_gate (

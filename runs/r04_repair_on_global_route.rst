@@ -4,8 +4,8 @@ r04: repair on global-route parasitics
 Run r03 met setup at placement but missed it by 3.245 ns on global-route parasitics,
 on long nets of the pixel stream that two weak gates drove. The global-route stage
 (``flow/congestion.tcl``, ``make congestion``) now repairs slew, load and setup on the
-routed parasitics and routes the changed nets again. The RTL and the other scripts are
-those of commit 8ffb5fd.
+routed parasitics and routes the changed nets again. The run is that of commit 03bc5f6,
+whose RTL is that of 8ffb5fd.
 
 ::
 

@@ -49,7 +49,7 @@ Area is the standard-cell area placed in the core, macros excluded.
      - 0.929
      - ``r03_placement_and_global_route.rst``
    * - r04
-     - see record
+     - 03bc5f6
      - Global route with repair
      - -3.245 routed, -0.145 after repair
      - -73.5 routed, -0.374 after repair
@@ -58,3 +58,13 @@ Area is the standard-cell area placed in the core, macros excluded.
      - not run
      - 0.93
      - ``r04_repair_on_global_route.rst``
+   * - r05
+     - the commit that adds r05
+     - Global route with repair
+     - +0.144 placed, -0.086 after repair
+     - 0 placed, -0.217 after repair
+     - -0.675 / -0.280
+     - 0
+     - not run
+     - 0.93
+     - ``r05_multiplier_operands.rst``

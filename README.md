@@ -9,20 +9,22 @@ IHP SG13G2 at 117.5 MHz with seven SRAM macros.
 
 ![Placed layout, run r03](doc/hog_layout.png)
 
+Runs are listed in `runs/runs.rst`; run r05 is that of the commit that adds its record.
+
 The design is placed but not yet routed, and it is not signed off.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock, slow corner with OCV | 8.51 ns | setup WNS +0.096 ns at placement, -3.245 ns on global-route parasitics before repair | r03, 8ffb5fd |
-| Hold, fast and slow | no violation | -0.287 / -0.692 ns, before the clock tree and hold repair | r03, 8ffb5fd |
+| Clock, slow corner with OCV | 8.51 ns | setup WNS +0.144 ns at placement; -0.086 ns on global-route parasitics after repair, ideal clocks | r05 |
+| Hold, fast and slow | no violation | -0.280 / -0.675 ns, before the clock tree and hold repair | r05 |
 | Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload`, 8ffb5fd |
 | Frame and pyramid | within 33.3 ms | 30.85 ms | `make frame`, 8ffb5fd |
-| Placed standard cells | about 34,000 | 54,188 before the clock tree | r03, 8ffb5fd |
+| Placed standard cells | about 34,000 | 54,450 before the clock tree | r05 |
 | Starting utilization, outline | 56%, 1.4:1 | 55.9%, core 2,109 x 1,508 um | r03, 8ffb5fd |
-| Scan | 16 chains of at most 500 | 16 chains of 483 to 485 | r03, 8ffb5fd |
-| Global-route overflow | none | 0 on every layer | r03, 8ffb5fd |
+| Scan | 16 chains of at most 500 | 16 chains of 487 to 488 | r05 |
+| Global-route overflow | none | 0 on every layer | r05 |
 | Static IR drop | 3% per rail | not measured | |
 | Register-file read-port nets | at most 250 um | not measured (no routing) | |
 | Sign-off | SIGNOFF PASS | open: no routed database | |
@@ -30,7 +32,7 @@ The design is placed but not yet routed, and it is not signed off.
 Closed: the specification and interface, the reference model, the full RTL at
 `COLUMNS = 4`, the testbench (nine runs that compare every output beat with the model,
 all passing, with 99% line and branch coverage and the mutant bars met), the
-constraints by mode, and the flow through placement and global route. Open: the clock
+constraints by mode, and the flow through placement and global route with repair. Open: the clock
 tree, timing repair on routed parasitics, detailed routing, GDS and every sign-off check
 that needs them; `signoff/pending` and `tb/pending` list each item with its reason.
 
