@@ -64,7 +64,7 @@ Timing at placement
     Corner slow: setup WNS 0.096 ns, TNS 0.000 ns, hold WNS -0.692 ns
     Corner fast: setup WNS 3.018 ns, TNS 0.000 ns, hold WNS -0.287 ns
 
-Setup meets the milestone's bound of -0.43 ns at the slow corner with scan flip-flops,
+Setup is within 5% of the period (no worse than -0.43 ns) at the slow corner with scan flip-flops,
 clock gates, OCV and uncertainty in. The worst register paths are the normalizer's
 14 x 14 multipliers (+0.10 ns). Hold is repaired after the clock tree. The SRAM read
 paths (review R8) have 0.63 ns (H1) to 1.07 ns (L0) of slack with ideal clocks, before
