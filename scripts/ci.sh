@@ -58,5 +58,10 @@ step floorplan make check-floorplan
 must_fail floorplan-bad-input python3 scripts/check_floorplan.py tests/cases/floorplan_mirrored_macro.json
 step early make early
 
+# Scan chains of the placed design, and the own layout checks on bad inputs
+step scan-shift-placed bash -c 'make build/flow/placed.v && SIMULATORS=verilator scripts/scan_shift.sh build/flow/placed.v build/ci/scan_shift'
+step scan-shift-bad-input tests/scan_shift_bad.sh build/flow/placed.v build/ci/scan_shift_bad
+step rf-net-length-bad-input tests/rf_net_length_bad.sh build/ci/rf_net_length
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,6 +1,6 @@
 # Benue-HOG flat block, as implemented
 
-include = "signoff/hog.limits.toml"
+include = ["signoff/hog.limits.toml", "signoff/hog.power.toml"]
 design = "design.json"
 
 [files]
