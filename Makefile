@@ -20,7 +20,8 @@ OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 OPEN_FILES = flow/libraries.tcl flow/constraints.tcl flow/config.mk $(CONSTRAINTS)
 
-.PHONY: all ci frame tcl synth floorplan scan grid global place congestion check-floorplan early FORCE
+.PHONY: all ci frame tcl synth floorplan scan grid global place congestion cts groute route final clock-report \
+  check-floorplan early check-rf-nets scan-shift stage-counts power-sources signoff FORCE
 
 all: place check-floorplan early
 
@@ -54,8 +55,9 @@ synth: $(FLOW)/synth.v
 
 ORFS_RESULTS = $(CURDIR)/$(FLOW)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 
+# Synthesis reads only the function mode's period from the constraints.
 $(SUMS)/synth.sum: FORCE | $(BUILD)
-	$(call sum,$(patsubst $(CURDIR)/%,%,$(RTL_FILES)) flow/config.mk $(CONSTRAINTS))
+	$(call sum,$(patsubst $(CURDIR)/%,%,$(RTL_FILES)) flow/config.mk constraints/hog_func.sdc)
 
 $(FLOW)/synth.v: $(SUMS)/synth.sum
 	@mkdir -p $(LOGS)
@@ -112,6 +114,48 @@ $(SUMS)/congestion.sum: $(SUMS)/placed.sum FORCE
 $(FLOW)/congestion.odb: $(SUMS)/congestion.sum | $(FLOW)/placed.odb
 	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log
 
+# Clock tree, global route, detailed route and the closing ECO
+cts: $(FLOW)/cts.odb
+groute: $(FLOW)/groute.odb
+route: $(FLOW)/routed.odb
+final: $(FLOW)/final.odb
+
+$(SUMS)/cts.sum: $(SUMS)/placed.sum FORCE
+	$(call sum,$< flow/cts.tcl $(OPEN_FILES))
+
+$(FLOW)/cts.odb: $(SUMS)/cts.sum | $(FLOW)/placed.odb
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+$(SUMS)/groute.sum: $(SUMS)/cts.sum FORCE
+	$(call sum,$< flow/groute.tcl $(OPEN_FILES))
+
+$(FLOW)/groute.odb: $(SUMS)/groute.sum | $(FLOW)/cts.odb
+	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log
+
+$(SUMS)/routed.sum: $(SUMS)/groute.sum FORCE
+	$(call sum,$< flow/droute.tcl $(OPEN_FILES))
+
+$(FLOW)/routed.odb: $(SUMS)/routed.sum | $(FLOW)/groute.odb
+	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/droute.log
+
+$(SUMS)/final.sum: $(SUMS)/routed.sum FORCE
+	$(call sum,$< flow/eco.tcl $(OPEN_FILES))
+
+$(FLOW)/final.odb: $(SUMS)/final.sum | $(FLOW)/routed.odb
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
+# Clock insertion delay and skew at each corner, on the clock tree's database or the final one
+CLOCK_STAGE ?= final
+clock-report: $(FLOW)/$(CLOCK_STAGE).odb
+	@mkdir -p $(FLOW)/reports
+	for corner in slow fast; do \
+	  CORNERS=$$corner CLOCK_ODB=$(FLOW)/$(CLOCK_STAGE).odb CLOCK_REPORT=$(FLOW)/reports/clock_$(CLOCK_STAGE)_$$corner.rpt \
+	  CLOCK_SPEF=$(if $(filter final,$(CLOCK_STAGE)),$(BUILD)/views/hog_engine_$$corner.spef,estimate) \
+	  $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_$(CLOCK_STAGE)_$$corner.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/clock_$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
+	  cat $(FLOW)/reports/clock_$(CLOCK_STAGE)_$$corner.rpt; \
+	done
+
 # Checks
 $(SUMS)/report.sum: $(SUMS)/placed.sum FORCE
 	$(call sum,$< scripts/floorplan_report.py)
@@ -125,6 +169,31 @@ check-floorplan: $(FLOW)/floorplan.json
 early: $(FLOW)/placed.odb
 	signoff run signoff/hog.toml --early $(FLOW)/placed.odb
 
+# Own checks of the final design
+check-rf-nets: $(FLOW)/final.odb
+	@mkdir -p $(FLOW)/reports
+	openroad -python -no_init scripts/rf_net_length.py --odb $(FLOW)/final.odb --report $(FLOW)/reports/rf_net_length.txt
+
+scan-shift: $(FLOW)/final.odb
+	$(MAKE) gds
+	scripts/scan_shift.sh $(FLOW)/final.v $(BUILD)/scan_shift
+
+# Netlist of the placed design, for the scan checks in CI
+$(FLOW)/placed.v: $(SUMS)/placed.sum | $(FLOW)/placed.odb
+	openroad -no_init -exit -threads 1 <(echo "read_db $(FLOW)/placed.odb; write_verilog $@")
+
+stage-counts: $(FLOW)/final.odb
+	openroad -python -no_init scripts/stage_counts.py $(addprefix $(FLOW)/,floorplan.odb placed.odb cts.odb groute.odb routed.odb final.odb)
+
+power-sources: $(FLOW)/grid.odb
+	openroad -python -no_init scripts/power_sources.py --odb $(FLOW)/grid.odb --out signoff/hog.power.toml
+
+# The block from a clean checkout to GDS, its views, sign-off and every own check
+signoff:
+	scripts/signoff.sh
+
 # One Tcl script in the flow's environment: make tcl SCRIPT=path
 tcl:
 	$(OPENROAD) $(SCRIPT)
+
+include flow/views.mk

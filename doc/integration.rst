@@ -8,7 +8,8 @@ specification.
 Block views
 -----------
 
-``make handoff`` builds the views that the chip needs from the signed-off database:
+``make views`` builds the views that the chip needs from the final database into
+``build/views/``:
 
 .. list-table::
    :header-rows: 1
@@ -16,20 +17,28 @@ Block views
    * - View
      - File
    * - Layout
-     - ``build/handoff/hog_engine.gds``
-   * - Abstract
-     - ``build/handoff/hog_engine.lef``
+     - ``hog_engine.gds``
+   * - Abstract, with the TopMetal1 supply straps as pins
+     - ``hog_engine.lef``
    * - Timing, slow and fast
-     - ``build/handoff/hog_engine_slow.lib``, ``build/handoff/hog_engine_fast.lib``
-   * - Netlist
-     - ``build/handoff/hog_engine.v``
+     - ``hog_engine_slow.lib``, ``hog_engine_fast.lib``
+   * - Netlist, without fill cells
+     - ``hog_engine.v``
    * - Parasitics
-     - ``build/handoff/hog_engine_{slow,fast}.spef``
+     - ``hog_engine_slow.spef``, ``hog_engine_fast.spef``
    * - Constraints
-     - ``constraints/hog_func.sdc``, ``constraints/hog_shift.sdc``
+     - ``hog_func.sdc``, ``hog_shift.sdc``, ``hog_board.sdc``
 
 Each timing view is written in an OpenROAD session that loads only its own corner, so
-the fast view carries fast clock-to-output times.
+the fast view carries fast clock-to-output times. The views are written without the
+board's driving cell on the inputs, because the timing model would otherwise count it
+into every input arc. The kit's extraction rules hold one process corner, so both
+parasitics files are extracted at nominal RC. Sign-off extracts its own at the corners'
+RC.
+
+The mode SDC files source ``/opt/signoff/sdc.tcl``, which sets the port budgets against
+the mean clock arrival at the registers (``at_mean_arrival``). A chip flow that reads
+them needs that file or its own equivalent.
 
 Clock and reset
 ---------------

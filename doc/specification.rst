@@ -367,6 +367,15 @@ registers at the slow corner. The read data then has more time to reach its regi
 and hold at the macro inputs (up to 1.06 ns at the slow corner and 0.41 ns at the fast
 corner on data pins) needs fewer delay cells.
 
+The tree is built for the registers and clock gates alone, with leaf clusters of at
+most eight sinks under the kit's fanout limit. Each SRAM's clock pin is then driven by
+its own buffer beside the pin, fed from the ungated tree net whose arrival puts the
+macro 0.45 ns ahead of the mean arrival at its capture registers. The flow measures the
+advance after each connection and tries the next candidate net until it lies between
+0.35 and 0.55 ns. ``scripts/clock_report.tcl`` reports the insertion delay and skew of
+every sink at each corner and fails when an advance leaves 0.3 to 0.6 ns at the slow
+corner.
+
 ``rst_n`` passes through a two-stage synchronizer, and the synchronized reset drives the
 asynchronous reset pins of the flip-flops that have a reset. It changes only on a clock
 edge, so the reset is both asserted and released on a clock edge. An asynchronous
@@ -458,8 +467,21 @@ The band between the north and middle rows holds the input stage, rescaler, grad
 unit, cell accumulator and normalizer, with the pixel input on its west edge and the
 level output on its east edge. The band between the middle and south rows holds the
 register file and columns, centred under W, with the partial-sum unit along P0 and P1
-and the detection output at its east end. That band carries about 1.7 times the cell
-area of the north band, and the band heights are in that ratio.
+and the detection output at its east end. The plan expected the south band to carry
+about 1.7 times the cell area of the north band. Synthesis gave the front end more:
+0.46 mm2 of cells belong to the north band's units and 0.41 mm2 to the south band's
+(run r06), so the south band is 0.9 times the height of the north band (442 and 492 um).
+
+Each cell is given a band before global placement. Synthesis keeps a unit's name only
+on its registers, so every other cell joins the band of the nearest registers through
+its nets. The memory-test multiplexer goes south, beside its ports, and the reset
+synchronizer north, beside ``rst_n``. The placer counts a net across the middle row at
+its straight length, so after global placement the cells that lie beside the row's
+macros on the far side from their band are mirrored across the row, keeping their
+distance to it. Without that step the router took a net of the input stage whose pins
+were 290 um apart around the row through the channel, about 1.3 mm (run r06). Placement
+regions for the bands were tried and dropped, because the placer spread each unit along
+its band and the total wire length grew by 70%.
 
 The SRAMs block Metal1 to Metal4 over their whole area and Metal5 runs east and west,
 so no signal crosses a macro row from north to south. Everything that passes between

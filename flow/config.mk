@@ -40,6 +40,8 @@ export CORE_MARGIN = 10
 export MACRO_CHANNEL = 150
 export MACRO_GAP = 10
 export MACRO_KEEPOUT = 10
+# South band height over north band height, from the cell areas of the units in each band (run r06)
+export BAND_RATIO = 0.9
 export TIE_MAX_FANOUT = 8
 
 # Routing layers, for signals and for the grid

@@ -100,10 +100,12 @@ lassign [macro_size [dict get $macros w]] wide_width macro_height
 lassign [macro_size [dict get $macros l0]] narrow_width
 
 # Macro rows
-# The bands between the rows are set in the ratio of their cell areas: the south band holds the
-# register file, the columns and the partial sums, about 1.7 times the front end in the north band.
+# The band heights follow the cell areas of the units in each band. The front end, with the
+# normalizer's multipliers and the cell accumulator's adders, came out larger than planned, so the
+# south band is about 0.9 times the north band (BAND_RATIO).
 set band_space [expr {$core_height - 3 * $macro_height}]
-set south_band [expr {round($band_space * 1.7 / 2.7 / $row_height) * $row_height}]
+set ratio $::env(BAND_RATIO)
+set south_band [expr {round($band_space * $ratio / (1 + $ratio) / $row_height) * $row_height}]
 set south_row $core_bottom
 set middle_row [expr {$core_bottom + $macro_height + $south_band}]
 set north_row [expr {$core_top - $macro_height}]

@@ -5,9 +5,50 @@ read_db build/flow/global.odb
 source flow/constraints.tcl
 estimate_parasitics -placement
 
-# Port buffers
-# scan_en and test_mode are free in the flow constraints, so every input gets its buffer here.
-buffer_ports
+set block [ord::get_db_block]
+
+# Register-file read-port nets
+# The specification limits each net from a storage or read-address register to the operand registers
+# to 250 um of routed wire. These nets are found by tracing forward through the read logic, and are
+# buffered first at a tighter length while every other net is held.
+set frontier {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_register_file\.(gen_slice.*stored|entry_select|quad_select)} [$inst getName]]} {
+    lappend frontier [[$inst findITerm Q] getNet]
+  }
+}
+set read_nets {}
+while {[llength $frontier]} {
+  set net [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  if {$net eq "NULL" || [dict exists $read_nets [$net getName]]} {
+    continue
+  }
+  dict set read_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend frontier [$output getNet]
+      }
+    }
+  }
+}
+puts "Register-file read-port nets: [dict size $read_nets]"
+set held {}
+foreach net [$block getNets] {
+  if {![dict exists $read_nets [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+repair_design -max_wire_length 120
+foreach net $held {
+  $net setDoNotTouch 0
+}
 
 # Slew, capacitance, fanout and long wires
 repair_design

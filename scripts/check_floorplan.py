@@ -10,7 +10,8 @@ UTILIZATION = 56.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.01
-BAND_RATIO = 1.7
+DIE = (2131.68, 1530.90)
+BAND_RATIO = 0.9
 CHANNEL = 150.0
 EAST_GAP_MIN = 200.0
 CHAINS = 16
@@ -75,6 +76,8 @@ def main():
     for name, box in (("core", core), ("die", die)):
         aspect = (box[2] - box[0]) / (box[3] - box[1])
         check(abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE, f"{name} aspect {aspect:.3f} within 1% of {ASPECT:g}")
+    check(abs(die[2] - die[0] - DIE[0]) <= 0.01 and abs(die[3] - die[1] - DIE[1]) <= 0.01,
+          f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, the outline fixed at RTL freeze")
 
     # Macros: names, orientations, legality
     macros = {}
@@ -82,9 +85,9 @@ def main():
         match = re.fullmatch(r"u_mem_(\w+)\.u_sram", macro["name"])
         if match:
             macros[match.group(1)] = macro
-    check(sorted(macros) == sorted(ORIENTATIONS) and len(report["macros"]) == len(ORIENTATIONS),
-          "seven macros h0 h1 l0 l1 w p0 p1")
-    if failures:
+    named = sorted(macros) == sorted(ORIENTATIONS) and len(report["macros"]) == len(ORIENTATIONS)
+    check(named, "seven macros h0 h1 l0 l1 w p0 p1")
+    if not named:
         return
     for key, macro in macros.items():
         box = macro["box"]

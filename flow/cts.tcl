@@ -1,0 +1,196 @@
+# Clock tree for clk, SRAM clocks taken ahead of the register leaves, then setup and hold repair
+
+source flow/libraries.tcl
+read_db build/flow/placed.odb
+source flow/constraints.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock pins off the tree
+# The tree builder would balance the macros with the registers. Their clock pins are taken off here
+# and joined to the built tree at a point that is earlier by the planned advance.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm A_CLK]
+    dict set srams $inst [$pin getNet]
+    $pin disconnect
+  }
+}
+
+# Tree
+# The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold at most eight sinks. The tree's
+# nets get no wider spacing rule, because the incremental global route during repair stops on them
+# with an edge usage underflow (GRT-0229).
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latest arrival at a pin, named exactly, at the slow corner, in ns
+proc arrival {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    error "no pin $name"
+  }
+  sta::worst_slack_cmd max
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "no clock arrives at $name"
+  }
+  return [expr {[$path arrival] * 1e9}]
+}
+
+# Mean arrival at the read-data capture registers of one SRAM wrapper
+proc capture_arrival {wrapper} {
+  set total 0.0
+  set count 0
+  set pattern "^[string map {. \\.} $wrapper]"
+  append pattern {\.read_data\\?\[}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      set total [expr {$total + [arrival "[$inst getName]/CLK"]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no capture registers found for $wrapper"
+  }
+  return [expr {$total / $count}]
+}
+
+# Whether a buffer's input comes from the clock port through buffers only
+proc ungated {inst} {
+  while {1} {
+    set driver {}
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return [expr {[llength [[[$inst findITerm A] getNet] getBTerms]] > 0}]
+    }
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+}
+
+# Tap points: outputs of the tree's buffers ahead of every clock gate
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || ![sta::is_clock [sta::find_pin "[$inst getName]/X"]]
+      || ![ungated $inst]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  lassign [$output getAvgXY] found x y
+  lappend taps [list $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getName]]
+}
+puts "Clock tree: [llength $taps] buffered nets"
+
+# SRAM clock buffers
+# Each macro gets a buffer beside its clock pin, driven from the tree net whose arrival leaves the
+# macro 0.45 ns ahead of its capture registers at the slow corner, the middle of the planned
+# 0.3 to 0.6 ns. The buffer's own delay is first estimated and then corrected from the measurement.
+set advance_target 0.45
+set advance_window {0.35 0.55}
+dict for {sram old_net} $srams {
+  set name [$sram getName]
+  set wrapper [string range $name 0 [expr {[string last . $name] - 1}]]
+  set capture [capture_arrival $wrapper]
+  set pin [$sram findITerm A_CLK]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set pin_x [expr {double($pin_x) / $dbu}]
+  set pin_y [expr {double($pin_y) / $dbu}]
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "${wrapper}_clock_buffer"]
+  set buffer_net [odb::dbNet_create $block "${wrapper}_clock"]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm X] connect $buffer_net
+  $pin connect $buffer_net
+  set outline [$sram getBBox]
+  set side [expr {$pin_y * $dbu < ([$outline yMin] + [$outline yMax]) / 2 ? -12 : 4}]
+  $buffer setLocation [expr {round($pin_x * $dbu)}] [expr {round(($pin_y + $side) * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  global_connect
+
+  set buffer_delay 0.15
+  set tried {}
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    set wanted [expr {$capture - $advance_target - $buffer_delay}]
+    set best {}
+    foreach tap $taps {
+      lassign $tap net x y driver
+      if {$net in $tried} {
+        continue
+      }
+      set early [arrival "$driver/X"]
+      if {abs($early - $wanted) > 0.06} {
+        continue
+      }
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq {} || $distance < [lindex $best 1]} {
+        set best [list $net $distance $driver]
+      }
+    }
+    if {$best eq {}} {
+      error [format "no tree net near %.3f ns for %s" $wanted $name]
+    }
+    lassign $best net distance driver
+    lappend tried $net
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    estimate_parasitics -placement
+    set macro_clock [arrival "$name/A_CLK"]
+    set capture [capture_arrival $wrapper]
+    set advance [expr {$capture - $macro_clock}]
+    puts [format "%s: tap %s at %.0f um, macro clock %.3f ns, capture registers %.3f ns, advance %.3f ns" \
+      $name $driver $distance $macro_clock $capture $advance]
+    if {$advance >= [lindex $advance_window 0] && $advance <= [lindex $advance_window 1]} {
+      break
+    }
+    set buffer_delay [expr {$macro_clock - [arrival "$driver/X"]}]
+  }
+  if {$advance < [lindex $advance_window 0] || $advance > [lindex $advance_window 1]} {
+    error [format "%s: advance %.3f ns outside %.2f to %.2f ns" $name $advance {*}$advance_window]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+source flow/constraints.tcl
+estimate_parasitics -placement
+
+proc report_corners {stage} {
+  foreach corner $::env(CORNERS) {
+    puts [format "%s, corner %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $stage $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+}
+report_corners "Clock tree"
+report_clock_latency
+
+# Setup, then hold at both corners
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_corners "Repaired"
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay min -corner fast -group_path_count 10 -format end
+report_design_area
+
+global_connect
+write_db build/flow/cts.odb
