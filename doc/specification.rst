@@ -368,7 +368,9 @@ and hold at the macro inputs (up to 1.06 ns at the slow corner and 0.41 ns at th
 corner on data pins) needs fewer delay cells.
 
 The tree is built for the registers and clock gates alone, with leaf clusters of at
-most eight sinks under the kit's fanout limit. Each SRAM's clock pin is then driven by
+most eight sinks under the kit's fanout limit. The tree builder left three small gated
+trees with one buffer for 16 registers, so the flow splits any clock net with more than
+eight loads by position behind buffers of its own. Each SRAM's clock pin is then driven by
 its own buffer beside the pin, fed from the ungated tree net whose arrival puts the
 macro 0.45 ns ahead of the mean arrival at its capture registers. The flow measures the
 advance after each connection and tries the next candidate net until it lies between
@@ -472,16 +474,16 @@ about 1.7 times the cell area of the north band. Synthesis gave the front end mo
 0.46 mm2 of cells belong to the north band's units and 0.41 mm2 to the south band's
 (run r06), so the south band is 0.9 times the height of the north band (442 and 492 um).
 
-Each cell is given a band before global placement. Synthesis keeps a unit's name only
-on its registers, so every other cell joins the band of the nearest registers through
-its nets. The memory-test multiplexer goes south, beside its ports, and the reset
-synchronizer north, beside ``rst_n``. The placer counts a net across the middle row at
-its straight length, so after global placement the cells that lie beside the row's
-macros on the far side from their band are mirrored across the row, keeping their
-distance to it. Without that step the router took a net of the input stage whose pins
-were 290 um apart around the row through the channel, about 1.3 mm (run r06). Placement
-regions for the bands were tried and dropped, because the placer spread each unit along
-its band and the total wire length grew by 70%.
+The placer counts a net across the middle row at its straight length, although the
+router must take it around the row through the channel or the east gap. With bands too
+small for their logic the placer spills units across the row: at the planned ratio of
+1.7, 5,963 cells of front-end units sat south of L0, L1 and W, and a net of the input
+stage whose pins were 290 um apart was routed over about 1.3 mm (run r06). At the
+measured ratio of 0.9, 1,094 front-end cells and 362 back-end cells are left on the far
+side, and the repair on global-route parasitics buffers the nets that cross. Two ways
+of holding every cell in its band were tried and dropped (run r06). Placement regions
+spread each unit along its band and raised the total wire length by 70%, and mirroring
+the stray cells across the row after placement left paths of -1.7 ns at placement.
 
 The SRAMs block Metal1 to Metal4 over their whole area and Metal5 runs east and west,
 so no signal crosses a macro row from north to south. Everything that passes between

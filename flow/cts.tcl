@@ -26,6 +26,55 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# Clock nets over the fanout limit
+# The tree builder leaves some small gated trees with one buffer for 16 registers. Their loads are
+# split by position into groups of at most eight, each behind a buffer at the group's centre.
+set split 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getITermCount] <= 9} {
+    continue
+  }
+  set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {$pin eq "NULL" || ![sta::is_clock $pin]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set name "[$net getName]_split_$group"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member x y iterm
+      $iterm disconnect
+      $iterm connect $output
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
+  incr split
+}
+global_connect
+detailed_placement
+puts "Clock nets split under the fanout limit: $split"
 estimate_parasitics -placement
 
 # Latest arrival at a pin, named exactly, at the slow corner, in ns
@@ -79,7 +128,8 @@ proc ungated {inst} {
   }
 }
 
-# Tap points: outputs of the tree's buffers ahead of every clock gate
+# Tap points: outputs of the tree's buffers ahead of every clock gate, with room for one more load
+# under the fanout limit of 8
 set taps {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || ![sta::is_clock [sta::find_pin "[$inst getName]/X"]]
@@ -88,6 +138,9 @@ foreach inst [$block getInsts] {
   }
   set output [$inst findITerm X]
   set net [$output getNet]
+  if {$net eq "NULL" || [$net getITermCount] > 8} {
+    continue
+  }
   lassign [$output getAvgXY] found x y
   lappend taps [list $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getName]]
 }

@@ -102,4 +102,11 @@ report_checks -path_delay min -corner fast -group_path_count 20 -format end
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_design_area
 
+# SRAM read paths, from each macro's clock to its capture registers
+foreach memory {h0 h1 l0 l1 p0 p1 w} {
+  report_checks -path_delay max -corner slow -from [get_pins u_mem_$memory.u_sram/A_CLK] -format end
+}
+
 write_db build/flow/final.odb
+gui::set_display_controls "Nets/*" visible false
+save_image -width 1600 build/flow/final.png

@@ -26,12 +26,13 @@ estimate_parasitics -global_routing
 report_corners "Global route"
 
 # Repair on routed parasitics
-global_route -start_incremental
+# The design is routed again from the start afterwards. The incremental route took over an hour to
+# settle the nets that repair changed, where a full route takes about ten minutes.
 repair_design
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/reports/groute_repair_congestion.rpt
+global_route -verbose -congestion_iterations 30 -congestion_report_file build/flow/reports/groute_repair_congestion.rpt
 estimate_parasitics -global_routing
 report_corners "Repaired"
 

@@ -71,7 +71,8 @@ proc line {text} {
   puts $::report $text
 }
 line "Clock clk at corner $corner, parasitics $::env(CLOCK_SPEF)"
-line [format "%-9s %6s %9s %9s %9s %9s" sink count "min ns" "mean ns" "max ns" "skew ns"]
+# Insertion delays are late arrivals; the last column is the earliest early arrival, derates included.
+line [format "%-9s %6s %9s %9s %9s %9s %9s" sink count "min ns" "mean ns" "max ns" "skew ns" "early ns"]
 foreach kind {register gate sram} {
   if {![dict exists $groups $kind]} {
     lappend failures "no $kind sinks"
@@ -81,10 +82,10 @@ foreach kind {register gate sram} {
   set lates [lmap entry $entries {lindex $entry 1}]
   set earlies [lmap entry $entries {lindex $entry 0}]
   set mean [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
-  set lowest [tcl::mathfunc::min {*}$earlies]
+  set lowest [tcl::mathfunc::min {*}$lates]
   set highest [tcl::mathfunc::max {*}$lates]
-  line [format "%-9s %6d %9.3f %9.3f %9.3f %9.3f" $kind [llength $entries] $lowest $mean $highest \
-    [expr {$highest - $lowest}]]
+  line [format "%-9s %6d %9.3f %9.3f %9.3f %9.3f %9.3f" $kind [llength $entries] $lowest $mean $highest \
+    [expr {$highest - $lowest}] [tcl::mathfunc::min {*}$earlies]]
   dict set summary $kind [list $lowest $mean $highest]
 }
 if {[dict exists $summary register]} {

@@ -34,7 +34,7 @@ Closed: the specification and interface, the reference model, the full RTL at
 all passing, with 99% line and branch coverage and the mutant bars met), the
 constraints by mode, and the flow through placement and global route with repair. Open: the clock
 tree, timing repair on routed parasitics, detailed routing, GDS and every sign-off check
-that needs them; `signoff/pending` and `tb/pending` list each item with its reason.
+that needs them; `signoff/pending` lists each item with its reason.
 
 ## Layout of the repository
 
