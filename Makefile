@@ -127,10 +127,11 @@ $(FLOW)/cts.odb: $(SUMS)/cts.sum | $(FLOW)/placed.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
 $(SUMS)/groute.sum: $(SUMS)/cts.sum FORCE
-	$(call sum,$< flow/groute.tcl $(OPEN_FILES))
+	$(call sum,$< flow/groute.tcl flow/reroute.tcl $(OPEN_FILES))
 
 $(FLOW)/groute.odb: $(SUMS)/groute.sum | $(FLOW)/cts.odb
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log
+	$(OPENROAD) flow/reroute.tcl 2>&1 | tee $(LOGS)/reroute.log
 
 $(SUMS)/routed.sum: $(SUMS)/groute.sum FORCE
 	$(call sum,$< flow/droute.tcl $(OPEN_FILES))

@@ -69,6 +69,21 @@ Each check that the project writes was run once on a bad input and failed:
    * - Unit testbenches in ``tb/unit/``
      - Each has a run with a deliberately wrong expectation that must fail; the
        runners report an error when it passes
+   * - ``scripts/scan_shift.sh``
+     - ``tests/scan_shift_bad.sh`` makes three broken copies of a netlist (one chain
+       relinked to another's input, one cut, one flip-flop that does not shift) and
+       requires each to be rejected for its own reason; CI runs it on the placed netlist
+   * - ``scripts/rf_net_length.py``
+     - ``tests/rf_net_length_bad.sh`` routes the small block in
+       ``tests/cases/rf_net_length_long.*``, whose read net is 932 um long, and
+       requires the check to reject it routed and unrouted and to pass it under a
+       2,000 um limit; CI runs it
+   * - ``scripts/clock_report.tcl``
+     - The tree of run r06 before the fanout split, with three clock nets of 16 loads,
+       failed it
+   * - ``scripts/power_sources.py``
+     - ``make signoff`` compares its output with ``signoff/hog.power.toml``; not yet
+       run on a changed grid
 
 Mutants
 -------
@@ -98,5 +113,9 @@ coverage check, commit 8ffb5fd).
 Not covered yet
 ---------------
 
-``test_mode`` and scan shift are not simulated, nor is a reset during memory test.
-The scan shift simulation through every chain waits for the stitched final netlist.
+``test_mode`` is not simulated at the register-transfer level, nor is a reset during
+memory test. Scan shift through all 16 chains is simulated on gate-level netlists by
+``scripts/scan_shift.sh``: in CI on the placed netlist, and in ``make signoff`` on the
+final one. The simulation has no delays, so it shows the chains' connections and the
+clock gates' and reset bypass's behaviour in shift, not shift timing, which the shift
+mode's timing covers.

@@ -53,7 +53,7 @@ foreach net [$block getNets] {
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
     set name "[$net getName]_split_$group"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "${name}_buffer"]
     set output [odb::dbNet_create $block $name]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net

@@ -26,31 +26,10 @@ estimate_parasitics -global_routing
 report_corners "Global route"
 
 # Repair on routed parasitics
-# The design is routed again from the start afterwards. The incremental route took over an hour to
-# settle the nets that repair changed, where a full route takes about ten minutes.
+# Setup only: hold was met after the tree, and the few hold misses that routing adds are repaired
+# on extracted parasitics in the closing ECO. The repaired cells are legalized and the design routed
+# again in a session of its own, because in this session the router follows every cell that
+# legalization moves, and that had not ended after 15 minutes.
 repair_design
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
-detailed_placement
-global_route -verbose -congestion_iterations 30 -congestion_report_file build/flow/reports/groute_repair_congestion.rpt
-estimate_parasitics -global_routing
-report_corners "Repaired"
-
-# Antennas
-# Diodes go in where the router's estimate breaks a ratio, with a margin for the detailed route's detours.
-repair_antennas -iterations 5 -ratio_margin 20
-check_placement
-global_connect
-estimate_parasitics -global_routing
-report_corners "Antennas"
-report_checks -path_delay max -corner slow -group_path_count 20 -format end
-report_checks -path_delay min -corner fast -group_path_count 20 -format end
-report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 3
-report_design_area
-
-write_db build/flow/groute.odb
-
-# Congestion map
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -width 1600 build/flow/groute_congestion.png
+write_db build/flow/grepair.odb

@@ -68,3 +68,13 @@ Area is the standard-cell area placed in the core, macros excluded.
      - not run
      - 0.93
      - ``r05_multiplier_operands.rst``
+   * - r06
+     - the commit that adds r06
+     - Clock tree with repair; global route on a scratch copy
+     - +0.103 after the tree and repair (estimates); -4.73 on global-route parasitics before the bands were fixed
+     - 0 after the tree and repair
+     - +0.049 / +0.050
+     - 0 after 11 extra iterations (scratch)
+     - not run
+     - 1.05 (58,658 cells with the tree and hold buffers)
+     - ``r06_clock_tree_and_bands.rst``

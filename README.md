@@ -61,14 +61,26 @@ project writes no check of its own that the command makes.
 ## Building and testing
 
 `build/` may be a link to a scratch folder; the Makefile creates it when it is missing.
-Each stage runs again only when the content of its inputs changes.
+Each stage runs again only when the content of its inputs changes, and each saves its
+database in `build/flow/`.
 
     make synth          # ORFS synthesis
-    make place          # floorplan, scan swap, grid, global placement, repair, detailed placement
-    make congestion     # global route of the placed design and its overflow
-    make check-floorplan
-    make early          # signoff run --early on the placed database
+    make place          # floorplan, scan swap, grid, global placement and scan stitching, repair
+    make cts            # clock tree with the SRAM clock advance, setup and hold repair
+    make groute         # global route, repair on its parasitics, antenna repair
+    make route          # fill cells and detailed route
+    make final          # closing ECO on extracted parasitics, final.odb
+    make gds views      # GDS stream and the hand-off views in build/views
+    make signoff        # all of the above from a clean checkout, the own checks and signoff
     make frame          # full frame and its pyramid against the model, outside sign-off
+
+The own checks that `make signoff` runs after the flow are `make clock-report`
+(insertion delay and skew of every clock sink at both corners, and the SRAM clock
+advance), `make check-rf-nets` (routed length of every register-file read-port net),
+`make scan-shift` (shift through all 16 chains of the final netlist on Verilator and
+Icarus), `make stage-counts` (cells and area at each stage) and a comparison of the
+IR-drop feed points in `signoff/hog.power.toml` with those that
+`scripts/power_sources.py` writes from the grid.
 
 The test command, which `.ci/run` calls, is:
 
@@ -78,4 +90,6 @@ It runs the model self-test, checks that the committed vectors are what the gene
 writes, runs `signoff run signoff/hog.toml --only lock,design,bench,coverage,mutants`,
 the unit testbenches, the four-state reset simulation, the flow through detailed
 placement, the floorplan and scan check (and the same check on a bad input, which must
-fail), and the early sign-off run. Its last line counts the passed and failed steps.
+fail), the early sign-off run, the scan shift check on the placed netlist, and the scan
+and read-port checks on inputs that they must reject. Its last line counts the passed
+and failed steps.
