@@ -52,8 +52,11 @@ First review
      - serious
      - A 150 um channel for the configuration bus and a 250 um east gap for the
        memory-test bus and the register-file writes
-     - Run r03: no global-route overflow on any layer; ``scripts/check_floorplan.py``
-       in CI
+     - Run r03: no global-route overflow on any layer; run r06: units split across
+       the middle row cost 1.3 mm detours, fixed by the band ratio; run r07: no
+       overflow after the clock tree and repair, with the overflow table in its record
+       and ``scripts/crossing_nets.py`` for the nets that cross by gap on the routed
+       database; ``scripts/check_floorplan.py`` in CI
    * - R6
      - ``cells = 68000`` with the size check's factor of 1.5 allowed three times the
        specified size.
@@ -67,15 +70,17 @@ First review
      - Revised area and outline, tie cells shared by up to eight pins, south band 1.7
        times the north band
      - Runs r01 and r03: 0.87 mm2 of cells with scan and 54,188 placed cells, more
-       than this finding's estimate too
+       than this finding's estimate too; run r07: cells and area at every stage
+       (``make stage-counts``), 58,903 cells and 1.05 mm2 at global route
    * - R8
      - The SRAM read time was taken at the smallest slew and load; at 0.19 ns and 5 fF
        it is 6.48 ns, leaving about 1.0 ns to the capture register.
      - minor
      - Corrected budget; capture registers at the macro pins and the macro clock
        advance
-     - Run r03: 0.63 to 1.07 ns of slack on the SRAM read paths at placement; the routed
-       report follows with the first full run
+     - Run r03: 0.63 to 1.07 ns of slack on the SRAM read paths at placement; run r07:
+       the SRAM read paths from ``flow/eco.tcl`` on extracted parasitics, with the
+       clock advance measured by ``scripts/clock_report.tcl``
    * - R9
      - An asynchronous reset assertion clears ``pix_tready`` in mid-cycle, so the DMA
        counts a beat that the block dropped, and SRAM inputs move in their hold window.

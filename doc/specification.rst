@@ -443,6 +443,8 @@ Floorplan
 
 The die is a rectangle of 1.4:1, wider than tall, sized so that the standard cells and
 macros fill 56% of the core at the start of placement, with scan flip-flops in. The
+RTL is frozen as of run r07, and with it the outline: the die is 2,131.68 x 1,530.90 um
+(3.263 mm2) and the core 2,111.52 x 1,508.22 um, inside a margin of about 10 um. The
 SRAM macros are 0.91 mm2 (two 416.64 x 191.34 um and five 784.48 x 191.34 um). With
 about 0.72 mm2 of cells the core comes out near 2,020 x 1,440 um.
 

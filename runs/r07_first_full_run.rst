@@ -1,0 +1,101 @@
+r07: first run through the clock tree, global route and detailed route
+======================================================================
+
+This is the first run of the whole flow on the run r06 placement (band ratio 0.9, no
+regions), through ``make cts``, ``make groute`` and ``make route``. Global and detailed
+placement of this run were made in a scratch copy with six threads and copied into the
+build folder; every later stage ran from ``make`` with eight threads, and the detailed
+route with twelve.
+
+.. image:: r07_global_route.png
+
+Clock tree
+----------
+
+::
+
+    Clock nets split under the fanout limit: 3
+    u_mem_h0.u_sram: tap delaybuf_36_clk at 159 um, macro clock 2.808 ns, capture registers 3.225 ns, advance 0.417 ns
+    u_mem_p1.u_sram: tap delaybuf_60_clk at 100 um, macro clock 2.712 ns, capture registers 3.218 ns, advance 0.506 ns
+    Clock tree, corner slow: setup WNS -0.939 ns, TNS -12.810 ns, hold WNS -0.996 ns, TNS -174.167 ns
+    Repaired, corner slow: setup WNS 0.103 ns, TNS 0.000 ns, hold WNS 0.049 ns, TNS 0.000 ns
+    Repaired, corner fast: setup WNS 3.187 ns, TNS 0.000 ns, hold WNS 0.050 ns, TNS 0.000 ns
+
+``make clock-report CLOCK_STAGE=cts`` (placement estimates) passed at both corners:
+
+::
+
+    Clock clk at corner slow, parasitics estimate
+    sink       count    min ns   mean ns    max ns   skew ns  early ns
+    register    7798     2.985     3.275     3.470     0.485     2.701
+    gate         187     1.983     2.678     2.954     0.971     1.794
+    sram           7     2.714     2.831     2.963     0.249     2.455
+    Widest clock net drives 8 pins
+    clock_report slow: PASS, 0 failures
+
+Every SRAM is 0.40 to 0.51 ns ahead of its capture registers at the slow corner (0.17
+to 0.24 ns at the fast corner, which is only reported). The register skew of 0.49 ns
+comes from the gated branches: registers behind a clock gate arrive later than the
+ungated ones, and the tree builder balances them only coarsely.
+
+The scan shift check passed on the netlist of this database, with the tree's and the
+hold repair's buffers on the chain links:
+
+::
+
+    SCAN SHIFT PASS: 16 chains, 7798 scan flip-flops, longest 489, 240 buffers and 0 inverters on the links, simulated on verilator icarus
+
+Global route
+------------
+
+::
+
+    Global route, corner slow: setup WNS -0.818 ns, TNS -14.228 ns, hold WNS -0.127 ns, TNS -1.085 ns
+    Global route, corner fast: setup WNS 3.178 ns, TNS 0.000 ns, hold WNS -0.231 ns, TNS -4.334 ns
+        final |       0 |      54 |       20 |      0 |    16 |    +0.0% |    0.052 |        0.0 |   (setup repair)
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          207520         96003           46.26%             0 /  0 /  0
+    Metal3          365172        203152           55.63%             0 /  0 /  0
+    Metal4          511743        102148           19.96%             0 /  0 /  0
+    Metal5          617571        185789           30.08%             0 /  0 /  0
+    Total          1702006        587092           34.49%             0 /  0 /  0
+    [INFO GRT-0012] Found 223 antenna violations.
+    [INFO GRT-0015] Inserted 208 diodes.
+    Antennas, corner slow: setup WNS -0.062 ns, TNS -0.121 ns, hold WNS -0.174 ns, TNS -1.346 ns
+    Antennas, corner fast: setup WNS 3.173 ns, TNS 0.000 ns, hold WNS -0.323 ns, TNS -7.324 ns
+
+The bands removed the detours of run r06: before repair the slow corner reads
+-0.82 ns on global-route parasitics, against -4.73 ns there. The global route has no
+overflow on any layer (review finding R5). The two setup misses left are partial-sum
+write registers at -0.06 ns; hold misses come from the route's longer wires and are left
+for the closing ECO on extracted parasitics.
+
+Cells and area by stage
+-----------------------
+
+``make stage-counts`` (areas in um2, fill excluded from the total):
+
+::
+
+    kind                      floorplan             placed                cts             groute
+    flip-flops             7798  382015       7798  495455       7798  495455       7798  495467
+    clock gates             187    5768        187    5768        187    5768        187    5768
+    ties                    936    6793        934    6779        934    6779        934    6779
+    antenna diodes            0       0          0       0          0       0        212    1154
+    delay cells               0       0          0       0       1028   16787       1028   16787
+    buffers                   0       0       6895   57892       9640  156084       9673  156635
+    inverters              4771   27399       4771   27401       5066   29264       5066   29266
+    logic                 34005  338141      34005  338164      34005  338182      34005  338222
+      on clock nets           0       0          0       0       2697   97299       2697   97299
+    placed cells          47697  760116      54590  931459      58658 1048319      58903 1050079
+
+The floorplan column is the synthesized netlist before the scan swap. The specification's
+size of about 34,000 placed cells is missed by 73% at global route (review finding R7).
+The logic alone (34,005 cells) and the flip-flops (7,798) are already past it, and the
+clock tree adds 2,697 buffers and 97,000 um2, more than the plan's allowance for it.
+
+What is left
+------------
+
+This record is written while the detailed route runs; the results of the detailed
+route, the closing ECO, the GDS and the sign-off run are added below as they come.

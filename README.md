@@ -7,34 +7,44 @@ and scores every 64 x 128 window with a linear SVM, reporting the windows that c
 programmed threshold. The block `hog` (top module `hog_engine`) is hardened flat in
 IHP SG13G2 at 117.5 MHz with seven SRAM macros.
 
-![Placed layout, run r03](doc/hog_layout.png)
+![Layout after global route, run r07](doc/hog_layout.png)
 
-Runs are listed in `runs/runs.rst`; run r05 is that of the commit that adds its record.
+Runs are listed in `runs/runs.rst`; each run is that of the commit that adds its record.
 
-The design is placed but not yet routed, and it is not signed off.
+The design is routed through global route and detailed route by `make`, and it is not
+signed off: no sign-off run of the final database has been made yet. `signoff/pending`
+lists every open item with its figure and cause.
+
+## RTL freeze
+
+The RTL is frozen as of run r07. The die is 2,131.68 x 1,530.90 um (3.263 mm2), with a
+core of 2,111.52 x 1,508.22 um that a starting utilization of 56% gives for the frozen
+netlist with its scan flip-flops. `scripts/check_floorplan.py` holds the die to that
+outline. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock, slow corner with OCV | 8.51 ns | setup WNS +0.144 ns at placement; -0.086 ns on global-route parasitics after repair, ideal clocks | r05 |
-| Hold, fast and slow | no violation | -0.280 / -0.675 ns, before the clock tree and hold repair | r05 |
+| Clock, slow corner with OCV | 8.51 ns | setup WNS +0.103 ns after the clock tree (estimates); -0.062 ns on two endpoints at global route | r07 |
+| Hold, fast and slow | no violation | +0.050 / +0.049 ns after the clock tree; -0.323 / -0.174 ns at global route, left for the ECO | r07 |
 | Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload`, 8ffb5fd |
 | Frame and pyramid | within 33.3 ms | 30.85 ms | `make frame`, 8ffb5fd |
-| Placed standard cells | about 34,000 | 54,450 before the clock tree | r05 |
-| Starting utilization, outline | 56%, 1.4:1 | 55.9%, core 2,109 x 1,508 um | r03, 8ffb5fd |
-| Scan | 16 chains of at most 500 | 16 chains of 487 to 488 | r05 |
-| Global-route overflow | none | 0 on every layer | r05 |
+| Placed standard cells | about 34,000 | 58,903 at global route | r07 |
+| Starting utilization, outline | 56%, 1.4:1 | 56.0%, die 2,131.68 x 1,530.90 um | r07 |
+| Scan | 16 chains of at most 500 | 16 chains of 487 to 489; shift passes on the clock-tree netlist | r07 |
+| SRAM clock advance | 0.3 to 0.6 ns at the slow corner | 0.40 to 0.51 ns (estimates) | r07 |
+| Global-route overflow | none | 0 on every layer | r07 |
 | Static IR drop | 3% per rail | not measured | |
-| Register-file read-port nets | at most 250 um | not measured (no routing) | |
-| Sign-off | SIGNOFF PASS | open: no routed database | |
+| Register-file read-port nets | at most 250 um | not measured yet on the routed design | |
+| Sign-off | SIGNOFF PASS | not run on a final database | |
 
 Closed: the specification and interface, the reference model, the full RTL at
 `COLUMNS = 4`, the testbench (nine runs that compare every output beat with the model,
 all passing, with 99% line and branch coverage and the mutant bars met), the
-constraints by mode, and the flow through placement and global route with repair. Open: the clock
-tree, timing repair on routed parasitics, detailed routing, GDS and every sign-off check
-that needs them; `signoff/pending` lists each item with its reason.
+constraints by mode, and the flow stages from synthesis to GDS and the hand-off views.
+Open: timing closure on routed parasitics, the closing ECO, the first sign-off run of
+the final database, and the specification's cell count.
 
 ## Layout of the repository
 
@@ -47,7 +57,7 @@ that needs them; `signoff/pending` lists each item with its reason.
 | `tests/` | model self-test; `tests/cases/` holds the generated vectors |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's SDC |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages |
-| `scripts/` | own checks: floorplan and scan targets, four-state reset simulation, CI driver |
+| `scripts/` | own checks: floorplan and scan targets, scan shift, read-port nets, clock report, four-state reset simulation; CI and sign-off drivers |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
 | `runs/` | table of runs and a record of each run that decided something |
 
