@@ -21,7 +21,7 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 OPEN_FILES = flow/libraries.tcl flow/constraints.tcl flow/config.mk $(CONSTRAINTS)
 
 .PHONY: all ci frame tcl synth floorplan scan grid global place congestion cts groute route final clock-report \
-  check-floorplan early check-rf-nets scan-shift stage-counts power-sources signoff FORCE
+  check-floorplan early check-rf-nets scan-shift crossing-nets stage-counts power-sources signoff FORCE
 
 all: place check-floorplan early
 
@@ -182,6 +182,9 @@ scan-shift: $(FLOW)/final.odb
 # Netlist of the placed design, for the scan checks in CI
 $(FLOW)/placed.v: $(SUMS)/placed.sum | $(FLOW)/placed.odb
 	openroad -no_init -exit -threads 1 <(echo "read_db $(FLOW)/placed.odb; write_verilog $@")
+
+crossing-nets: $(FLOW)/groute.odb
+	openroad -python -no_init scripts/crossing_nets.py --odb $(FLOW)/groute.odb
 
 stage-counts: $(FLOW)/final.odb
 	openroad -python -no_init scripts/stage_counts.py $(addprefix $(FLOW)/,floorplan.odb placed.odb cts.odb groute.odb routed.odb final.odb)

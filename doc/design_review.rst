@@ -54,9 +54,9 @@ First review
        memory-test bus and the register-file writes
      - Run r03: no global-route overflow on any layer; run r06: units split across
        the middle row cost 1.3 mm detours, fixed by the band ratio; run r07: no
-       overflow after the clock tree and repair, with the overflow table in its record
-       and ``scripts/crossing_nets.py`` for the nets that cross by gap on the routed
-       database; ``scripts/check_floorplan.py`` in CI
+       overflow after the clock tree and repair, with the overflow table in its record,
+       and 303 nets through the channel and 156 through the east gap by
+       ``scripts/crossing_nets.py``; ``scripts/check_floorplan.py`` in CI
    * - R6
      - ``cells = 68000`` with the size check's factor of 1.5 allowed three times the
        specified size.
@@ -79,8 +79,9 @@ First review
      - Corrected budget; capture registers at the macro pins and the macro clock
        advance
      - Run r03: 0.63 to 1.07 ns of slack on the SRAM read paths at placement; run r07:
-       the SRAM read paths from ``flow/eco.tcl`` on extracted parasitics, with the
-       clock advance measured by ``scripts/clock_report.tcl``
+       clock advance of 0.40 to 0.51 ns measured by ``scripts/clock_report.tcl``;
+       ``flow/eco.tcl`` reports the SRAM read paths on extracted parasitics, which
+       run r07 did not reach because its ECO crashed
    * - R9
      - An asynchronous reset assertion clears ``pix_tready`` in mid-cycle, so the DMA
        counts a beat that the block dropped, and SRAM inputs move in their hold window.

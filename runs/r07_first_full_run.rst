@@ -94,8 +94,110 @@ size of about 34,000 placed cells is missed by 73% at global route (review findi
 The logic alone (34,005 cells) and the flip-flops (7,798) are already past it, and the
 clock tree adds 2,697 buffers and 97,000 um2, more than the plan's allowance for it.
 
-What is left
-------------
+Nets across the middle row
+--------------------------
 
-This record is written while the detailed route runs; the results of the detailed
-route, the closing ECO, the GDS and the sign-off run are added below as they come.
+``scripts/crossing_nets.py`` on the global-route guides of ``groute.odb``:
+
+::
+
+    Middle row at y = 740.6 um
+    gap                         width um   nets
+    between L0 and L1               10.0     16
+    channel between L1 and W       150.0    303
+    east gap                       333.8    156
+
+The channel carries four times the plan's 75 nets and the east gap fewer than its 255,
+without overflow in either. The script counts a net once for each gap whose guides
+cross the row's centre line.
+
+Detailed route
+--------------
+
+``make route`` (twelve threads) placed fill cells, routed, and repaired antennas in two
+more rounds:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 29 net violations.        (first detailed route)
+    [INFO GRT-0015] Inserted 42 diodes.
+    [INFO ANT-0002] Found 1 net violations.         (second)
+    [INFO ANT-0002] Found 0 net violations.         (third)
+    Design area 1960264 um^2 62% utilization.
+
+The routed database has 58,946 cells without fill, 255 of them antenna diodes, and the
+router's own check finds no violation. It took 33 minutes.
+
+``scripts/rf_net_length.py`` on ``routed.odb``:
+
+::
+
+    rf_net_length: FAIL, 6484 read-port nets, longest 317.31 um, 9 over the limit of 250 um
+    317.31  u_register_file.gen_slice[4].gen_entry[0].gen_quad[3].stored
+    288.62  net14501  (from place14501/X)
+
+At placement 167 nets were over the limit on their pin boxes alone; the buffering at
+120 um leaves nine. Eight are buffered nets with several loads, whose total routed
+wire exceeds 250 um although each branch is short, and one is a storage flip-flop whose
+output also runs to the next flip-flop of its scan chain.
+
+Closing ECO
+-----------
+
+``flow/eco.tcl`` extracted the routed database with the kit's rules (one nominal
+corner) and timed it:
+
+::
+
+    Routed, corner slow: setup WNS -0.830 ns, TNS -9.192 ns, hold WNS -0.237 ns, TNS -1.388 ns
+    Routed, corner fast: setup WNS 3.270 ns, TNS 0.000 ns, hold WNS -0.239 ns, TNS -3.243 ns
+    [INFO RSZ-0094] Found 40 endpoints with setup violations.
+       0* | ... |   -0.830 |  -4.6 |  -9.2 |  40 | u_input.u_height_gate.u_cell/GATE
+    Signal 11 received
+
+The repair round crashed in ``repair_timing`` after ``global_route -start_incremental``
+on the database read from disk, so there is no ``final.odb``, no GDS and no sign-off run
+of this design yet. The worst endpoint is the enable of a clock gate, whose clock
+arrives about 0.6 ns before the registers that it clocks.
+
+Violations by class
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Count
+     - Worst
+   * - Setup, slow corner, extracted
+     - 40 endpoints
+     - -0.830 ns
+   * - Hold, slow and fast, extracted
+     - misses at both corners (TNS -1.39 and -3.24 ns)
+     - -0.239 ns
+   * - Router design rules
+     - 0
+     -
+   * - Antenna (check_antennas)
+     - 0
+     -
+   * - Read-port nets over 250 um
+     - 9 of 6,484
+     - 317 um
+   * - Placed cells over the specification's size
+     - 58,946 against about 34,000
+     -
+
+What will be fixed first
+------------------------
+
+#. The ECO: repair without the incremental global route (resize and insert on
+   extracted parasitics, legalize with the other cells locked, delete the wires of the
+   touched nets and route them again in detailed routing only), then fill, GDS and the
+   first whole sign-off run.
+#. Clock-gate enables: the gate's clock pin is a sink high in the tree, so its enable
+   loses the gated branch's delay. The tree can take the gates' clock pins later, or the
+   enable logic can be sized first.
+#. Read-port nets: split buffered nets by their total length, not their longest
+   branch, and keep register-file flip-flops out of long scan links.

@@ -78,3 +78,13 @@ Area is the standard-cell area placed in the core, macros excluded.
      - not run
      - 1.05 (58,658 cells with the tree and hold buffers)
      - ``r06_clock_tree_and_bands.rst``
+   * - r07
+     - the commit that adds r07
+     - Detailed route; the closing ECO crashed
+     - +0.103 after the tree; -0.062 at global route; -0.830 extracted after detailed route
+     - 0 after the tree; -9.19 extracted
+     - +0.049 / +0.050 after the tree; -0.237 / -0.239 extracted
+     - 0
+     - 0 (router), 0 antenna
+     - 1.05 (58,946 cells, fill excluded)
+     - ``r07_first_full_run.rst``

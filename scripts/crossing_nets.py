@@ -1,5 +1,5 @@
-# Nets that cross the middle macro row, by gap, on a detailed-routed database.
-# Usage: openroad -python -no_init scripts/crossing_nets.py --odb build/flow/final.odb
+# Nets whose global-route guides cross the middle macro row, by gap.
+# Usage: openroad -python -no_init scripts/crossing_nets.py --odb build/flow/groute.odb
 import argparse
 import sys
 
@@ -37,23 +37,21 @@ unrouted = 0
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND"):
         continue
-    wire = net.getWire()
-    if wire is None:
+    guides = net.getGuides()
+    if not guides:
         if net.getITermCount() + net.getBTermCount() > 1:
             unrouted += 1
         continue
-    shapes = odb.dbWireShapeItr()
-    shape = odb.dbShape()
-    shapes.begin(wire)
-    while shapes.next(shape):
-        if shape.isVia() or not shape.yMin() <= middle <= shape.yMax():
+    for guide in guides:
+        box = guide.getBox()
+        if not box.yMin() <= middle <= box.yMax():
             continue
-        center = (shape.xMin() + shape.xMax()) // 2
+        center = (box.xMin() + box.xMax()) // 2
         for gap, (left, right) in gaps.items():
             if left <= center <= right:
                 crossings[gap].add(net.getName())
 if unrouted:
-    sys.exit(f"{unrouted} nets have no routed wire")
+    sys.exit(f"{unrouted} nets have no global-route guides")
 
 print(f"Middle row at y = {middle / dbu:.1f} um")
 print(f"{'gap':<26} {'width um':>9} {'nets':>6}")

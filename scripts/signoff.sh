@@ -32,6 +32,7 @@ step views make gds views NUM_CORES="$cores"
 step power-sources bash -c 'openroad -python -no_init scripts/power_sources.py --odb build/flow/grid.odb \
   --out build/hog.power.toml && cmp build/hog.power.toml signoff/hog.power.toml'
 step stage-counts make stage-counts
+step crossing-nets make crossing-nets
 step clock-report make clock-report CLOCK_STAGE=final NUM_CORES="$cores"
 step rf-net-length make check-rf-nets
 step scan-shift make scan-shift

@@ -11,8 +11,9 @@ IHP SG13G2 at 117.5 MHz with seven SRAM macros.
 
 Runs are listed in `runs/runs.rst`; each run is that of the commit that adds its record.
 
-The design is routed through global route and detailed route by `make`, and it is not
-signed off: no sign-off run of the final database has been made yet. `signoff/pending`
+The design is routed by `make route` with no router or antenna violation, and it is not
+signed off: the closing ECO crashed on the routed database (run r07), so there is no
+final database, GDS or sign-off run yet. `signoff/pending`
 lists every open item with its figure and cause.
 
 ## RTL freeze
@@ -26,17 +27,18 @@ outline. A later RTL change needs a reason from a report, a review or a failing 
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock, slow corner with OCV | 8.51 ns | setup WNS +0.103 ns after the clock tree (estimates); -0.062 ns on two endpoints at global route | r07 |
-| Hold, fast and slow | no violation | +0.050 / +0.049 ns after the clock tree; -0.323 / -0.174 ns at global route, left for the ECO | r07 |
+| Clock, slow corner | 8.51 ns | setup WNS -0.830 ns on 40 endpoints after detailed route (flow extraction, nominal RC); not signed off | r07 |
+| Hold, fast and slow | no violation | -0.239 / -0.237 ns after detailed route (flow extraction) | r07 |
 | Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload`, 8ffb5fd |
 | Frame and pyramid | within 33.3 ms | 30.85 ms | `make frame`, 8ffb5fd |
-| Placed standard cells | about 34,000 | 58,903 at global route | r07 |
+| Placed standard cells | about 34,000 | 58,946 after detailed route, fill excluded | r07 |
 | Starting utilization, outline | 56%, 1.4:1 | 56.0%, die 2,131.68 x 1,530.90 um | r07 |
 | Scan | 16 chains of at most 500 | 16 chains of 487 to 489; shift passes on the clock-tree netlist | r07 |
 | SRAM clock advance | 0.3 to 0.6 ns at the slow corner | 0.40 to 0.51 ns (estimates) | r07 |
 | Global-route overflow | none | 0 on every layer | r07 |
+| Detailed route | no violation | 0 router violations, 0 antenna violations | r07 |
 | Static IR drop | 3% per rail | not measured | |
-| Register-file read-port nets | at most 250 um | not measured yet on the routed design | |
+| Register-file read-port nets | at most 250 um | 9 of 6,484 over, longest 317 um | r07 |
 | Sign-off | SIGNOFF PASS | not run on a final database | |
 
 Closed: the specification and interface, the reference model, the full RTL at
@@ -88,7 +90,7 @@ The own checks that `make signoff` runs after the flow are `make clock-report`
 (insertion delay and skew of every clock sink at both corners, and the SRAM clock
 advance), `make check-rf-nets` (routed length of every register-file read-port net),
 `make scan-shift` (shift through all 16 chains of the final netlist on Verilator and
-Icarus), `make stage-counts` (cells and area at each stage) and a comparison of the
+Icarus), `make stage-counts` (cells and area at each stage), `make crossing-nets` (nets that cross the middle macro row, by gap) and a comparison of the
 IR-drop feed points in `signoff/hog.power.toml` with those that
 `scripts/power_sources.py` writes from the grid.
 
