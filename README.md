@@ -13,8 +13,8 @@ Runs are listed in `runs/runs.rst`; each run is that of the commit that adds its
 
 The design is routed by `make route` with no router or antenna violation, and it is not
 signed off: the closing ECO crashed on the routed database (run r07), so there is no
-final database, GDS or sign-off run yet. `signoff/pending`
-lists every open item with its figure and cause.
+final database, GDS or sign-off run yet. `signoff/pending` lists every open item with
+its figure and cause.
 
 ## RTL freeze
 
@@ -44,9 +44,10 @@ outline. A later RTL change needs a reason from a report, a review or a failing 
 Closed: the specification and interface, the reference model, the full RTL at
 `COLUMNS = 4`, the testbench (nine runs that compare every output beat with the model,
 all passing, with 99% line and branch coverage and the mutant bars met), the
-constraints by mode, and the flow stages from synthesis to GDS and the hand-off views.
-Open: timing closure on routed parasitics, the closing ECO, the first sign-off run of
-the final database, and the specification's cell count.
+constraints by mode, and the flow stages from synthesis through detailed route. The GDS
+and hand-off view stages have run only on the placed database. Open: timing closure on
+routed parasitics, the closing ECO, the first sign-off run of the final database, and
+the specification's cell count.
 
 ## Layout of the repository
 
