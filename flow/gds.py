@@ -13,12 +13,17 @@ import klayout.db as kdb
 # warning of the stream fails it. The one exception is the SRAMs' empty placeholder cells, which
 # def2stream.py lists when they match the platform's GDS_ALLOW_EMPTY.
 PLACEHOLDER = re.compile(r"^\[WARNING\] LEF Cell '(\S+)' ignored\. Matches GDS_ALLOW_EMPTY\.$")
+# The router's stubs at the SRAM pins end in segments shorter than half the wire width, which
+# KLayout joins into one shape with a warning. The shapes are written, so those lines are counted
+# and printed but do not fail the stream.
+JOINED = re.compile(r"^Warning: Joining path \(or parts of it\) because of short-edged begin or end segments")
 TROUBLE = re.compile(r"warning|error|exception|not found|invalid|missing", re.IGNORECASE)
 KEYWORDS = {"NEW", "RECT", "VIRTUAL", "MASK", "DO", "BY", "STEP"}
 
 
 def read_log(path, allow_empty):
     problems = []
+    joined = 0
     with open(path) as log:
         lines = log.read().splitlines()
     if not any(line.startswith("[INFO] No orphan cells") for line in lines):
@@ -27,9 +32,12 @@ def read_log(path, allow_empty):
         placeholder = PLACEHOLDER.match(line)
         if placeholder and allow_empty and re.match(allow_empty, placeholder.group(1)):
             continue
+        if JOINED.match(line):
+            joined += 1
+            continue
         if TROUBLE.search(line):
             problems.append(f"{path}: {line}")
-    return problems
+    return problems, joined
 
 
 def def_statements(path):
@@ -76,21 +84,26 @@ def count_vias(statement, known, counts, unknown):
             index += 1
             continue
         index += 1
-        token = statement[index]
-        if token == "MASK":
-            index += 2
-            if index >= len(statement):
-                break
+
+        # A point may carry a stack of vias, one name after the other
+        while index < len(statement):
             token = statement[index]
-        if token in KEYWORDS or token[0] in "(+;":
-            continue
-        placements = 1
-        if index + 4 < len(statement) and statement[index + 1] == "DO":
-            placements = int(statement[index + 2]) * int(statement[index + 4])
-        if token not in known:
-            unknown.add(token)
-        counts[token] += placements
-        index += 1
+            if token == "MASK":
+                index += 2
+                if index >= len(statement):
+                    return
+                token = statement[index]
+            if token in KEYWORDS or token[0] in "(+;":
+                break
+            placements = 1
+            step = 1
+            if index + 4 < len(statement) and statement[index + 1] == "DO":
+                placements = int(statement[index + 2]) * int(statement[index + 4])
+                step = 8
+            if token not in known:
+                unknown.add(token)
+            counts[token] += placements
+            index += step
 
 
 def main():
@@ -103,7 +116,7 @@ def main():
     args = parser.parse_args()
 
     allow_empty = os.environ.get("GDS_ALLOW_EMPTY", "")
-    problems = read_log(args.log, allow_empty)
+    problems, joined = read_log(args.log, allow_empty)
 
     # Database side
     # The DEF's VIAS section comes ahead of its nets.
@@ -154,7 +167,7 @@ def main():
     cells = sum(masters.values())
     placements = sum(vias.values())
     print(f"{args.gds}: {cells} cells of {len(masters)} masters, {placements} vias of {len(vias)} kinds, "
-          f"{layout.cells()} cells in the library")
+          f"{layout.cells()} cells in the library, {joined} paths joined by the stream")
     for problem in problems[:50]:
         print(f"ERROR {problem}")
     if len(problems) > 50:

@@ -27,6 +27,7 @@ step() {
 # Flow to GDS and the hand-off views
 step flow make final NUM_CORES="$cores"
 step views make gds views NUM_CORES="$cores"
+step gds-check-bad-input tests/gds_check_bad.sh build/tests/gds_check
 
 # Own checks of the layout
 step power-sources bash -c 'openroad -python -no_init scripts/power_sources.py --odb build/flow/grid.odb \
