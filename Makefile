@@ -17,7 +17,8 @@ FLOW = $(BUILD)/flow
 SUMS = $(FLOW)/sums
 LOGS = $(FLOW)/logs
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
-CONSTRAINTS = $(wildcard constraints/*.sdc)
+# The SDC files that the flow reads, through constraints/hog_flow.sdc
+CONSTRAINTS = constraints/hog_flow.sdc constraints/hog_func.sdc constraints/hog_board.sdc
 OPEN_FILES = flow/libraries.tcl flow/constraints.tcl flow/config.mk $(CONSTRAINTS)
 
 .PHONY: all ci frame tcl synth floorplan scan grid global place congestion cts groute route final clock-report \
@@ -140,7 +141,7 @@ $(FLOW)/routed.odb: $(SUMS)/routed.sum | $(FLOW)/groute.odb
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/droute.log
 
 $(SUMS)/final.sum: $(SUMS)/routed.sum FORCE
-	$(call sum,$< flow/eco.tcl $(OPEN_FILES))
+	$(call sum,$< flow/eco.tcl flow/extraction.tcl $(OPEN_FILES))
 
 $(FLOW)/final.odb: $(SUMS)/final.sum | $(FLOW)/routed.odb
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log

@@ -13,6 +13,12 @@ set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] hog_board.sdc]
 
+# Reset synchronizer input
+# In shift the first stage loads its scan input, since its next state is (SCE*SCD)+(SCE'*D) and
+# scan_en holds SCE at 1, so rst_n at its D pin is never captured. As in function mode, rst_n stays
+# asynchronous there, and the hold check on that pin is dropped.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset_sync.stage1$_DFF_P_/D}]
+
 # Port budgets count from the mean clock arrival at the registers
 set outside [at_mean_arrival clk]
 

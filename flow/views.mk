@@ -80,7 +80,7 @@ VIEW_LIBS_fast = $(FAST_LIB_FILES)
 .SECONDARY: $(foreach corner,$(CORNERS),$(VIEW_SUMS)/views_$(corner).sum)
 
 $(VIEW_SUMS)/views_%.sum: $(VIEW_SUMS)/final_odb.sum FORCE
-	$(call sum,$< flow/views_timing.tcl $(VIEW_SDC) $(VIEW_LIBS_$*) $(RCX_RULES) $(PLATFORM_DIR)/setRC.tcl)
+	$(call sum,$< flow/views_timing.tcl flow/extraction.tcl $(VIEW_SDC) $(VIEW_LIBS_$*) $(RCX_RULES) $(PLATFORM_DIR)/setRC.tcl)
 
 $(VIEWS)/$(DESIGN_NAME)_%.lib $(VIEWS)/$(DESIGN_NAME)_%.spef: $(VIEW_SUMS)/views_%.sum
 	@mkdir -p $(@D) $(VIEW_LOGS)

@@ -21,10 +21,10 @@ if {$::env(VIEW_PARASITICS) eq "extracted"} {
   if {!$routed} {
     error "$::env(VIEW_ODB) has no routed signal net to extract"
   }
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(VIEW_SPEF)
-  read_spef $::env(VIEW_SPEF)
+  source flow/extraction.tcl
+  set nominal [file rootname $::env(VIEW_SPEF)]_nominal.spef
+  extract_corners $nominal [list $corner $::env(VIEW_SPEF)]
+  file delete $nominal
   set ::clock_tree_built 1
 } elseif {$::env(VIEW_PARASITICS) eq "placement"} {
   source $::env(PLATFORM_DIR)/setRC.tcl

@@ -8,6 +8,12 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# The kit's extra DRC rules are left out, as at a release over 10,000 cells. On this die they ran for
+# over an hour in run r08, and what they found there (minimum area on Metal2 to Metal4) the router
+# check reports as well.
+[decks]
+extra_rules = false
+
 # Modes: function with scan off, scan shift with the reset synchronizer bypassed
 [[mode]]
 name = "func"
@@ -30,6 +36,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow stitches the scan chains after global placement; scan_in drives nothing and scan_out is tied low in the RTL"
+
+# Record bits that the interface holds at 0
+[[allow]]
+what = "constant_output"
+names = ["det_tdata[15]", "det_tdata[19]", "det_tdata[20]", "det_tdata[21]", "det_tdata[22]", "det_tdata[23]", "det_tdata[24]", "det_tdata[25]", "det_tdata[26]", "det_tdata[27]", "det_tdata[28]", "det_tdata[29]", "det_tdata[30]", "det_tdata[31]", "det_tdata[60]", "det_tdata[61]", "det_tdata[62]"]
+reason = "reserved bits of the detection and end-of-level records are 0 by the interface, and the window row has seven bits, so bit 15 is 0 too"
+
+# Registers that synthesis removed
+[[retimed]]
+registers = ["u_cell_accumulator.job_weight[0]", "u_cell_accumulator.row_weight[0]", "u_gradient.u_cordic.last_z[3]", "u_gradient.u_cordic.last_z[2]", "u_gradient.u_cordic.last_z[1]", "u_gradient.u_cordic.last_z[0]", "u_gradient.cordic_angle[3]", "u_gradient.cordic_angle[2]", "u_gradient.cordic_angle[1]", "u_gradient.cordic_angle[0]", "u_gradient.u_cordic.gen_rotation[8].previous_z[0]", "u_gradient.u_cordic.gen_rotation[7].previous_z[0]", "u_gradient.u_cordic.gen_rotation[6].previous_z[0]", "u_gradient.u_cordic.gen_rotation[5].previous_z[0]", "u_gradient.u_cordic.gen_rotation[4].previous_z[2]", "u_gradient.u_cordic.gen_rotation[3].previous_z[2]", "u_gradient.u_cordic.gen_rotation[2].previous_z[6]"]
+reason = "synthesis removed these register bits, which hold a constant or are never read; the registers that they feed rest on the random runs"
 
 # Reset
 [[crossing]]

@@ -1,5 +1,5 @@
 #!/bin/bash
-# flow/gds.py on the streamed final GDS, then on a DEF with one via of a stack taken out and on a
+# flow/gds.py on the streamed final GDS, then on a DEF with one via taken out and on a
 # stream log with a missing LEF. Exits 0 only when the good input passes and both bad ones fail.
 set -u
 
@@ -52,13 +52,13 @@ expect() {
 # Good input
 expect streamed 0 "vias of" "$flow/final.def" "$flow/logs/stream.log"
 
-# The second via of the first stack in the DEF's nets is dropped, so the GDS has one more
-stack=$(awk '/^NETS/ {nets = 1} nets && match($0, /\) Via[0-9]_[A-Z]+ Via[0-9]_[A-Z]+/) {print NR; exit}' "$flow/final.def")
-if [ -z "$stack" ]; then
-  echo "gds_check_bad: no stacked via found in $flow/final.def"
+# One via placement is dropped from the DEF's nets, so the GDS has one more
+line=$(awk '/^NETS/ {nets = 1} nets && /\) Via[0-9]_[A-Z]+/ {print NR; exit}' "$flow/final.def")
+if [ -z "$line" ]; then
+  echo "gds_check_bad: no via found in the nets of $flow/final.def"
   exit 1
 fi
-sed -E "${stack}s/\) (Via[0-9]_[A-Z]+) Via[0-9]_[A-Z]+/) \1/" "$flow/final.def" > "$work/missing_via.def"
+sed -E "${line}s/\) Via[0-9]_[A-Z]+/)/" "$flow/final.def" > "$work/missing_via.def"
 expect missing-via 1 "^ERROR via Via[0-9]_[A-Z]+: [0-9]+ in the DEF, [0-9]+ in the GDS" \
   "$work/missing_via.def" "$flow/logs/stream.log"
 
