@@ -32,9 +32,9 @@ Block views
 Each timing view is written in an OpenROAD session that loads only its own corner, so
 the fast view carries fast clock-to-output times. The views are written without the
 board's driving cell on the inputs, because the timing model would otherwise count it
-into every input arc. The kit's extraction rules hold one process corner, so both
-parasitics files are extracted at nominal RC. Sign-off extracts its own at the corners'
-RC.
+into every input arc. The kit's extraction rules hold one nominal corner. The slow
+view's parasitics take 1.12 times the extracted capacitance and the fast view's 0.88
+times, with the technology LEF's via resistances, which is how sign-off extracts them.
 
 The mode SDC files source ``/opt/signoff/sdc.tcl``, which sets the port budgets against
 the mean clock arrival at the registers (``at_mean_arrival``). A chip flow that reads
@@ -82,7 +82,12 @@ east edge, and the memory-test and scan ports on the south edge. Signals use Met
 Metal5. The block's supply pins are its vertical TopMetal1 straps; the chip feeds them
 from its TopMetal2 straps. The block's IR-drop analysis assumes a feed at every crossing
 of a TopMetal1 strap with a TopMetal2 strap at a 150 um pitch, and it holds the drop
-within 3% of each rail. The chip's own drop on TopMetal2 and above adds to it.
+within 3% of each rail. With those feeds the static drop on the sustained workload is
+0.13% on VSS and 0.09% on VDD (run r09). The chip's own drop on TopMetal2 and above
+adds to it.
+
+Every port that switches has an ``sg13g2_buf_4`` between the pin and the logic. The
+17 record bits that the interface holds at 0 are driven by tie cells.
 
 Software sequence
 -----------------

@@ -81,6 +81,10 @@ Each check that the project writes was run once on a bad input and failed:
    * - ``scripts/clock_report.tcl``
      - The tree of run r06 before the fanout split, with three clock nets of 16 loads,
        failed it
+   * - ``flow/gds.py``
+     - ``tests/gds_check_bad.sh`` drops one via from the final DEF and adds a missing-LEF
+       line to the stream log, and requires the check to pass the streamed GDS and
+       reject both; ``make signoff`` runs it after the views
    * - ``scripts/power_sources.py``
      - ``make signoff`` compares its output with ``signoff/hog.power.toml``; not yet
        run on a changed grid

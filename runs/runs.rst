@@ -5,6 +5,9 @@ Every run that decided something, newest last. Slacks are at the slow corner (se
 and at the slow and fast corners (hold), with ideal clocks until the clock tree exists.
 Area is the standard-cell area placed in the core, macros excluded.
 
+``runs/signoff.csv`` holds the main figures of the last sign-off run, as
+``signoff run signoff/hog.toml --record`` writes them (run r09). It is not edited by hand.
+
 .. list-table::
    :header-rows: 1
 
@@ -88,3 +91,23 @@ Area is the standard-cell area placed in the core, macros excluded.
      - 0 (router), 0 antenna
      - 1.05 (58,946 cells, fill excluded)
      - ``r07_first_full_run.rst``
+   * - r08
+     - the commit that adds r08
+     - Closing ECO, GDS, first sign-off run (stopped in DRC extra rules)
+     - +0.067 flow extraction; -0.446 sign-off
+     - -1.90 sign-off
+     - -0.240 (shift, sign-off)
+     - 0
+     - 2 (main rules), 9,533 Min_Area in the router check
+     - 1.055 (59,245 cells)
+     - ``r08_first_signoff_run.rst``
+   * - r09
+     - the commit that adds r09
+     - Closing ECO on sign-off's parasitics, sign-off run
+     - -0.242 sign-off
+     - -0.351 sign-off
+     - -0.065 / -0.050
+     - 0
+     - 0
+     - 1.063 (59,801 cells)
+     - ``r09_signoff_extraction_in_the_eco.rst``

@@ -7,14 +7,15 @@ and scores every 64 x 128 window with a linear SVM, reporting the windows that c
 programmed threshold. The block `hog` (top module `hog_engine`) is hardened flat in
 IHP SG13G2 at 117.5 MHz with seven SRAM macros.
 
-![Layout after global route, run r07](doc/hog_layout.png)
+![Final layout, run r09](doc/hog_layout.png)
 
 Runs are listed in `runs/runs.rst`; each run is that of the commit that adds its record.
 
-The design is routed by `make route` with no router or antenna violation, and it is not
-signed off: the closing ECO crashed on the routed database (run r07), so there is no
-final database, GDS or sign-off run yet. `signoff/pending` lists every open item with
-its figure and cause.
+The block runs from RTL to GDS and through every sign-off check (run r09). It is not
+signed off: `signoff run signoff/hog.toml` ends SIGNOFF OPEN, with setup missed by
+0.242 ns on three memory-test read paths, hold by up to 0.065 ns on a few scan inputs,
+and slew and capacitance limits exceeded on 104 and 17 pins. Every other check passes,
+DRC and LVS included. `signoff/pending` lists every open item with its figure and cause.
 
 ## RTL freeze
 
@@ -27,27 +28,28 @@ outline. A later RTL change needs a reason from a report, a review or a failing 
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock, slow corner | 8.51 ns | setup WNS -0.830 ns on 40 endpoints after detailed route (flow extraction, nominal RC); not signed off | r07 |
-| Hold, fast and slow | no violation | -0.239 / -0.237 ns after detailed route (flow extraction) | r07 |
-| Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload`, 8ffb5fd |
+| Clock, slow corner | 8.51 ns | setup WNS -0.242 ns on 3 endpoints (sign-off) | r09 |
+| Hold, every corner | no violation | -0.065 / -0.063 / -0.050 ns (slow, typical, fast) on 1 to 5 endpoints (sign-off) | r09 |
+| Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload`, r09 sign-off run |
 | Frame and pyramid | within 33.3 ms | 30.85 ms | `make frame`, 8ffb5fd |
-| Placed standard cells | about 34,000 | 58,946 after detailed route, fill excluded | r07 |
+| Placed standard cells | about 34,000 | 59,801, fill excluded | r09 |
 | Starting utilization, outline | 56%, 1.4:1 | 56.0%, die 2,131.68 x 1,530.90 um | r07 |
-| Scan | 16 chains of at most 500 | 16 chains of 487 to 489; shift passes on the clock-tree netlist | r07 |
-| SRAM clock advance | 0.3 to 0.6 ns at the slow corner | 0.40 to 0.51 ns (estimates) | r07 |
+| Scan | 16 chains of at most 500 | 16 chains of 487 to 489; shift passes on the final netlist | r09 |
+| SRAM clock advance | 0.3 to 0.6 ns at the slow corner | 0.41 to 0.64 ns (W macro 0.638 ns) on extracted parasitics | r09 |
 | Global-route overflow | none | 0 on every layer | r07 |
-| Detailed route | no violation | 0 router violations, 0 antenna violations | r07 |
-| Static IR drop | 3% per rail | not measured | |
-| Register-file read-port nets | at most 250 um | 9 of 6,484 over, longest 317 um | r07 |
-| Sign-off | SIGNOFF PASS | not run on a final database | |
+| Detailed route | no violation | 0 router violations, 0 antenna violations, 0 DRC markers (main rules) | r09 |
+| Power | | 47.18 mW on the sustained workload, typical corner | r09 |
+| Static IR drop | 3% per rail | 0.13% (VSS), 0.09% (VDD) | r09 |
+| Register-file read-port nets | at most 250 um | 9 of 6,484 over, longest 335 um | r09 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (slack, electrical) | r09 |
 
 Closed: the specification and interface, the reference model, the full RTL at
 `COLUMNS = 4`, the testbench (nine runs that compare every output beat with the model,
 all passing, with 99% line and branch coverage and the mutant bars met), the
-constraints by mode, and the flow stages from synthesis through detailed route. The GDS
-and hand-off view stages have run only on the placed database. Open: timing closure on
-routed parasitics, the closing ECO, the first sign-off run of the final database, and
-the specification's cell count.
+constraints by mode, and the flow from synthesis to GDS and the hand-off views. Open:
+the last setup and hold misses and the electrical misses after the closing ECO, the W
+macro's clock advance, the register-file read-port nets over 250 um, and the
+specification's cell count.
 
 ## Layout of the repository
 
@@ -82,7 +84,7 @@ database in `build/flow/`.
     make cts            # clock tree with the SRAM clock advance, setup and hold repair
     make groute         # global route, repair on its parasitics, antenna repair
     make route          # fill cells and detailed route
-    make final          # closing ECO on extracted parasitics, final.odb
+    make final          # closing ECO on extracted parasitics and a new detailed route, final.odb
     make gds views      # GDS stream and the hand-off views in build/views
     make signoff        # all of the above from a clean checkout, the own checks and signoff
     make frame          # full frame and its pyramid against the model, outside sign-off
@@ -91,9 +93,11 @@ The own checks that `make signoff` runs after the flow are `make clock-report`
 (insertion delay and skew of every clock sink at both corners, and the SRAM clock
 advance), `make check-rf-nets` (routed length of every register-file read-port net),
 `make scan-shift` (shift through all 16 chains of the final netlist on Verilator and
-Icarus), `make stage-counts` (cells and area at each stage), `make crossing-nets` (nets that cross the middle macro row, by gap) and a comparison of the
-IR-drop feed points in `signoff/hog.power.toml` with those that
-`scripts/power_sources.py` writes from the grid.
+Icarus), `make stage-counts` (cells and area at each stage), `make crossing-nets` (nets
+that cross the middle macro row, by gap), a comparison of the IR-drop feed points in
+`signoff/hog.power.toml` with those that `scripts/power_sources.py` writes from the
+grid, and `tests/gds_check_bad.sh`, which shows the GDS stream check rejecting a DEF
+with a missing via and a stream log with a missing LEF.
 
 The test command, which `.ci/run` calls, is:
 
