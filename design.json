@@ -58,7 +58,9 @@
       "+test=height +seed=7",
       "+test=rowcut +seed=8",
       "+test=reset +seed=5",
-      "+test=bist +seed=4"
+      "+test=bist +seed=4",
+      "+test=bistreset +seed=9",
+      "+test=testmode +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

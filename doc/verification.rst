@@ -39,6 +39,16 @@ Top-level runs
    * - ``+test=bist``
      - Every macro written and read back through the memory-test bus, ``pix_tready``
        held low, weights reloaded, then a clean level (R12)
+   * - ``+test=bistreset``
+     - A reset falling in the middle of memory-test writes, which go on while the
+       internal reset is asserted. The words written then read back unchanged in a second
+       memory test, and a level after a weight reload matches the model
+   * - ``+test=testmode``
+     - ``test_mode`` raised and lowered with ``rst_n`` low. In ``test_mode`` the first
+       transfers after reset come exactly two edges sooner than through the synchronizer,
+       a falling ``rst_n`` clears the outputs by the next edge, and a whole session
+       matches the model. Scan shift and capture with random inputs follow, and after a
+       reset and a weight reload a level matches the model
 
 ``make frame`` streams a full 960 x 540 frame and its four pyramid levels and compares
 every beat with the model, outside sign-off.
@@ -55,7 +65,11 @@ Each check that the project writes was run once on a bad input and failed:
      - Bad input that it failed on
    * - ``tb/hog_tb.sv``
      - A corrupted expected record (``det_ beat 2: expected ..., got ...``); a
-       rescaler whose last-row flag is stuck at 0 (the workload fails)
+       rescaler whose last-row flag is stuck at 0 (the workload fails). Scratch copies
+       of the RTL in which a reset leaves memory test on (``bistreset`` reads back the
+       words written in reset), and in which ``test_mode`` does not bypass the
+       synchronizer, bypasses it one edge late, stays in effect after ``test_mode``
+       falls, or opens the input stage's clock gates (``testmode`` fails on each)
    * - ``scripts/xcheck.sh``
      - An undriven ``scan_out`` in a scratch copy of the RTL, a missing file, and the
        memory-test read mux before its select had a reset
@@ -111,15 +125,22 @@ These are readings of the RTL, not proofs; the mutant check could not decide the
 Coverage
 --------
 
-The nine runs reach 99.4% of the RTL's lines and 98.9% of its branches (sign-off
-coverage check, commit 8ffb5fd).
+The eleven runs reach 99.4% of the RTL's lines and 99.1% of its branches (sign-off
+coverage check).
 
 Not covered yet
 ---------------
 
-``test_mode`` is not simulated at the register-transfer level, nor is a reset during
-memory test. Scan shift through all 16 chains is simulated on gate-level netlists by
-``scripts/scan_shift.sh``: in CI on the placed netlist, and in ``make signoff`` on the
-final one. The simulation has no delays, so it shows the chains' connections and the
-clock gates' and reset bypass's behaviour in shift, not shift timing, which the shift
-mode's timing covers.
+The chains are stitched in layout, so in the RTL ``scan_en`` only opens the clock gates.
+The ``testmode`` run therefore shows that shift and capture leave nothing behind that a
+reset does not clear, and not the chains themselves. It has not yet been run on a
+netlist, where the same sequence would shift through the stitched chains. Scan shift
+through all 16 chains is simulated on gate-level netlists by ``scripts/scan_shift.sh``:
+in CI on the placed netlist, and in ``make signoff`` on the final one. The simulation has
+no delays, so it shows the chains' connections and the clock gates' and reset bypass's
+behaviour in shift, not shift timing, which the shift mode's timing covers.
+
+The interface leaves open whether memory test goes on when ``bist_en`` is still high as
+the reset ends, so the ``bistreset`` run lowers it while ``rst_n`` is low. It also leaves
+open whether a falling ``rst_n`` in ``test_mode`` clears the outputs before the next
+edge, so the ``testmode`` run checks them only after that edge.
