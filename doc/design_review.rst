@@ -72,7 +72,8 @@ First review
      - Runs r01 and r03: 0.87 mm2 of cells with scan and 54,188 placed cells, more
        than this finding's estimate too; run r07: cells and area at every stage
        (``make stage-counts``), 58,903 cells and 1.05 mm2 at global route; run r09:
-       59,801 cells and 1.063 mm2 after the closing ECO
+       59,801 cells and 1.063 mm2 after the closing ECO; run r10: 60,736 cells and
+       1.078 mm2 after the closing ECO with its second repair round
    * - R8
      - The SRAM read time was taken at the smallest slew and load; at 0.19 ns and 5 fF
        it is 6.48 ns, leaving about 1.0 ns to the capture register.
@@ -84,7 +85,8 @@ First review
        run r08: the SRAM read paths in the routed timing report of ``flow/eco.tcl``
        keep 0.87 to 1.36 ns at the slow corner; run r09: 0.54 to 1.36 ns on
        sign-off's parasitics, and a clock advance of 0.41 to 0.64 ns, the W macro
-       0.038 ns over the bound
+       0.038 ns over the bound; run r10: 0.91 to 1.35 ns on the ECO's final extraction,
+       and the W macro still 0.637 ns ahead
    * - R9
      - An asynchronous reset assertion clears ``pix_tready`` in mid-cycle, so the DMA
        counts a beat that the block dropped, and SRAM inputs move in their hold window.

@@ -132,3 +132,30 @@ repair round on the rerouted database. The slew misses are long two-pin nets whe
 ``repair_design`` reported RSZ-0075 and the memory-test data inputs of the SRAMs. The
 clock-slew buffers should go to every register of a net, not only the slow ones, to
 keep the skew.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff NUM_CORES=8`` was then run in a fresh clone of commit b4e2068 with an empty
+``build/``. It took 2 h 49 min: 7,202 s for the flow from synthesis to ``final.odb``,
+189 s for the GDS and views, and 2,084 s for sign-off. Every stage repeated run r09 to
+the last digit, although run r07's placement had been made with six threads and this
+rebuild used eight (setup -0.24158 ns, hold -0.06484 ns, power 47.181 mW, 59,801 cells).
+
+::
+
+    PASS  flow (7202 s)
+    PASS  views (189 s)
+    PASS  gds-check-bad-input (32 s)
+    PASS  power-sources (1 s)
+    PASS  stage-counts (30 s)
+    PASS  crossing-nets (8 s)
+    FAIL  clock-report (48 s)
+    FAIL  rf-net-length (10 s)
+    PASS  scan-shift (190 s)
+    PASS  signoff (2084 s)
+    SIGNOFF OPEN hog (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The two own checks failed on the misses already listed (the W macro's clock advance of
+0.638 ns and nine read-port nets over 250 um). In the clone, sign-off found no locked
+limits to compare, so its lock check was not applicable.

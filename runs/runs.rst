@@ -6,7 +6,7 @@ and at the slow and fast corners (hold), with ideal clocks until the clock tree 
 Area is the standard-cell area placed in the core, macros excluded.
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run, as
-``signoff run signoff/hog.toml --record`` writes them (run r09). It is not edited by hand.
+``signoff run signoff/hog.toml --record`` writes them (run r10). It is not edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -111,3 +111,13 @@ Area is the standard-cell area placed in the core, macros excluded.
      - 0
      - 1.063 (59,801 cells)
      - ``r09_signoff_extraction_in_the_eco.rst``
+   * - r10
+     - the commit that adds r10
+     - Closing ECO with repair estimates, limit repair and a second repair round
+     - +0.268 flow extraction; met at sign-off
+     - 0
+     - +0.182 / +0.095 flow extraction; met at sign-off
+     - 0
+     - 0 (router), 0 antenna
+     - 1.078 (60,736 cells)
+     - ``r10_second_repair_round.rst``

@@ -7,15 +7,14 @@ and scores every 64 x 128 window with a linear SVM, reporting the windows that c
 programmed threshold. The block `hog` (top module `hog_engine`) is hardened flat in
 IHP SG13G2 at 117.5 MHz with seven SRAM macros.
 
-![Final layout, run r09](doc/hog_layout.png)
+![Final layout, run r10](doc/hog_layout.png)
 
 Runs are listed in `runs/runs.rst`; each run is that of the commit that adds its record.
 
-The block runs from RTL to GDS and through every sign-off check (run r09). It is not
-signed off: `signoff run signoff/hog.toml` ends SIGNOFF OPEN, with setup missed by
-0.242 ns on three memory-test read paths, hold by up to 0.065 ns on a few scan inputs,
-and slew and capacitance limits exceeded on 104 and 17 pins. Every other check passes,
-DRC and LVS included. `signoff/pending` lists every open item with its figure and cause.
+The block runs from RTL to GDS and through every sign-off check (run r10). Setup and
+hold are met in both modes at every corner. It is not signed off: `signoff run
+signoff/hog.toml` ends SIGNOFF OPEN on slew and capacitance limits exceeded on 40 and 20
+pins. `signoff/pending` lists every open item with its figure and cause.
 
 ## RTL freeze
 
@@ -28,26 +27,26 @@ outline. A later RTL change needs a reason from a report, a review or a failing 
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock, slow corner | 8.51 ns | setup WNS -0.242 ns on 3 endpoints (sign-off) | r09 |
-| Hold, every corner | no violation | -0.065 / -0.063 / -0.050 ns (slow, typical, fast) on 1 to 5 endpoints (sign-off) | r09 |
+| Clock, slow corner | 8.51 ns | met, setup WNS +0.268 ns in the flow (sign-off: no violation) | r10 |
+| Hold, every corner | no violation | met, hold WNS +0.095 ns at the fast corner in the flow (sign-off: no violation) | r10 |
 | Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload`, r09 sign-off run |
 | Frame and pyramid | within 33.3 ms | 30.85 ms | `make frame`, 8ffb5fd |
-| Placed standard cells | about 34,000 | 59,801, fill excluded | r09 |
+| Placed standard cells | about 34,000 | 60,736, fill excluded | r10 |
 | Starting utilization, outline | 56%, 1.4:1 | 56.0%, die 2,131.68 x 1,530.90 um | r07 |
-| Scan | 16 chains of at most 500 | 16 chains of 487 to 489; shift passes on the final netlist | r09 |
-| SRAM clock advance | 0.3 to 0.6 ns at the slow corner | 0.41 to 0.64 ns (W macro 0.638 ns) on extracted parasitics | r09 |
+| Scan | 16 chains of at most 500 | 16 chains of 487 to 489; shift passes on the final netlist | r10 |
+| SRAM clock advance | 0.3 to 0.6 ns at the slow corner | 0.41 to 0.64 ns (W macro 0.637 ns) on extracted parasitics | r10 |
 | Global-route overflow | none | 0 on every layer | r07 |
-| Detailed route | no violation | 0 router violations, 0 antenna violations, 0 DRC markers (main rules) | r09 |
+| Detailed route | no violation | 0 router violations, 0 antenna violations | r10 |
 | Power | | 47.18 mW on the sustained workload, typical corner | r09 |
 | Static IR drop | 3% per rail | 0.13% (VSS), 0.09% (VDD) | r09 |
-| Register-file read-port nets | at most 250 um | 9 of 6,484 over, longest 335 um | r09 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (slack, electrical) | r09 |
+| Register-file read-port nets | at most 250 um | 8 of 6,484 over, longest 300 um | r10 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (electrical) | r10 |
 
 Closed: the specification and interface, the reference model, the full RTL at
-`COLUMNS = 4`, the testbench (nine runs that compare every output beat with the model,
+`COLUMNS = 4`, the testbench (eleven runs that compare every output beat with the model,
 all passing, with 99% line and branch coverage and the mutant bars met), the
-constraints by mode, and the flow from synthesis to GDS and the hand-off views. Open:
-the last setup and hold misses and the electrical misses after the closing ECO, the W
+constraints by mode, the flow from synthesis to GDS and the hand-off views, and timing
+in both modes. Open: the slew and capacitance misses after the closing ECO, the W
 macro's clock advance, the register-file read-port nets over 250 um, and the
 specification's cell count.
 
@@ -87,6 +86,7 @@ database in `build/flow/`.
     make final          # closing ECO on extracted parasitics and a new detailed route, final.odb
     make gds views      # GDS stream and the hand-off views in build/views
     make signoff        # all of the above from a clean checkout, the own checks and signoff
+                        # (2 h 49 min at eight threads from a clean clone, run r09)
     make frame          # full frame and its pyramid against the model, outside sign-off
 
 The own checks that `make signoff` runs after the flow are `make clock-report`
