@@ -70,9 +70,21 @@ Sign-off
 --------
 
 ``make signoff NUM_CORES=12`` reused the final database and ran the views, the own
-checks and ``signoff run signoff/hog.toml -j 12 --record``. Every timing check passed:
-slack failed only because ``signoff/pending`` still held the setup and hold rows, which
-now go.
+checks and ``signoff run signoff/hog.toml -j 12 --record`` (which wrote
+``runs/signoff.csv``). Setup slack is +0.269 ns and hold slack +0.066 ns over every mode
+and corner. The verdict was SIGNOFF FAIL only because ``signoff/pending`` still held the
+setup and hold rows, which now go, so the same database stands at SIGNOFF OPEN on the
+electrical check. DRC (main rules), LVS, IR drop (0.13%), power (47.27 mW), routing,
+mutants, the RTL and gate-level simulations (22 items, the two new bench runs on the
+netlists included) all passed.
+
+::
+
+    PASS  lvs          11 of 11 items passed, 1971 s
+    PASS  drc          3 of 3 items passed, 2129 s
+    PASS  gatesim      22 of 22 items passed, 2259 s
+    PASS  ir           2 of 2 items passed, 2886 s
+    SIGNOFF FAIL hog (not signed off): 27 passed; failed: slack; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 ::
 
@@ -91,10 +103,10 @@ now go.
      - Run r10
    * - Setup, slow corner (sign-off)
      - -0.242 ns, 3 endpoints
-     - met
+     - +0.269 ns
    * - Hold, every corner (sign-off)
      - -0.065 / -0.063 / -0.050 ns
-     - met
+     - +0.066 ns at the worst corner
    * - Slew over the limit, slow corner
      - 104 pins, worst 4.22 ns
      - 40 pins, worst 3.33 ns

@@ -114,10 +114,10 @@ Area is the standard-cell area placed in the core, macros excluded.
    * - r10
      - the commit that adds r10
      - Closing ECO with repair estimates, limit repair and a second repair round
-     - +0.268 flow extraction; met at sign-off
+     - +0.269 sign-off
      - 0
-     - +0.182 / +0.095 flow extraction; met at sign-off
+     - +0.066 sign-off (worst corner)
      - 0
-     - 0 (router), 0 antenna
+     - 0
      - 1.078 (60,736 cells)
      - ``r10_second_repair_round.rst``

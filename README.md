@@ -12,9 +12,9 @@ IHP SG13G2 at 117.5 MHz with seven SRAM macros.
 Runs are listed in `runs/runs.rst`; each run is that of the commit that adds its record.
 
 The block runs from RTL to GDS and through every sign-off check (run r10). Setup and
-hold are met in both modes at every corner. It is not signed off: `signoff run
-signoff/hog.toml` ends SIGNOFF OPEN on slew and capacitance limits exceeded on 40 and 20
-pins. `signoff/pending` lists every open item with its figure and cause.
+hold are met in both modes at every corner, and DRC, LVS, IR drop and the gate-level
+simulations pass. It is not signed off: slew and capacitance limits are exceeded on 40 and
+20 pins. `signoff/pending` lists every open item with its figure and cause.
 
 ## RTL freeze
 
@@ -27,8 +27,8 @@ outline. A later RTL change needs a reason from a report, a review or a failing 
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock, slow corner | 8.51 ns | met, setup WNS +0.268 ns in the flow (sign-off: no violation) | r10 |
-| Hold, every corner | no violation | met, hold WNS +0.095 ns at the fast corner in the flow (sign-off: no violation) | r10 |
+| Clock, slow corner | 8.51 ns | met, setup WNS +0.269 ns (sign-off) | r10 |
+| Hold, every corner | no violation | met, hold WNS +0.066 ns (sign-off, worst corner) | r10 |
 | Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload`, r09 sign-off run |
 | Frame and pyramid | within 33.3 ms | 30.85 ms | `make frame`, 8ffb5fd |
 | Placed standard cells | about 34,000 | 60,736, fill excluded | r10 |
@@ -36,9 +36,9 @@ outline. A later RTL change needs a reason from a report, a review or a failing 
 | Scan | 16 chains of at most 500 | 16 chains of 487 to 489; shift passes on the final netlist | r10 |
 | SRAM clock advance | 0.3 to 0.6 ns at the slow corner | 0.41 to 0.64 ns (W macro 0.637 ns) on extracted parasitics | r10 |
 | Global-route overflow | none | 0 on every layer | r07 |
-| Detailed route | no violation | 0 router violations, 0 antenna violations | r10 |
-| Power | | 47.18 mW on the sustained workload, typical corner | r09 |
-| Static IR drop | 3% per rail | 0.13% (VSS), 0.09% (VDD) | r09 |
+| Detailed route | no violation | 0 router violations, 0 antenna violations, 0 DRC markers (main rules) | r10 |
+| Power | | 47.27 mW on the sustained workload, typical corner | r10 |
+| Static IR drop | 3% per rail | 0.13% (worst rail) | r10 |
 | Register-file read-port nets | at most 250 um | 8 of 6,484 over, longest 300 um | r10 |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN (electrical) | r10 |
 
