@@ -76,7 +76,8 @@ and corner. The verdict was SIGNOFF FAIL only because ``signoff/pending`` still 
 setup and hold rows, which now go, so the same database stands at SIGNOFF OPEN on the
 electrical check. DRC (main rules), LVS, IR drop (0.13%), power (47.27 mW), routing,
 mutants, the RTL and gate-level simulations (22 items, the two new bench runs on the
-netlists included) all passed.
+netlists included) all passed. Whether the gate-level runs held ``scan_en`` at 0, as
+the configuration asks, was not checked.
 
 ::
 
