@@ -87,6 +87,9 @@ the configuration asks, was not checked.
     PASS  ir           2 of 2 items passed, 2886 s
     SIGNOFF FAIL hog (not signed off): 27 passed; failed: slack; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
 
+With the two rows removed, ``signoff run signoff/hog.toml --only slack`` on the same
+database gave ``PASS  slack  42 of 42 items passed``.
+
 ::
 
     OPEN  electrical   11 of 19 items passed, 311 s
