@@ -109,8 +109,9 @@ Memory test
 
 The SoC's memory-test controller runs with the engine out of reset and idle. It raises
 ``bist_en``, waits two clocks, and then accesses the macro selected by ``bist_sel``
-through the BIST port of that macro. Read data is on ``bist_dout`` three clocks after
-the read is sampled. The weights must be loaded again after memory test.
+through the BIST port of that macro. Read data is on ``bist_dout`` four clocks after
+the read is sampled, so the controller keeps ``bist_en`` high for three more clock edges
+after its last read. The weights must be loaded again after memory test.
 
 Scan
 ----

@@ -297,9 +297,13 @@ also sampled high on edges ``E - 2`` and ``E - 1``, so no access reaches a macro
 clock before or after its BIST enable changes. Reads and writes use ``bist_addr``,
 ``bist_din`` and ``bist_bm`` (bit mask, 1 writes the bit); the 32-bit macros use bits
 31 to 0. The data of a read sampled on edge ``E`` is on ``bist_dout`` after edge
-``E + 3``, from the macro selected on edge ``E``, and stays there until the next read,
-so ``bist_sel`` may change on every clock. ``bist_dout`` is 0 while ``bist_en`` is low,
-so ``bist_en`` must stay high through edge ``E + 2`` for a read on edge ``E``.
+``E + 4``, from the macro selected on edge ``E``, and stays there until the data of the
+next read replaces it. Reads may follow each other on every clock, to one macro or to
+different ones, so ``bist_sel`` may change on every clock. ``bist_dout`` is 0 after
+every edge that follows an edge on which ``bist_en`` was sampled low, so ``bist_en``
+must stay high through edge ``E + 3`` for a read on edge ``E``. A read sampled on edge
+100, for example, is on ``bist_dout`` after edge 104 if ``bist_en`` is still sampled
+high on edge 103, and ``bist_en`` may be sampled low from edge 104 on.
 
 Memory test overwrites what the engine keeps in the macros. The weights must be loaded
 again after it. A level in progress when ``bist_en`` rises gives undefined records. A

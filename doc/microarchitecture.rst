@@ -31,7 +31,7 @@ Modules
      - Wrapper of RM_IHPSG13_1P_512x64_c2_bm_bist (instance ``u_sram``)
    * - ``hog_bist_mux``
      - ``u_bist``
-     - Memory-test bus, engine hold
+     - Memory-test bus, read-data selection, engine hold
    * - ``hog_input_stage``
      - ``u_input``
      - Pixel skid buffer, packet framing, configuration decoder and registers, unpacking
@@ -189,3 +189,24 @@ The partial-sum unit pushes detection records into the record FIFO. After the la
 group of a level it waits until the FIFO is empty and asks the detection output for the
 end-of-level record, with the record count and the flags of the input stage. The
 detection output sends one reset record after every reset before anything else.
+
+Memory-test read data
+^^^^^^^^^^^^^^^^^^^^^
+
+The memory-test mux registers the bus at the south edge and drives the BIST pins of
+every macro from those registers. The read data comes back in two groups. A 4:1
+multiplexer in the north band selects the word of L0, L1, H0 or H1 into the 64-bit
+register ``north_crossing``, and a second multiplexer selects P0, P1 or W into
+``south_crossing``. Both registers load on every clock from the capture registers,
+under the select of the read in flight, and ``bist_dout`` takes one of them a clock
+later. A read sampled on edge ``E`` therefore reaches ``bist_dout`` after edge ``E + 4``
+(the bus registers on edge ``E``, the macro on ``E + 1``, its capture register on
+``E + 2``, a group register on ``E + 3`` and ``bist_dout`` on ``E + 4``).
+
+We register the north word before it crosses the middle macro row because the
+multiplexer's own gate-to-gate nets, left to cross the row, detoured round it and went
+over the slew limit. The flow places ``north_crossing`` at the north mouth of the
+east gap, so every crossing net runs from that register through the gap and its route
+is the same at global and detailed routing. The south word is held in ``south_crossing``
+as well, because a back-to-back read of the same south macro reloads its capture
+register one clock later.

@@ -2,7 +2,9 @@
 // drives the BIST pins of all seven macros, and A_BIST_EN follows one clock
 // later. The engine is held off the macros while memory test is on and for one
 // clock around each change of A_BIST_EN, and BIST accesses are blocked in those
-// clocks too. bist_dout returns the capture register of the macro that was read.
+// clocks too. The north group (L0, L1, H0, H1) and the south group (P0, P1, W)
+// each select their read data into a register of their own, and bist_dout takes
+// the word of the macro that was read from those two registers.
 module hog_bist_mux (
   input  logic        clk,
   input  logic        reset_n,
@@ -44,9 +46,11 @@ module hog_bist_mux (
   logic [2:0]  select_stage1;
   logic [2:0]  select_stage2;
   logic [2:0]  select_stage3;
+  logic [2:0]  select_stage4;
   logic [63:0] north_read_data;
   logic [63:0] south_read_data;
-  logic [63:0] selected_read_data;
+  logic [63:0] north_crossing;
+  logic [63:0] south_crossing;
 
   // Mode pipeline
   // engine_hold and the memory enables are registered from the port side, so
@@ -91,6 +95,7 @@ module hog_bist_mux (
       select_stage1 <= 3'd7;
       select_stage2 <= 3'd7;
       select_stage3 <= 3'd7;
+      select_stage4 <= 3'd7;
     end
     else begin
       select_stage1 <= bist_sel;
@@ -98,6 +103,7 @@ module hog_bist_mux (
         select_stage2 <= select_stage1;
       end
       select_stage3 <= select_stage2;
+      select_stage4 <= select_stage3;
     end
   end
 
@@ -121,12 +127,20 @@ module hog_bist_mux (
     endcase
   end
 
-  assign selected_read_data = select_stage3[2] ? south_read_data : north_read_data;
+  // Group registers
+  // north_crossing is placed at the north mouth of the east gap, so the north
+  // word crosses the middle row from a register. The south word is held as well,
+  // because a back-to-back read of the same macro reloads its capture register
+  // one clock later.
+  always_ff @(posedge clk) begin
+    north_crossing <= north_read_data;
+    south_crossing <= south_read_data;
+  end
 
   // Read data port
-  // A read sampled on the bus at edge E is on bist_dout after edge E+3.
+  // A read sampled on the bus at edge E is on bist_dout after edge E+4.
   always_ff @(posedge clk) begin
-    bist_dout <= enable_stage1 ? selected_read_data : 64'd0;
+    bist_dout <= enable_stage1 ? (select_stage4[2] ? south_crossing : north_crossing) : 64'd0;
   end
 
 endmodule
