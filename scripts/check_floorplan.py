@@ -22,6 +22,8 @@ ROWS = {"north": ["h0", "h1"], "middle": ["l0", "l1", "w"], "south": ["p0", "p1"
 ORIENTATIONS = {"h0": "R0", "h1": "R0", "l0": "MX", "l1": "MX", "w": "R0", "p0": "MX", "p1": "MX"}
 SIDES = {"west": ("clk", "rst_n", "pix_"), "east": ("lvl_", "det_"), "south": ("bist_", "scan_", "test_mode")}
 EDGE = 1.0
+CAPTURE_DISTANCE = 40.0
+READ_WIDTHS = {"h0": 64, "h1": 64, "l0": 32, "l1": 32, "w": 64, "p0": 64, "p1": 64}
 
 checks = []
 failures = []
@@ -46,6 +48,14 @@ def settings(path):
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def worst(entries):
+    return ", ".join(f"{name} {distance:.1f} um" for distance, name in sorted(entries, reverse=True)[:5])
 
 
 def main():
@@ -132,6 +142,39 @@ def main():
             narrow = gap[2] - gap[0] < 2 * keepout
             check(covered and (not narrow or any(not blockage["soft"] for blockage in covered)),
                   f"gap {west}-{east} ({gap[2] - gap[0]:.0f} um) has a {'hard ' if narrow else ''}blockage")
+
+    # SRAM capture registers and their clock gates
+    # Distances are taken again from the pin positions in the report, from each register's D pin to the
+    # read-data pin that its net comes from, and from the gate's center to the nearest read-data pin.
+    captures = report.get("captures", {})
+    for key in sorted(READ_WIDTHS):
+        wrapper = f"u_mem_{key}"
+        capture = captures.get(wrapper)
+        if capture is None:
+            check(False, f"{wrapper} capture registers in the report")
+            continue
+        read_pins = capture["read_pins"]
+        registers = capture["registers"]
+        loose = [register["name"] for register in registers if register["pin"] not in read_pins]
+        check(not loose, f"{wrapper} capture registers all fed by {capture['macro']}"
+              + (f", not {len(loose)}: {', '.join(loose[:5])}" if loose else ""))
+        bits = {register["pin"] for register in registers if register["pin"] in read_pins}
+        check(len(bits) >= READ_WIDTHS[key],
+              f"{wrapper} captures {len(bits)} of {READ_WIDTHS[key]} read-data bits in {len(registers)} registers")
+        distances = [(manhattan(register["d_pin"], read_pins[register["pin"]]), register["name"])
+                     for register in registers if register["pin"] in read_pins]
+        far = [entry for entry in distances if entry[0] > CAPTURE_DISTANCE]
+        farthest = max(distances)[0] if distances else float("nan")
+        check(distances and not far,
+              f"{wrapper} capture registers within {CAPTURE_DISTANCE:g} um of their read-data pins, farthest "
+              f"{farthest:.1f} um" + (f", {len(far)} beyond: {worst(far)}" if far else ""))
+        gate = capture["gate"]
+        if gate is None:
+            check(False, f"{wrapper} capture clock gate in the report")
+            continue
+        distance = min(manhattan(gate["center"], point) for point in read_pins.values())
+        check(distance <= CAPTURE_DISTANCE,
+              f"{gate['name']} {distance:.1f} um from the nearest read-data pin, at most {CAPTURE_DISTANCE:g}")
 
     # Pins: side by interface, and within their band
     for pin in report["pins"]:

@@ -26,6 +26,10 @@ proc arrival {pin side} {
   return [expr {[$path arrival] * 1e9}]
 }
 
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 # Arrivals and requireds everywhere
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
@@ -73,6 +77,7 @@ proc line {text} {
 line "Clock clk at corner $corner, parasitics $::env(CLOCK_SPEF)"
 # Insertion delays are late arrivals; the last column is the earliest early arrival, derates included.
 line [format "%-9s %6s %9s %9s %9s %9s %9s" sink count "min ns" "mean ns" "max ns" "skew ns" "early ns"]
+set summary {}
 foreach kind {register gate sram} {
   if {![dict exists $groups $kind]} {
     lappend failures "no $kind sinks"
@@ -81,23 +86,91 @@ foreach kind {register gate sram} {
   set entries [dict get $groups $kind]
   set lates [lmap entry $entries {lindex $entry 1}]
   set earlies [lmap entry $entries {lindex $entry 0}]
-  set mean [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
   set lowest [tcl::mathfunc::min {*}$lates]
   set highest [tcl::mathfunc::max {*}$lates]
-  line [format "%-9s %6d %9.3f %9.3f %9.3f %9.3f %9.3f" $kind [llength $entries] $lowest $mean $highest \
+  line [format "%-9s %6d %9.3f %9.3f %9.3f %9.3f %9.3f" $kind [llength $entries] $lowest [mean $lates] $highest \
     [expr {$highest - $lowest}] [tcl::mathfunc::min {*}$earlies]]
-  dict set summary $kind [list $lowest $mean $highest]
+  dict set summary $kind [list $lowest [mean $lates] $highest]
 }
+
+# Register skew
+# Over every register, gated or not, with a budget of 0.5 ns at the slow corner
 if {[dict exists $summary register]} {
   set registers [lsort -real -index 1 [dict get $groups register]]
   line [format "Earliest register %s at %.3f ns, latest %s at %.3f ns" \
     [lindex $registers 0 2] [lindex $registers 0 1] [lindex $registers end 2] [lindex $registers end 1]]
+  set skew [expr {[lindex $registers end 1] - [lindex $registers 0 1]}]
+  if {$corner eq "slow"} {
+    line [format "Register skew %.3f ns, at most 0.5 ns" $skew]
+    if {$skew > 0.5} {
+      lappend failures [format "register skew %.3f ns over 0.5 ns" $skew]
+    }
+  } else {
+    line [format "Register skew %.3f ns, reported only" $skew]
+  }
+}
+
+# Clock-gate leads
+# Each gate's registers are found through the clock buffers and inverters below its GCLK pin. A gate
+# runs ahead of its registers by its own subtree, so its lead is reported here and not counted as skew.
+proc gated_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend found {*}[gated_registers [$output getNet]]
+      }
+    } elseif {[dict exists $::sinks [$inst getName]] && [lindex [dict get $::sinks [$inst getName]] 0] eq "register"} {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+
+line [format "%-64s %9s %9s %9s %9s" gate "clock ns" registers "mean ns" "lead ns"]
+set leads {}
+set gates {}
+if {[dict exists $groups gate]} {
+  set gates [lsort -index 2 [dict get $groups gate]]
+}
+foreach entry $gates {
+  lassign $entry early late name
+  set output [[$block findInst $name] findITerm GCLK]
+  set registers {}
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    set registers [gated_registers [$output getNet]]
+  }
+  set times [lmap register $registers {
+    if {![dict exists $late_by_instance $register]} continue
+    dict get $late_by_instance $register
+  }]
+  if {[llength $times] == 0} {
+    lappend failures "no timed registers behind clock gate $name"
+    continue
+  }
+  set lead [expr {[mean $times] - $late}]
+  lappend leads $lead
+  line [format "%-64s %9.3f %9d %9.3f %9.3f" $name $late [llength $times] [mean $times] $lead]
+}
+if {[llength $leads]} {
+  line [format "Clock gates %d, lead min %.3f ns, mean %.3f ns, max %.3f ns" [llength $leads] \
+    [tcl::mathfunc::min {*}$leads] [mean $leads] [tcl::mathfunc::max {*}$leads]]
 }
 
 # SRAM clock advance over the read-data capture registers
 # The plan asks for 0.3 to 0.6 ns at the slow corner; the fast corner is reported only.
 line [format "%-26s %9s %9s %9s" macro "clock ns" "capture" "advance"]
-foreach entry [lsort -index 2 [dict get $groups sram]] {
+set macros {}
+if {[dict exists $groups sram]} {
+  set macros [lsort -index 2 [dict get $groups sram]]
+}
+foreach entry $macros {
   lassign $entry early late name
   set wrapper [string range $name 0 [expr {[string last . $name] - 1}]]
   set captures {}
@@ -112,12 +185,48 @@ foreach entry [lsort -index 2 [dict get $groups sram]] {
     lappend failures "no capture registers for $name"
     continue
   }
-  set capture [expr {[tcl::mathop::+ {*}$captures] / [llength $captures]}]
+  set capture [mean $captures]
   set advance [expr {$capture - $late}]
   line [format "%-26s %9.3f %9.3f %9.3f" $name $late $capture $advance]
   if {$corner eq "slow" && ($advance < 0.3 || $advance > 0.6)} {
     lappend failures [format "%s advance %.3f ns outside 0.3 to 0.6 ns" $name $advance]
   }
+}
+
+# SRAM clock advance over the launching registers
+# Registers whose outputs reach a signal input of the macro through logic, found by the fanin of
+# every input but A_CLK and A_BIST_CLK. Tie cells, ports and the macro's own tied pins are left out.
+# Reported only.
+line [format "%-26s %9s %9s %9s %9s %9s" macro "clock ns" launching "mean ns" advance "to first"]
+foreach entry $macros {
+  lassign $entry early late name
+  set inputs [lmap pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in {A_CLK A_BIST_CLK}} continue
+    set pin
+  }]
+  if {[llength $inputs] == 0} {
+    lappend failures "no signal inputs found on $name"
+    continue
+  }
+  set launches {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[$start is_top_level_port] || ![sta::is_clock $start]} {
+      continue
+    }
+    # The timer's instance names lack the backslashes of the database's names (read_data\[0\])
+    set instance [[sta::sta_to_db_inst [$start instance]] getName]
+    if {[dict exists $late_by_instance $instance] && [lindex [dict get $sinks $instance] 0] eq "register"} {
+      lappend launches [dict get $late_by_instance $instance]
+    }
+  }
+  if {[llength $launches] == 0} {
+    lappend failures "no launching registers found for $name"
+    continue
+  }
+  set launch [mean $launches]
+  set first [tcl::mathfunc::min {*}$launches]
+  line [format "%-26s %9.3f %9d %9.3f %9.3f %9.3f" $name $late [llength $launches] $launch \
+    [expr {$launch - $late}] [expr {$first - $late}]]
 }
 
 # Fanout of the clock nets

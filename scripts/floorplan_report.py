@@ -2,6 +2,7 @@
 
 import argparse
 import json
+import re
 
 import odb
 
@@ -77,6 +78,71 @@ def scan_chains(block):
     return chains
 
 
+def pin_point(iterm, dbu):
+    found, x, y = iterm.getAvgXY()
+    if not found:
+        raise SystemExit(f"no shape for pin {iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
+    return [x / dbu, y / dbu]
+
+
+def manhattan(a, b):
+    return round(abs(a[0] - b[0]) + abs(a[1] - b[1]), 3)
+
+
+def read_data_source(iterm):
+    """Macro pin behind a capture register's D pin, through repair buffers, and the buffer count."""
+    net = iterm.getNet()
+    buffers = 0
+    while net is not None and buffers < 100:
+        drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+        if len(drivers) != 1:
+            return None, buffers
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        if inst.getMaster().isBlock():
+            return drivers[0], buffers
+        if not re.match(r"sg13g2_(buf|dlygate)", master):
+            return None, buffers
+        buffers += 1
+        net = inst.findITerm("A").getNet()
+    return None, buffers
+
+
+def captures(block):
+    """Read-data capture registers and the capture clock gate of every SRAM wrapper."""
+    dbu = block.getDbUnitsPerMicron()
+    report = {}
+    for macro in block.getInsts():
+        match = re.fullmatch(r"(u_mem_\w+)\.u_sram", macro.getName())
+        if not match or not macro.getMaster().isBlock():
+            continue
+        wrapper = match.group(1)
+        read_pins = {iterm.getMTerm().getName(): pin_point(iterm, dbu) for iterm in macro.getITerms()
+                     if iterm.getMTerm().getName().startswith("A_DOUT[")}
+        registers = []
+        for inst in block.getInsts():
+            if not re.match(re.escape(wrapper) + r"\.read_data\\?\[", inst.getName()):
+                continue
+            d_pin = inst.findITerm("D")
+            source, buffers = read_data_source(d_pin)
+            own = source is not None and source.getInst().getName() == macro.getName()
+            pin = source.getMTerm().getName() if own else None
+            point = pin_point(d_pin, dbu)
+            registers.append({"name": inst.getName(), "pin": pin, "buffers": buffers, "d_pin": point,
+                              "distance": manhattan(point, read_pins[pin]) if pin in read_pins else None})
+        gate = block.findInst(f"{wrapper}.u_capture_gate.u_cell")
+        gate_report = None
+        if gate is not None:
+            box = gate.getBBox()
+            center = [(box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu]
+            nearest = min(read_pins, key=lambda name: manhattan(center, read_pins[name]))
+            gate_report = {"name": gate.getName(), "center": center, "pin": nearest,
+                           "distance": manhattan(center, read_pins[nearest])}
+        report[wrapper] = {"macro": macro.getName(), "read_pins": read_pins, "registers": registers,
+                           "gate": gate_report}
+    return report
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="database at the start of placement")
@@ -118,6 +184,7 @@ def main():
         "supply_layers": sorted(supply_layers),
         "masters": masters,
         "chains": scan_chains(block),
+        "captures": captures(block),
     }
     with open(args.out, "w") as file:
         json.dump(report, file, indent=1)
