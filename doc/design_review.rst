@@ -2,9 +2,11 @@ Design review
 =============
 
 The plan was reviewed before design work by readers who had only the requirements and
-the plan, and later once more from the plan alone. Each row gives the failing case that
-was shown, its severity, the fix, and the test or run that covers it. Bench runs are
-the ``+test=`` runs of ``tb/hog_tb.sv``; layout runs are recorded in ``runs/``.
+the plan, later once more from the plan alone, and again after the first full layout,
+when the clock budget, the rules for closing the layout and the planned size changed.
+Each row gives the failing case that was shown, its severity, the fix, and the test or
+run that covers it. Bench runs are the ``+test=`` runs of ``tb/hog_tb.sv``; layout runs
+are recorded in ``runs/``.
 
 First review
 ------------
@@ -143,3 +145,65 @@ Second review
      - After every reset the detection output first sends an end-of-level record with
        TLAST and the ``reset`` flag; the receiver discards the packet that it closes
      - ``+test=reset`` (the first beat after each reset is the reset record)
+
+Review after the first full layout
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - At the first estimate of 0.72 mm2 of cells the starting utilization would be 62% to
+       72%, and a placed count of 55,000 to 58,000 is below the 60,736 cells measured,
+       even with their 2,000 or so hold and scan-link buffers taken out.
+     - serious
+     - None needed in the design, whose outline already came from the frozen netlist's
+       0.87 mm2 of cells (die 2,131.68 x 1,530.90 um at 56%). The specification's
+       floorplan and size sections give these figures and about 60,000 placed cells
+     - ``scripts/check_floorplan.py`` in CI (die outline and starting utilization); cell
+       counts at every stage by ``make stage-counts``; run r10: 60,736 placed cells
+   * - A2
+     - A clock gate leads its own registers by its subtree, 0.5 to 1.8 ns under the
+       fanout limit of 8, so a skew bound over register and gate pins together cannot be
+       met, and a tree that balances gates with registers makes every gated register late
+       by that much.
+     - serious
+     - Skew is taken over register clock pins only, gated or not. Gates are balanced
+       through to their registers, and their lead is reported on its own line
+     - ``scripts/clock_report.tcl`` on the final extraction, with skew over register pins
+       only and the gate leads on their own lines: closure run r11 (pending). Run r10
+       measured 1.34 ns of register skew at the slow corner, listed as open
+   * - A3
+     - The 3 ns insertion delay was taken to come out of the detection output's 4.3 ns
+       budget.
+     - none, not a fault
+     - No change. The port budgets count from the mean clock arrival at the registers
+       (``at_mean_arrival`` in ``constraints/hog_func.sdc`` and ``hog_shift.sdc``), so
+       the insertion delay cancels
+     - Sign-off's ``clocks`` check holds the port registers near that mean. Run r10: every
+       port register within 0.24 ns of the mean arrival of 3.105 ns (slow corner,
+       ``func``), against 0.5 ns
+   * - A4
+     - The SRAM advance is stated against the capture registers, but hold at the macro
+       inputs depends on the registers that launch into it. A launching register 0.5 ns
+       ahead of the capture registers, with an advance of 0.3 ns, clocks 0.2 ns before the
+       macro, and the hold need rises to 1.31 ns.
+     - moderate
+     - Each macro's input and capture registers are clocked from one branch of the tree
+     - ``scripts/clock_report.tcl``: the advance of each macro against both its capture
+       and its launching registers, and the hold-buffer count: closure run r11 (pending)
+   * - A5
+     - A south band 1.7 times the north band puts the front end's growth at synthesis in
+       a band that would run at 52% to 84% density.
+     - moderate
+     - None needed in the design, whose bands were already set from the synthesized
+       areas, the south band about 0.9 times the north (``BAND_RATIO`` in
+       ``flow/config.mk``)
+     - Placement density map: closure run r11 (pending); ``scripts/check_floorplan.py``
+       holds the band heights to that ratio in CI

@@ -6,13 +6,15 @@ frames of 960 x 540 from the DMA, builds an image pyramid at a step of the squar
 of two, computes HOG descriptors on every level and scores every 64 x 128 window of
 every level with a linear SVM. Windows whose score is greater than a programmed
 threshold leave as 64-bit records. The block ``hog`` (top module ``hog_engine``) is
-hardened flat in IHP SG13G2 at 117.5 MHz with about 34,000 placed standard cells and
-seven SRAM macros.
+hardened flat in IHP SG13G2 at 117.5 MHz with seven SRAM macros. Its size was
+specified as about 34,000 placed standard cells, and at four columns it comes to about
+60,000 (see Size).
 
 The ports, packet formats, registers and reset behaviour are in the interface document.
 This document gives the processing, its exact arithmetic, the schedule, the memories,
-the clocking and the floorplan. The reference model (``model/hog_model.py``) follows
-the arithmetic below step by step, and the RTL matches it bit for bit.
+the clocking, the floorplan and the rules for closing the layout. The reference model
+(``model/hog_model.py``) follows the arithmetic below step by step, and the RTL matches
+it bit for bit.
 
 Processing
 ----------
@@ -361,22 +363,60 @@ accumulated dot product in turn. The partial-sum unit adds a 22-bit dot product 
 Clocks, reset and test
 ----------------------
 
-There is one clock, ``clk``. The SRAM clock pins are taken from the tree ahead of the
-register leaves, so that each macro sees its edge 0.3 to 0.6 ns before its capture
-registers at the slow corner. The read data then has more time to reach its register,
-and hold at the macro inputs (up to 1.06 ns at the slow corner and 0.41 ns at the fast
-corner on data pins) needs fewer delay cells.
+There is one clock, ``clk``. The tree is built for the registers and clock gates alone,
+with leaf clusters of at most eight sinks under the kit's fanout limit, and its leaf
+buffers are sized so that the tree alone keeps the clock slew within sign-off's 150 ps
+at the typical corner. The budget of the tree is set at the slow corner on extracted
+parasitics:
 
-The tree is built for the registers and clock gates alone, with leaf clusters of at
-most eight sinks under the kit's fanout limit. The tree builder left three small gated
-trees with one buffer for 16 registers, so the flow splits any clock net with more than
-eight loads by position behind buffers of its own. Each SRAM's clock pin is then driven by
-its own buffer beside the pin, fed from the ungated tree net whose arrival puts the
-macro 0.45 ns ahead of the mean arrival at its capture registers. The flow measures the
-advance after each connection and tries the next candidate net until it lies between
-0.35 and 0.55 ns. ``scripts/clock_report.tcl`` reports the insertion delay and skew of
-every sink at each corner and fails when an advance leaves 0.3 to 0.6 ns at the slow
-corner.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Register skew, over the clock pins of every register, gated or not
+     - At most 0.5 ns
+   * - Insertion delay, mean arrival at the registers
+     - About 3 ns
+   * - SRAM clock advance over the macro's capture registers, after hold repair
+     - 0.3 to 0.6 ns
+
+The clock reaches a clock gate earlier than the gate's registers, by the delay of the
+gate's own subtree (at least one leaf level). The gates are therefore balanced through to
+their registers and not against them, and the gate lead is reported on a line of its own
+instead of counting as skew. The tree's own leaf buffers meet the clock slew, and a
+buffer that goes onto a clock net after the tree is built counts against the same
+budget. Skew above the budget is paid for in hold buffers on the functional and
+scan paths, which cost area and power and serve no function.
+
+The port budgets in the table below count from the mean clock arrival at the registers,
+so the insertion delay does not come out of them. Sign-off holds the registers at the
+ports close to that mean.
+
+The SRAM clock pins are taken from the tree ahead of the register leaves, so that each
+macro sees its edge 0.3 to 0.6 ns before its capture registers at the slow corner. The
+read data then has more time to reach its register, and hold at the macro inputs (up to
+1.06 ns at the slow corner and 0.41 ns at the fast corner on data pins) needs fewer
+delay cells. The registers that drive a macro's inputs hang from the same branch of the
+tree as its capture registers, so the advance also holds against the registers that
+launch into the macro. The advance is measured on the final extraction, after hold
+repair.
+
+The tree builder left three small gated trees with one buffer for 16 registers, so the
+flow splits any clock net with more than eight loads by position behind buffers of its
+own. A tree buffer whose sinks see more than 0.17 ns of slew at the slow corner (about
+the 150 ps of the typical corner) is made one size larger, so the tree meets the clock
+slew limit with its own buffers. Leaf nets whose registers see the clock more than
+0.3 ns ahead of the latest register get a buf_8 after their driver, and those buffers
+are taken out again if they widen the skew. Each SRAM's clock pin is then driven by its own buffer beside the pin, fed from the
+ungated tree net whose arrival puts the macro 0.45 ns ahead of the mean arrival at its
+capture registers. The flow measures the advance after each connection and tries the
+next candidate net until it lies between 0.35 and 0.55 ns. ``scripts/clock_report.tcl``
+reports the insertion delay and skew at each corner on one line for each kind of sink
+(registers, clock gates and SRAMs), each clock gate's lead over its own registers on a
+line of its own, then the advance of each macro against its capture registers and
+against the registers that launch into it. At the slow corner it fails when the register
+skew exceeds 0.5 ns or an advance over the capture registers leaves 0.3 to 0.6 ns.
 
 ``rst_n`` passes through a two-stage synchronizer, and the synchronized reset drives the
 asynchronous reset pins of the flip-flops that have a reset. It changes only on a clock
@@ -429,7 +469,7 @@ Timing budget
      - 8.26 - 6.81 - 0.35 (scan flip-flop setup) - 0.12 (derate on unshared clock
        branches) = about 1.0 ns, before the macro clock advance
    * - Pixel input to first register
-     - 8.26 - 3.4 = 4.86 ns, less clock insertion offsets
+     - 8.26 - 3.4 = 4.86 ns, less the register's clock offset from the mean arrival
    * - Last register to detection output
      - 8.26 - 4.3 = 3.96 ns
    * - Register-file read, MAC, accumulate
@@ -445,8 +485,9 @@ The die is a rectangle of 1.4:1, wider than tall, sized so that the standard cel
 macros fill 56% of the core at the start of placement, with scan flip-flops in. The
 RTL is frozen as of run r07, and with it the outline: the die is 2,131.68 x 1,530.90 um
 (3.263 mm2) and the core 2,111.52 x 1,508.22 um, inside a margin of about 10 um. The
-SRAM macros are 0.91 mm2 (two 416.64 x 191.34 um and five 784.48 x 191.34 um). With
-about 0.72 mm2 of cells the core comes out near 2,020 x 1,440 um.
+SRAM macros are 0.91 mm2 (two 416.64 x 191.34 um and five 784.48 x 191.34 um), and the
+frozen netlist's cells take 0.87 mm2 with their scan flip-flops, which gives that core at
+56%.
 
 The macros form three rows, each facing the logic that uses it, in orientation R0 or
 MX only:
@@ -471,14 +512,15 @@ The band between the north and middle rows holds the input stage, rescaler, grad
 unit, cell accumulator and normalizer, with the pixel input on its west edge and the
 level output on its east edge. The band between the middle and south rows holds the
 register file and columns, centred under W, with the partial-sum unit along P0 and P1
-and the detection output at its east end. The plan expected the south band to carry
-about 1.7 times the cell area of the north band. Synthesis gave the front end more:
-0.46 mm2 of cells belong to the north band's units and 0.41 mm2 to the south band's
-(run r06), so the south band is 0.9 times the height of the north band (442 and 492 um).
+and the detection output at its east end. The band heights follow the synthesized
+areas. The first estimate gave the south band about 1.7 times the cell area of the north
+band, but most of the growth at synthesis fell in the front end: 0.46 mm2 of cells
+belong to the north band's units and 0.41 mm2 to the south band's (run r06). The south
+band is therefore about 0.9 times the height of the north band (442 and 492 um).
 
 The placer counts a net across the middle row at its straight length, although the
 router must take it around the row through the channel or the east gap. With bands too
-small for their logic the placer spills units across the row: at the planned ratio of
+small for their logic the placer spills units across the row: at the first ratio of
 1.7, 5,963 cells of front-end units sat south of L0, L1 and W, and a net of the input
 stage whose pins were 290 um apart was routed over about 1.3 mm (run r06). At the
 measured ratio of 0.9, 1,094 front-end cells and 362 back-end cells are left on the far
@@ -500,6 +542,33 @@ SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps that are the b
 supply pins. TopMetal2 is the chip's. Signals route on Metal1 to Metal5. Static IR drop
 stays within 3% on each rail, with the chip's feed at the TopMetal1 straps' crossings
 with its TopMetal2 straps at a 150 um pitch.
+
+Closing the layout
+------------------
+
+Each SRAM's capture registers and their clock gate are placed by the floorplan script
+along the macro's pin edge, within about 40 um of the read-data pins, before global
+placement, and they are not moved afterwards. A read-data pin then drives only a few
+tens of microns against its limit of 64 fF, and the registers drive the long wires
+toward the logic through repair buffers.
+
+The register file, the four columns and the weight register are placed together in one
+region of the south band under W, with the weight register at its middle. That region
+and a wire-length limit in the repair that runs before routing keep every read-port net
+under 250 um, so the routed lengths only confirm the limit.
+
+Every net that crosses the middle macro row is driven by a register or a sized buffer at
+one edge of its gap and runs to the other edge, so that the global and detailed routes
+take it through the gap in the same way. The memory-test read data of the four northern
+macros is selected in the north band and registered before it crosses. The interface
+document gives the resulting ``bist_dout`` latency.
+
+The design is detailed-routed once. The closing ECO works on the extraction of the
+routed design, changes only the cells that its repair touches and reroutes only their
+nets. Its slack must then come within about 50 ps of its own estimate, and its slew,
+capacitance and fanout within a few percent. The flow's last report of slew,
+capacitance and fanout, on the final extraction, must list the same pins as sign-off's
+electrical check, and it is read before sign-off is run.
 
 Size
 ----
@@ -538,19 +607,49 @@ Size
      - about 7,100
      - about 28,000
 
-The table is the plan's estimate. The first synthesis and placement (runs r01 and r03)
-give 38,600 logic cells, 7,742 flip-flops and 54,188 placed cells before the clock
-tree, with 0.87 mm2 of cells after the scan swap. The normalizer's multipliers, the
-cell accumulator's row-sum adders and weight multipliers and the rescaler's
-interpolation take most of the difference. The core at 56% starting utilization is
-therefore 2,109 x 1,508 um rather than the 2,020 x 1,440 um derived above.
+The table is the first estimate, which put the placed count at 34,000 to 40,000
+against the specification's size of about 34,000 placed cells. The design came out
+larger. Synthesis at ``COLUMNS = 4`` gave 38,647 logic cells and 7,742 flip-flops, which
+sign-off's size check counts as 46,571 cells with buffers and ties aside, and placement
+gave 54,188 cells before the clock tree (run r03). The unit syntheses of run r01 show where the
+growth lies: the normalizer's multipliers (11,200 cells against 3,500), the cell
+accumulator's row-sum adders and weight multipliers (11,000 against 6,500) and the
+rescaler's interpolation (3,700 against 2,000).
 
-Tie cells for the reset pins of flip-flops without a reset (one for at most eight
-pins), the clock tree and the ``scan_en`` and read-select buffer trees under the kit's
-fanout limit of 8, and repair and hold buffers bring the placed count to between 34,000
-and 40,000. ``COLUMNS`` is set after the first synthesis to 4 or 5, whichever comes
-nearer the specification's size. The register file always has two halves of
-``COLUMNS`` entries, so at five columns it has ten entries and the normalizer must
-deliver a block in at most 189 clocks (945 / 5) to keep the columns busy. With eight
-entries, five columns would miss the bound of 200 clocks per block position, because
-only three entries could fill while five are scored.
+Five columns would add about 3,500 cells and move further from the specification's
+figure, so ``COLUMNS`` is 4. The size at four columns is corrected as follows, with the
+specification's figure kept beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - First estimate
+     - Corrected
+     - Measured
+   * - Logic cells and registers after synthesis, buffers and ties aside
+     - About 28,000
+     - About 46,500
+     - 46,571 (run r03)
+   * - Cell area with scan flip-flops
+     - 0.72 mm2
+     - 0.87 mm2
+     - 0.87 mm2 (run r03)
+   * - Placed cells, fill excluded
+     - About 34,000 (specification), 34,000 to 40,000
+     - About 60,000
+     - 54,188 before the clock tree (run r03), 60,736 after the closing ECO (run r10)
+
+The placed count adds the clock tree, tie cells for the reset pins of flip-flops without
+a reset (one for at most eight pins), the ``scan_en`` and read-select buffer trees under
+the kit's fanout limit of 8, and the repair and hold buffers. No logic is added or
+removed to move the count toward 34,000. What can still be recovered lies in buffers
+that serve no function, above all the hold buffers and scan-link buffers that follow
+from clock skew. In run r10 the closing ECO alone added 1,013 hold buffers, and the scan
+links hold 1,004 buffers.
+
+The register file always has two halves of ``COLUMNS`` entries, so at five columns it
+would have ten entries and the normalizer would have to deliver a block in at most 189
+clocks (945 / 5) to keep the columns busy. With eight entries, five columns would miss
+the bound of 200 clocks per block position, because only three entries could fill while
+five are scored.

@@ -69,13 +69,18 @@ Each check that the project writes was run once on a bad input and failed:
        of the RTL in which a reset leaves memory test on (``bistreset`` reads back the
        words written in reset), and in which ``test_mode`` does not bypass the
        synchronizer, bypasses it one edge late, stays in effect after ``test_mode``
-       falls, or opens the input stage's clock gates (``testmode`` fails on each)
+       falls, or opens the input stage's clock gates (``testmode`` fails on each).
+       ``tests/bist_latency_bad.sh`` builds three broken copies of the memory-test mux
+       (the earlier E+3 latency, no hold of the south word, ``bist_dout`` cleared a clock
+       late) and requires the ``bist`` run to fail on each; CI runs it
    * - ``scripts/xcheck.sh``
      - An undriven ``scan_out`` in a scratch copy of the RTL, a missing file, and the
        memory-test read mux before its select had a reset
    * - ``scripts/check_floorplan.py``
      - ``tests/cases/floorplan_mirrored_macro.json`` (W mirrored); CI runs this case
-       and requires the failure
+       and requires the failure. ``tests/floorplan_capture_bad.sh`` moves one W capture
+       register 100 um from its pin, drops one L0 capture register and moves the P1
+       capture clock gate 100 um, and requires each copy to fail for its own reason
    * - Flow stages
      - Scratch copies with an unconstrained endpoint, an SDC name that matches
        nothing, an overlapping macro, a mirrored (MY) macro, an unconnected
@@ -94,7 +99,12 @@ Each check that the project writes was run once on a bad input and failed:
        2,000 um limit; CI runs it
    * - ``scripts/clock_report.tcl``
      - The tree of run r06 before the fanout split, with three clock nets of 16 loads,
-       failed it
+       failed it. The final database of run r10 fails it on a register skew of 1.336 ns
+       and the W advance of 0.637 ns. A scratch copy of run r10's tree database with the
+       W capture gate's output cut fails it with no registers behind that gate
+   * - ``scripts/stage_counts.py``
+     - A scratch copy of run r10's tree database with one scan input moved to a NAND
+       output stops it with an error on the unparsed scan link
    * - ``flow/gds.py``
      - ``tests/gds_check_bad.sh`` drops one via from the final DEF and adds a missing-LEF
        line to the stream log, and requires the check to pass the streamed GDS and
@@ -131,12 +141,17 @@ coverage check).
 Not covered yet
 ---------------
 
-The chains are stitched in layout, so in the RTL ``scan_en`` only opens the clock gates.
-The ``testmode`` run therefore shows that shift and capture leave nothing behind that a
-reset does not clear, and not the chains themselves. It has not yet been run on a
-netlist, where the same sequence would shift through the stitched chains. Scan shift
-through all 16 chains is simulated on gate-level netlists by ``scripts/scan_shift.sh``:
-in CI on the placed netlist, and in ``make signoff`` on the final one. The simulation has
+The chains are stitched in layout, so in the RTL and the synthesized netlist ``scan_en``
+only opens the clock gates. Sign-off's gate-level runs drive ``scan_en`` and ``test_mode``
+from the testbench as on the RTL, since both are RTL ports. On the final netlist of run
+r10 the ``testmode`` run therefore shifted every stitched chain in four bursts of 30 to
+59 clocks, with capture clocks between (read from sign-off's gate-level logs and the
+flattened netlist, not observed cycle by cycle). No output is judged in that window, so
+the run shows that shift and capture leave nothing behind that a reset does not clear,
+not what the chains carry, and captured values are compared nowhere. Full-length scan
+shift through all 16 chains is simulated on gate-level netlists by
+``scripts/scan_shift.sh``: in CI on the placed netlist, and in ``make signoff`` on the
+final one. The simulation has
 no delays, so it shows the chains' connections and the clock gates' and reset bypass's
 behaviour in shift, not shift timing, which the shift mode's timing covers.
 

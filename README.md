@@ -31,7 +31,7 @@ outline. A later RTL change needs a reason from a report, a review or a failing 
 | Hold, every corner | no violation | met, hold WNS +0.066 ns (sign-off, worst corner) | r10 |
 | Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload`, r09 sign-off run |
 | Frame and pyramid | within 33.3 ms | 30.85 ms | `make frame`, 8ffb5fd |
-| Placed standard cells | about 34,000 | 60,736, fill excluded | r10 |
+| Placed standard cells | about 34,000, corrected to about 60,000 at `COLUMNS = 4` (specification, Size) | 60,736, fill excluded | r10 |
 | Starting utilization, outline | 56%, 1.4:1 | 56.0%, die 2,131.68 x 1,530.90 um | r07 |
 | Scan | 16 chains of at most 500 | 16 chains of 487 to 489; shift passes on the final netlist | r10 |
 | SRAM clock advance | 0.3 to 0.6 ns at the slow corner | 0.41 to 0.64 ns (W macro 0.637 ns) on extracted parasitics | r10 |
