@@ -62,7 +62,7 @@ $(SUMS)/synth.sum: FORCE | $(BUILD)
 
 $(FLOW)/synth.v: $(SUMS)/synth.sum
 	@mkdir -p $(LOGS)
-	TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW)/orfs \
+	scripts/timed.sh $(LOGS)/stage_times.log synth $(NUM_CORES) env TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW)/orfs \
 	  NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" do-yosys-canonicalize do-yosys 2>&1 | tee $(LOGS)/synth.log > /dev/null
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	grep -E " cells$$|Chip area" $(FLOW)/orfs/reports/$(PLATFORM)/$(DESIGN_NAME)/base/synth_stat.txt
@@ -76,35 +76,35 @@ $(SUMS)/floorplan.sum: $(SUMS)/synth.sum FORCE
 	$(call sum,$< flow/floorplan.tcl flow/ties.tcl $(OPEN_FILES))
 
 $(FLOW)/floorplan.odb: $(SUMS)/floorplan.sum | $(FLOW)/synth.v
-	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+	scripts/timed.sh $(LOGS)/stage_times.log floorplan $(NUM_CORES) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
 
 $(SUMS)/scan.sum: $(SUMS)/floorplan.sum FORCE
 	$(call sum,$< flow/scan.tcl $(OPEN_FILES))
 
 $(FLOW)/scan.odb: $(SUMS)/scan.sum | $(FLOW)/floorplan.odb
-	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/scan.log
+	scripts/timed.sh $(LOGS)/stage_times.log scan $(NUM_CORES) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/scan.log
 
 $(SUMS)/grid.sum: $(SUMS)/scan.sum FORCE
 	$(call sum,$< flow/grid.tcl $(OPEN_FILES))
 
 $(FLOW)/grid.odb: $(SUMS)/grid.sum | $(FLOW)/scan.odb
-	$(OPENROAD) flow/grid.tcl 2>&1 | tee $(LOGS)/grid.log
+	scripts/timed.sh $(LOGS)/stage_times.log grid $(NUM_CORES) $(OPENROAD) flow/grid.tcl 2>&1 | tee $(LOGS)/grid.log
 
 # Placement
 global: $(FLOW)/global.odb
 place: $(FLOW)/placed.odb
 
 $(SUMS)/global.sum: $(SUMS)/grid.sum FORCE
-	$(call sum,$< flow/global.tcl flow/ties.tcl $(OPEN_FILES))
+	$(call sum,$< flow/global.tcl flow/preplace.tcl flow/ties.tcl $(OPEN_FILES))
 
 $(FLOW)/global.odb: $(SUMS)/global.sum | $(FLOW)/grid.odb
-	$(OPENROAD) flow/global.tcl 2>&1 | tee $(LOGS)/global.log
+	scripts/timed.sh $(LOGS)/stage_times.log global $(NUM_CORES) $(OPENROAD) flow/global.tcl 2>&1 | tee $(LOGS)/global.log
 
 $(SUMS)/placed.sum: $(SUMS)/global.sum FORCE
-	$(call sum,$< flow/place.tcl $(OPEN_FILES))
+	$(call sum,$< flow/place.tcl flow/read_nets.tcl $(OPEN_FILES))
 
 $(FLOW)/placed.odb: $(SUMS)/placed.sum | $(FLOW)/global.odb
-	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+	scripts/timed.sh $(LOGS)/stage_times.log place $(NUM_CORES) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 
 # Global-route overflow of the placed design
 congestion: $(FLOW)/congestion.odb
@@ -113,7 +113,7 @@ $(SUMS)/congestion.sum: $(SUMS)/placed.sum FORCE
 	$(call sum,$< flow/congestion.tcl $(OPEN_FILES))
 
 $(FLOW)/congestion.odb: $(SUMS)/congestion.sum | $(FLOW)/placed.odb
-	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log
+	scripts/timed.sh $(LOGS)/stage_times.log congestion $(NUM_CORES) $(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log
 
 # Clock tree, global route, detailed route and the closing ECO
 cts: $(FLOW)/cts.odb
@@ -125,38 +125,46 @@ $(SUMS)/cts.sum: $(SUMS)/placed.sum FORCE
 	$(call sum,$< flow/cts.tcl $(OPEN_FILES))
 
 $(FLOW)/cts.odb: $(SUMS)/cts.sum | $(FLOW)/placed.odb
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+	scripts/timed.sh $(LOGS)/stage_times.log cts $(NUM_CORES) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
 $(SUMS)/groute.sum: $(SUMS)/cts.sum FORCE
 	$(call sum,$< flow/groute.tcl flow/reroute.tcl $(OPEN_FILES))
 
 $(FLOW)/groute.odb: $(SUMS)/groute.sum | $(FLOW)/cts.odb
-	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log
-	$(OPENROAD) flow/reroute.tcl 2>&1 | tee $(LOGS)/reroute.log
+	scripts/timed.sh $(LOGS)/stage_times.log groute $(NUM_CORES) $(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log
+	scripts/timed.sh $(LOGS)/stage_times.log reroute $(NUM_CORES) $(OPENROAD) flow/reroute.tcl 2>&1 | tee $(LOGS)/reroute.log
 
 $(SUMS)/routed.sum: $(SUMS)/groute.sum FORCE
 	$(call sum,$< flow/droute.tcl $(OPEN_FILES))
 
 $(FLOW)/routed.odb: $(SUMS)/routed.sum | $(FLOW)/groute.odb
-	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/droute.log
+	scripts/timed.sh $(LOGS)/stage_times.log droute $(NUM_CORES) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/droute.log
 
-$(SUMS)/final.sum: $(SUMS)/routed.sum FORCE
+$(SUMS)/extract.sum: $(SUMS)/routed.sum FORCE
+	$(call sum,$< flow/extract.tcl flow/extraction.tcl $(OPEN_FILES))
+
+$(FLOW)/extract/slow.spef: $(SUMS)/extract.sum | $(FLOW)/routed.odb
+	scripts/timed.sh $(LOGS)/stage_times.log extract $(NUM_CORES) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract.log
+
+$(SUMS)/final.sum: $(SUMS)/extract.sum FORCE
 	$(call sum,$< flow/eco.tcl flow/extraction.tcl $(OPEN_FILES))
 
-$(FLOW)/final.odb: $(SUMS)/final.sum | $(FLOW)/routed.odb
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+$(FLOW)/final.odb: $(SUMS)/final.sum | $(FLOW)/extract/slow.spef
+	scripts/timed.sh $(LOGS)/stage_times.log eco $(NUM_CORES) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
 # Clock insertion delay and skew at each corner, on the clock tree's database or the final one
 CLOCK_STAGE ?= final
 clock-report: $(FLOW)/$(CLOCK_STAGE).odb
 	@mkdir -p $(FLOW)/reports
+	failed=0; \
 	for corner in slow fast; do \
 	  CORNERS=$$corner CLOCK_ODB=$(FLOW)/$(CLOCK_STAGE).odb CLOCK_REPORT=$(FLOW)/reports/clock_$(CLOCK_STAGE)_$$corner.rpt \
 	  CLOCK_SPEF=$(if $(filter final,$(CLOCK_STAGE)),$(BUILD)/views/hog_engine_$$corner.spef,estimate) \
 	  $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_$(CLOCK_STAGE)_$$corner.log 2>&1 \
-	  || { tail -n 30 $(LOGS)/clock_$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
+	  || { tail -n 30 $(LOGS)/clock_$(CLOCK_STAGE)_$$corner.log; failed=1; }; \
 	  cat $(FLOW)/reports/clock_$(CLOCK_STAGE)_$$corner.rpt; \
-	done
+	done; \
+	exit $$failed
 
 # Checks
 $(SUMS)/report.sum: $(SUMS)/placed.sum FORCE

@@ -407,7 +407,7 @@ flow splits any clock net with more than eight loads by position behind buffers 
 own. A tree buffer whose sinks see more than 0.17 ns of slew at the slow corner (about
 the 150 ps of the typical corner) is made one size larger, so the tree meets the clock
 slew limit with its own buffers. Leaf nets whose registers see the clock more than
-0.3 ns ahead of the latest register get a buf_8 after their driver, and those buffers
+0.38 ns ahead of the latest register get a buf_8 after their driver, and those buffers
 are taken out again if they widen the skew. Each SRAM's clock pin is then driven by its own buffer beside the pin, fed from the
 ungated tree net whose arrival puts the macro 0.45 ns ahead of the mean arrival at its
 capture registers. The flow measures the advance after each connection and tries the

@@ -36,6 +36,9 @@ export SKIP_REPORT_METRICS = 1
 # Floorplan
 export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 1.4
+# Core fixed at RTL freeze from the two settings above: die 2,131.68 x 1,530.90 um
+export CORE_WIDTH = 2111.52
+export CORE_HEIGHT = 1508.22
 export CORE_MARGIN = 10
 export MACRO_CHANNEL = 150
 export MACRO_GAP = 10
@@ -55,3 +58,9 @@ export SCAN_CHAIN_MAX_LENGTH = 500
 
 # Placement
 export PLACE_DENSITY = 0.62
+# Register-file region during global placement (off: it overflowed the global route in run r11): W's
+# width, widened west and east, above the partial-sum strip along P0 and P1
+export RF_REGION = 0
+export RF_REGION_WEST = 400
+export RF_REGION_EAST = 250
+export RF_REGION_SOUTH_GAP = 60

@@ -109,6 +109,101 @@ proc capture_arrival {wrapper} {
   return [expr {$total / $count}]
 }
 
+# Clock pin slew
+# Sign-off allows 150 ps of clock slew at the typical corner, about 0.19 ns at the slow one. A tree
+# buffer whose sinks see more than 0.17 ns here is made one size larger, up to buf_16.
+set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+proc clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master] || [string match sg13g2_slgcp* $master]} {
+      lappend pins [sta::find_pin "[$inst getName]/CLK"]
+    }
+  }
+  return $pins
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers {}
+  foreach pin [clock_pins] {
+    if {[get_property $pin slew_max] > 0.17} {
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      dict set drivers [get_full_name $driver] $driver
+    }
+  }
+  set resized 0
+  dict for {name driver} $drivers {
+    set master [get_property $driver ref_name]
+    if {[dict exists $larger $master]} {
+      replace_cell $driver [dict get $larger $master]
+      incr resized
+    }
+  }
+  estimate_parasitics -placement
+  puts "Clock slew, round $round: [dict size $drivers] drivers of slow clock pins, $resized made larger"
+  if {$resized == 0} {
+    break
+  }
+}
+
+# Register skew
+# Leaf nets whose registers see the clock more than 0.38 ns ahead of the latest register get a buf_8
+# after their driver, about 0.1 ns. If that widens the skew, the buffers come out again. The skew over every
+# register, gated or not, must stay within 0.5 ns on the extracted parasitics.
+proc leaf_arrivals {} {
+  sta::worst_slack_cmd max
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      error "no clock arrives at [$inst getName]/CLK"
+    }
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [expr {[$path arrival] * 1e9}]
+  }
+  return $leaves
+}
+proc skew_range {leaves} {
+  set arrivals [concat {*}[dict values $leaves]]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+set leaves [leaf_arrivals]
+lassign [skew_range $leaves] earliest latest
+puts [format "Register skew after the tree: %.3f to %.3f ns, skew %.3f ns" $earliest $latest [expr {$latest - $earliest}]]
+set skew_buffers {}
+dict for {net_name arrivals} $leaves {
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  if {$latest - $mean <= 0.38} {
+    continue
+  }
+  set driver [[$block findNet $net_name] getFirstOutput]
+  lassign [$driver getAvgXY] found x y
+  set name clock_skew_buffer_[expr {[llength $skew_buffers] + 1}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+  lappend skew_buffers $name
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+lassign [skew_range [leaf_arrivals]] padded_earliest padded_latest
+puts [format "Register skew with %d leaf nets one buffer later: %.3f to %.3f ns, skew %.3f ns" [llength $skew_buffers] \
+  $padded_earliest $padded_latest [expr {$padded_latest - $padded_earliest}]]
+if {[llength $skew_buffers] && $padded_latest - $padded_earliest >= $latest - $earliest} {
+  if {[llength [get_cells $skew_buffers]] != [llength $skew_buffers]} {
+    error "the skew buffers are not all found by name"
+  }
+  remove_buffers {*}$skew_buffers
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [skew_range [leaf_arrivals]] earliest latest
+  puts [format "Register skew buffers removed: %.3f to %.3f ns, skew %.3f ns" $earliest $latest [expr {$latest - $earliest}]]
+}
+
 # Whether a buffer's input comes from the clock port through buffers only
 proc ungated {inst} {
   while {1} {

@@ -1,75 +1,88 @@
-# Closing ECO on the routed database: repair on extracted parasitics, then a new detailed route
+# Closing ECO on the routed database: repair on its extraction, then a detailed route of the nets
+# that the repair changed
 
 source flow/libraries.tcl
 read_db build/flow/routed.odb
 set ::clock_tree_built 1
 source flow/constraints.tcl
 set block [ord::get_db_block]
-
+set units [$block getDbUnitsPerMicron]
 source flow/extraction.tcl
-
-proc extract {} {
-  set files {}
-  foreach corner $::env(CORNERS) {
-    lappend files $corner build/flow/eco/$corner.spef
-  }
-  extract_corners build/flow/eco/nominal.spef $files
-}
 
 proc report_corners {stage} {
   foreach corner $::env(CORNERS) {
-    puts [format "%s, corner %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $stage $corner \
-      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    set slacks [list [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
       [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+    dict set ::slacks $stage $corner $slacks
+    puts [format "%s, corner %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $stage $corner {*}$slacks]
   }
 }
 
-# Cells clocked from a driver pin, through the clock buffers below it
-proc gated_cells {driver} {
-  set cells {}
-  foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
-    set cell [get_cells -of_objects $load]
-    if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
-      lappend cells {*}[gated_cells [get_pins -of_objects $cell -filter "direction == output"]]
-    } else {
-      lappend cells $cell
+# Slew, capacitance and fanout against the kit's and the SDC's limits, as sign-off judges them
+proc report_limits {stage file} {
+  set output [open $file w]
+  set total 0
+  foreach corner $::env(CORNERS) {
+    set text [with_output_to_variable report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner]
+    set count 0
+    foreach line [split $text "\n"] {
+      if {[string match *VIOLATED* $line]} {
+        incr count
+      }
+    }
+    puts $output "corner $corner: $count pins over a limit"
+    puts $output $text
+    puts "$stage, corner $corner: $count pins over a slew, capacitance or fanout limit"
+    incr total $count
+  }
+  close $output
+  return $total
+}
+
+# Placed state
+# Only cells that the repair adds or resizes may move, and only their nets are routed again. The
+# capture and crossing registers, fixed since placement, are held like every other unchanged cell.
+proc record_placement {} {
+  remove_fillers
+  set ::placed {}
+  set ::locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend ::locked $inst [[$inst getMaster] getName]
+      dict set ::placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
   }
-  return $cells
+  global_route -start_incremental
 }
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_routing_layers -clock Metal3-Metal5
+record_placement
 
-extract
+# Parasitics
+# The incremental global route starts first: started after the parasitics are read, it stops with an
+# inconsistent parasitics state (EST-0104). The routed design's extraction comes from a session of
+# its own (flow/extract.tcl): extraction rewrites the stored wires, and the router then misreads them
+# (DRT-1010). Wires that the router lays in this session it takes up again. The placement estimate
+# lies underneath, so that every net that repair changes has an estimate. Without one, repair takes
+# wire-load models (EST-0027), which see no wire at all.
+proc load_parasitics {folder} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $folder/$corner.spef
+  }
+}
+load_parasitics build/flow/extract
+file mkdir build/flow/reports
 report_corners "Routed"
+report_limits "Routed" build/flow/reports/routed_limits.rpt
 
-# Signal wires
-# The router cannot take up the stored wires: it misreads extended points as non-orthogonal segments
-# (DRT-1010), and with those nets cleared it laid new wires over the old ones (155,000 markers in its
-# first pass). Every signal net is therefore routed again, and its wires go before the global route.
-remove_fillers
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-puts "ECO: wires of $cleared nets cleared"
-
-# Repair round
-# Only new and resized cells may move: every other cell is locked during legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend locked $inst [[$inst getMaster] getName]
-  }
-}
 # Port buffers
-# They go in ahead of the global route: with its estimates loaded, each new buffer is legalized at
-# once, and the legalizer fails on a point outside the core (SIGFPE in Opendp::pointOffMacro).
-# Every port that switches needs a buffer between it and the logic. buffer_ports passes over inputs
-# that already drive a single cell, such as a hold delay cell, so those get their buffer here.
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-set units [$block getDbUnitsPerMicron]
+# Placement gives every switching port a buffer. A port that meets another cell here gets one beside it.
 set unbuffered {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -83,13 +96,8 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set left {}
 set port_buffer 0
 foreach bterm $unbuffered {
-  if {[$bterm getIoType] ne "INPUT"} {
-    lappend left [$bterm getName]
-    continue
-  }
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
@@ -97,43 +105,83 @@ foreach bterm $unbuffered {
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$bterm getNet] getName]] -location [list $x $y] \
     -buffer_name port_buffer_$port_buffer -net_name port_net_$port_buffer
 }
-puts "ECO: [llength $unbuffered] ports met other cells than a buffer; outputs left without one: $left"
+puts "ECO: $port_buffer ports met another cell than a buffer"
 
-# Global route
-# It gives the detailed route its guides, since every wire is routed again.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-set_routing_layers -clock Metal3-Metal5
-global_route -verbose -congestion_iterations 30 -congestion_report_file build/flow/reports/eco_congestion.rpt
-
-# Parasitics
-# Repair needs an estimate for every net that it changes. Without one it takes wire-load models
-# (EST-0027), which see no wire at all: in run r09 that hid slews of 4 ns and the reroute lost
-# 0.3 ns of setup. Changed nets take the placement estimate, and the extracted parasitics stand for
-# the rest. With the global route's estimate instead, each hold buffer was legalized and rerouted
-# on insertion, and hold repair had not ended after 20 minutes.
-estimate_parasitics -placement
-report_corners "Placement estimate"
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner build/flow/eco/$corner.spef
+# Nets across the middle macro row
+# A net with pins on both sides of the middle row runs through the channel between L1 and W or through
+# the east gap, and its route goes hundreds of microns round the macros, where repair sizes it by a
+# straight Steiner tree. Each such net gets a buf_4 in the middle of the gap that suits it, driving the
+# loads on the far side, so that both halves route as they are estimated.
+proc buffer_crossings {} {
+  set units [$::block getDbUnitsPerMicron]
+  set narrow [[$::block findInst u_mem_l1.u_sram] getBBox]
+  set wide [[$::block findInst u_mem_w.u_sram] getBBox]
+  set core [$::block getCoreArea]
+  set low [$wide yMin]
+  set high [$wide yMax]
+  set middle [expr {($low + $high) / 2}]
+  set gaps [list [list [$narrow xMax] [$wide xMin]] [list [$wide xMax] [$core xMax]]]
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$pin eq "NULL" || [sta::is_clock $pin]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {$driver_y > $low && $driver_y < $high} {
+      continue
+    }
+    set driver_north [expr {$driver_y >= $high}]
+    set far {}
+    set far_x 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {($driver_north && $y <= $low) || (!$driver_north && $y >= $high)} {
+        set load [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$load eq "NULL"} {
+          error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        lappend far $load
+        incr far_x $x
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set far_x [expr {$far_x / [llength $far]}]
+    set best {}
+    foreach gap $gaps {
+      lassign $gap left right
+      set x [expr {($left + $right) / 2}]
+      set cost [expr {abs($driver_x - $x) + abs($far_x - $x)}]
+      if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $x]
+      }
+    }
+    incr count
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far \
+      -location [list [expr {double([lindex $best 1]) / $units}] [expr {double($middle) / $units}]] \
+      -buffer_name crossing_buffer_$count -net_name crossing_net_$count
+  }
+  return $count
 }
-report_corners "Extracted"
-
-global_route -start_incremental
-
-# Slew and capacitance
-# The design limits below are 85% of the kit's, a margin for the typical corner, which the flow does
-# not load, and for the reroute.
-set_max_transition 2.13 [current_design]
-set_max_capacitance 0.255 [current_design]
-repair_design
+puts "ECO: [buffer_crossings] nets across the middle row given a buffer in a gap"
 
 # Pins that repair_design leaves over a limit
 # It sizes its buffering by the Steiner length, so a net that detours round a macro, or a long wire
 # into a small SRAM pin, can stay over. A gate driving such a net gets a buffer beside it, a buffer
 # the next size up, and loads over the limit get a buffer of their own beside them.
-# Clock pins are left to the step after, and ports already have their buffers.
+# Clock pins are left to the tree, and ports already have their buffers.
 proc electrical_violators {corner} {
   set text [with_output_to_variable report_check_types -max_slew -max_capacitance -violators -corner $corner]
   set pins {}
@@ -240,214 +288,124 @@ proc repair_limits {} {
     }
   }
 }
-repair_limits
 
-# Clock pin slew
-# Some tree nets high in the tree also drive registers across the die. Sign-off allows 150 ps at the
-# typical corner, about 0.19 ns at the slow one. A buf_8 driver becomes a buf_16, and registers whose
-# clock is still slow get a buf_8 of their own at their centre.
-set clock_slew_limit 0.17
-proc slow_clock_pins {limit} {
-  set pins {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin slew_max] > $limit} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-foreach pin [slow_clock_pins $clock_slew_limit] {
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-  if {[get_property $driver ref_name] eq "sg13g2_buf_8"} {
-    replace_cell $driver sg13g2_buf_16
-    puts "ECO: [get_full_name $driver] to sg13g2_buf_16"
-  }
-}
-set late {}
-foreach pin [slow_clock_pins $clock_slew_limit] {
-  dict lappend late [get_full_name [get_nets -of_objects $pin]] $pin
-}
-set clock_buffer 0
-dict for {net pins} $late {
-  set x 0
-  set y 0
-  foreach pin $pins {
-    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-    set x [expr {$x + ([$location xMin] + [$location xMax]) / 2.0}]
-    set y [expr {$y + ([$location yMin] + [$location yMax]) / 2.0}]
-  }
-  set x [expr {$x / [llength $pins] / $units}]
-  set y [expr {$y / [llength $pins] / $units}]
-  incr clock_buffer
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
-    -buffer_name clock_slew_buffer_$clock_buffer -net_name clock_slew_net_$clock_buffer
-  puts [format "ECO: %d registers on %s behind a buf_8 at (%.1f, %.1f)" [llength $pins] $net $x $y]
-}
 
-# SRAM clock advance
-# Each macro's clock must lead the mean clock of its read-data capture registers by 0.3 to 0.6 ns at
-# the slow corner. A macro further ahead than 0.55 ns gets a buf_2 in front of its clock pin, up to
-# three times.
-proc late_arrival {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} {
-    error "no clock arrives at [get_full_name $pin]"
-  }
-  return [expr {[$path arrival] * 1e9}]
-}
-set captures {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(u_mem_[a-z0-9]+)\.read_data\\?\[} [$inst getName] -> memory]} {
-    set pin [sta::find_pin "[$inst getName]/CLK"]
-    if {$pin eq "NULL"} {
-      error "no clock pin on [$inst getName]"
-    }
-    dict lappend captures $memory $pin
-  }
-}
-if {[dict size $captures] != 7} {
-  error "read-data capture registers found for [dict size $captures] macros, not 7"
-}
-set sram_clock_delay 0
-dict for {memory pins} $captures {
-  set clock_pin [sta::find_pin $memory.u_sram/A_CLK]
-  for {set step 0} {1} {incr step} {
-    sta::worst_slack_cmd max
-    set capture [expr {[tcl::mathop::+ {*}[lmap pin $pins {late_arrival $pin}]] / [llength $pins]}]
-    set advance [expr {$capture - [late_arrival $clock_pin]}]
-    puts [format "ECO: %s clock %.3f ns ahead of %d capture registers" $memory $advance [llength $pins]]
-    if {$advance <= 0.55 || $step == 3} {
-      break
-    }
-    lassign [pin_location $clock_pin] x y
-    incr sram_clock_delay
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin -location [list $x $y] \
-      -buffer_name sram_clock_delay_$sram_clock_delay -net_name sram_clock_delay_net_$sram_clock_delay
-  }
-}
+# Repair round: design limits, own limit repair, setup and hold, then legalization and a detailed
+# route of the changed cells' nets
+proc repair_round {round} {
+  # Slew and capacitance
+  # Repair aims at 85% of the limits, a margin for the typical corner, which the flow does not load,
+  # and for the reroute.
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_limits
 
-# Setup
-# Buffer removal is left out: its slew estimate crashes on this routed database (segfault in
-# Resizer::stitchTrees under UnbufferMove, OpenROAD 26Q2, seen in run r07).
-repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+  # Setup and hold
+  # Buffer removal is left out: its slew estimate crashes on a routed database (segfault in
+  # Resizer::stitchTrees under UnbufferMove, OpenROAD 26Q2, seen in run r07).
+  repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.1 -setup_margin 0.0 -skip_buffer_removal
+  report_corners "Repaired, round $round"
 
-# Useful skew for clock gates whose enable still misses
-# A gate's clock comes from high in the tree, well ahead of the registers that launch its
-# enable, so each such gate gets its clock up to four buffers later. The registers behind the
-# gate launch later by as much, so it is done only while their own paths keep 0.3 ns.
-foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
-  set name [get_full_name $gate]
-  set enable [get_pins $name/GATE]
-  set launched [get_pins -of_objects [gated_cells [get_pins $name/GCLK]] -filter "direction == output"]
-  for {set step 1} {$step <= 4 && [get_property $enable slack_max] < 0.05} {incr step} {
-    set gated_slack [tcl::mathfunc::min 1e9 {*}[lmap pin $launched {get_property $pin slack_max}]]
-    if {$gated_slack < 0.3} {
-      break
-    }
-    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $name/CLK] \
-      -buffer_name ${name}_skew_$step -net_name ${name}_skew_$step
-    puts [format "ECO: clock of %s one buffer later, enable slack %.3f ns" $name [get_property $enable slack_max]]
-  }
-}
-
-# Hold
-repair_timing -hold -hold_margin 0.1 -setup_margin 0.0 -skip_buffer_removal
-report_corners "Repaired"
-
-# Legalization
-# Cells that kept their master stay where they are.
-proc legalize {locked} {
-  foreach {inst master} $locked {
+  # Legalization
+  # Cells that kept their master stay where they are.
+  foreach {inst master} $::locked {
     if {![catch {$inst getName}] && [[$inst getMaster] getName] eq $master} {
       $inst setPlacementStatus LOCKED
     }
   }
   detailed_placement
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$::block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus PLACED
     }
   }
-}
-legalize $locked
-global_route -end_incremental
+  check_placement -verbose
 
-# Fill, detailed route and antennas
-proc route {} {
+  # Wires of the changed cells' nets
+  set changed 0
+  set cleared {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::placed $name] && [dict get $::placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED} || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $cleared [$net getName]]} {
+        dict set cleared [$net getName] [expr {[$net getWire] ne "NULL"}]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  set stored [llength [lsearch -all [dict values $cleared] 1]]
+  puts "ECO, round $round: $changed cells added, resized or moved; [dict size $cleared] nets to route again, $stored of them with wires cleared here"
+  global_route -end_incremental
+
+  # Fill, detailed route and antennas
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
   detailed_route -output_drc build/flow/reports/eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
-  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
     remove_fillers
     repair_antennas
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route -output_drc build/flow/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
   }
-}
-route
+  check_antennas -report_file build/flow/reports/eco_antennas.rpt
+  if {![design_is_routed]} {
+    error "the ECO left unrouted nets"
+  }
 
-# Second repair round
-# The full route moves the wires of nets that cross the middle macro row by hundreds of microns
-# (in run r10 a two-pin net of 543 um half perimeter took 1,702 um), so slack moves by tenths of a
-# nanosecond against the repair's estimates. The second round repairs on the routed design's own
-# extraction and routes again only the nets of cells that it adds, resizes or moves. The router
-# takes up wires that it laid in this session.
-extract
-report_corners "Routed in the ECO"
-remove_fillers
-set placed {}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend locked $inst [[$inst getMaster] getName]
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
+  # The database is written ahead of extraction, which rewrites the wires.
+  write_db build/flow/final.odb
+  extract_corners build/flow/eco/nominal.spef [list slow build/flow/eco/slow.spef fast build/flow/eco/fast.spef]
+  report_corners "Routed, round $round"
 }
-global_route -start_incremental
-repair_design
-repair_limits
-repair_timing -setup -setup_margin 0.2 -skip_buffer_removal -skip_pin_swap
-repair_timing -hold -hold_margin 0.1 -setup_margin 0.0 -skip_buffer_removal
-report_corners "Repaired again"
-legalize $locked
-global_route -end_incremental
 
-set changed 0
-set cleared 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  if {[$inst getPlacementStatus] ni {PLACED LOCKED} || [[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
+# Rounds
+# A second round repairs what the route of the first left, on this session's extraction.
+proc met {stage} {
+  foreach corner $::env(CORNERS) {
+    lassign [dict get $::slacks $stage $corner] setup - hold -
+    if {$setup < 0 || $hold < 0} {
+      return 0
     }
   }
+  return 1
 }
-puts "ECO: $changed cells added, resized or moved in the second round, wires of $cleared nets cleared"
-route
-check_antennas -report_file build/flow/reports/eco_antennas.rpt
-if {![design_is_routed]} {
-  error "the ECO left unrouted nets"
+repair_round 1
+set rounds 1
+if {![met "Routed, round 1"] || [report_limits "Routed, round 1" build/flow/reports/eco_round1_limits.rpt] > 0} {
+  record_placement
+  load_parasitics build/flow/eco
+  repair_round 2
+  set rounds 2
 }
 
-# The database is written ahead of extraction, which drops the router's patches.
-write_db build/flow/final.odb
-extract
-report_corners "ECO"
+# Slack against the repair's own estimate
+foreach corner $::env(CORNERS) {
+  lassign [dict get $::slacks "Repaired, round $rounds" $corner] setup - hold -
+  lassign [dict get $::slacks "Routed, round $rounds" $corner] routed_setup - routed_hold -
+  puts [format "ECO, corner %s: setup %+.3f ns and hold %+.3f ns against the repair's estimate" $corner \
+    [expr {$routed_setup - $setup}] [expr {$routed_hold - $hold}]]
+}
+
+# Last report of the limits, on the final extraction
+set over [report_limits "ECO" build/flow/reports/eco_limits.rpt]
+puts "ECO: $over pins over a slew, capacitance or fanout limit on the final extraction (build/flow/reports/eco_limits.rpt)"
 
 report_checks -path_delay max -corner slow -group_path_count 20 -format end
 report_checks -path_delay min -corner fast -group_path_count 20 -format end
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_design_area
 
 # SRAM read paths, from each macro's clock to its capture registers

@@ -44,7 +44,9 @@ foreach inst [$block getInsts] {
 puts [format "Cells %.0f um2, scan penalty %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
 
 # Outline
-# The core is sized for the starting utilization in the CORE_UTILIZATION sense, at 1.4:1, on the row grid.
+# The core was sized at RTL freeze for the starting utilization in the CORE_UTILIZATION sense, at 1.4:1,
+# on the row grid, and is kept at that size (CORE_WIDTH, CORE_HEIGHT). The memory-test crossing
+# registers added since take it from 56.0% to 56.3%.
 foreach library [$db getLibs] {
   if {[$library findSite CoreSite] ne "NULL"} {
     set site [$library findSite CoreSite]
@@ -52,10 +54,12 @@ foreach library [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $scan_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_height [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set core_width [expr {round($core_height * $::env(CORE_ASPECT_RATIO) / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "the core of $core_width x $core_height um is off the row grid"
+}
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set core_left $margin_x

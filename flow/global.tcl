@@ -4,10 +4,21 @@ source flow/libraries.tcl
 read_db build/flow/grid.odb
 source flow/constraints.tcl
 
+source flow/preplace.tcl
+
 # Placement
 # The router's estimate inflates crowded cells during placement, with a third of each layer held back.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# Register-file region taken away
+if {$region ne "NULL"} {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # Scan chain elements
 # The reset synchronizer's two stages stay together, so that the first stage feeds only the second

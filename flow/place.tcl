@@ -7,36 +7,42 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
+# Port buffers
+# Every port that switches gets a buffer between it and the logic. buffer_ports passes over inputs under
+# case analysis in some mode, so those get theirs by insert_buffer, at the core's edge beside the pin.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_buffer 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk" || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($units)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($units)}]
+  incr port_buffer
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name port_buffer_$port_buffer -net_name port_net_$port_buffer
+}
+puts "Port buffers placed by insert_buffer: $port_buffer"
+
 # Register-file read-port nets
 # The specification limits each net from a storage or read-address register to the operand registers
 # to 250 um of routed wire. These nets are found by tracing forward through the read logic, and are
 # buffered first at a tighter length while every other net is held.
-set frontier {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_register_file\.(gen_slice.*stored|entry_select|quad_select)} [$inst getName]]} {
-    lappend frontier [[$inst findITerm Q] getNet]
-  }
-}
-set read_nets {}
-while {[llength $frontier]} {
-  set net [lindex $frontier end]
-  set frontier [lrange $frontier 0 end-1]
-  if {$net eq "NULL" || [dict exists $read_nets [$net getName]]} {
-    continue
-  }
-  dict set read_nets [$net getName] 1
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$iterm isInputSignal] || [$master isSequential] || [$master isBlock]} {
-      continue
-    }
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal]} {
-        lappend frontier [$output getNet]
-      }
-    }
-  }
-}
+source flow/read_nets.tcl
+set read_nets [read_port_nets]
 puts "Register-file read-port nets: [dict size $read_nets]"
 set held {}
 foreach net [$block getNets] {
@@ -46,6 +52,7 @@ foreach net [$block getNets] {
   }
 }
 repair_design -max_wire_length 120
+puts "Read-port net buffers for their whole length: [split_read_nets 125]"
 foreach net $held {
   $net setDoNotTouch 0
 }

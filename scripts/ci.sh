@@ -51,11 +51,13 @@ step unit-frontend tb/unit/run_frontend.sh
 step unit-normalizer tb/unit/run_normalizer.sh
 step unit-backend tb/unit/run_backend.sh
 step xcheck scripts/xcheck.sh
+step bist-latency-bad-input tests/bist_latency_bad.sh build/ci/bist_latency_bad
 
 # Flow through placement, its floorplan and scan targets, and the early sign-off run
 step flow make place NUM_CORES=8
 step floorplan make check-floorplan
 must_fail floorplan-bad-input python3 scripts/check_floorplan.py tests/cases/floorplan_mirrored_macro.json
+step floorplan-capture-bad-input tests/floorplan_capture_bad.sh build/flow/floorplan.json build/ci/floorplan_capture
 step early make early
 
 # Scan chains of the placed design, and the own layout checks on bad inputs
