@@ -177,7 +177,8 @@ Review after the first full layout
      - Skew is taken over register clock pins only, gated or not. Gates are balanced
        through to their registers, and their lead is reported on its own line
      - ``scripts/clock_report.tcl`` on the final extraction, with skew over register pins
-       only and the gate leads on their own lines: closure run r11 (pending). Run r10
+       only and the gate leads on their own lines: run r11 on the tree's estimates, 0.438 ns
+       (the final extraction is not yet measured). Run r10
        measured 1.34 ns of register skew at the slow corner, listed as open
    * - A3
      - The 3 ns insertion delay was taken to come out of the detection output's 4.3 ns
@@ -197,7 +198,9 @@ Review after the first full layout
      - moderate
      - Each macro's input and capture registers are clocked from one branch of the tree
      - ``scripts/clock_report.tcl``: the advance of each macro against both its capture
-       and its launching registers, and the hold-buffer count: closure run r11 (pending)
+       and its launching registers, and the hold-buffer count: run r11 on the tree's estimates,
+       0.295 to 0.530 ns against the launching registers and 959 hold buffers (run r10:
+       1,043); the common branch itself is not built yet
    * - A5
      - A south band 1.7 times the north band puts the front end's growth at synthesis in
        a band that would run at 52% to 84% density.
@@ -205,5 +208,5 @@ Review after the first full layout
      - None needed in the design, whose bands were already set from the synthesized
        areas, the south band about 0.9 times the north (``BAND_RATIO`` in
        ``flow/config.mk``)
-     - Placement density map: closure run r11 (pending); ``scripts/check_floorplan.py``
+     - Placement picture of run r11 (``runs/r11_placed.png``); ``scripts/check_floorplan.py``
        holds the band heights to that ratio in CI

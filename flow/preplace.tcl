@@ -93,8 +93,8 @@ proc facing_rows {edge_y side count low high} {
 }
 
 # SRAM capture registers
-# Each capture register goes beside the read-data pin that it samples, in the rows along the macro's
-# pin edge, and its clock gate at the middle of the pins. The read-data pins then drive a few tens
+# Each macro's capture clock gate goes beside its middle read-data pin, and each capture register beside
+# the read-data pin that it samples, in the rows along the macro's pin edge. The read-data pins then drive a few tens
 # of microns, and the registers drive the long wires through repair buffers.
 set capture_distance 0.0
 foreach memory {h0 h1 l0 l1 p0 p1 w} {
@@ -126,20 +126,19 @@ foreach memory {h0 h1 l0 l1 p0 p1 w} {
   set edge_y [expr {[lindex $pins 0 1] < ([$outline yMin] + [$outline yMax]) / 2 ? [$outline yMin] : [$outline yMax]}]
   set side [expr {$edge_y == [$outline yMin] ? -1 : 1}]
   set rows [facing_rows $edge_y $side 6 [expr {[$outline xMin] - 40 * $dbu}] [expr {[$outline xMax] + 40 * $dbu}]]
-  set pin_y [lindex $pins 0 1]
-  set sum_x 0
-  foreach pin [lsort -integer -index 0 $pins] {
-    lassign $pin x y inst
-    set capture_distance [expr {max($capture_distance, [place_near $inst $rows $x $y])}]
-    incr sum_x $x
-  }
+  set pins [lsort -integer -index 0 $pins]
   set gate [$block findInst "u_mem_$memory.u_capture_gate.u_cell"]
   if {$gate eq "NULL"} {
     error "no capture clock gate u_mem_$memory.u_capture_gate.u_cell"
   }
-  place_near $gate $rows [expr {$sum_x / $width}] $pin_y
+  lassign [lindex $pins [expr {$width / 2}]] x y
+  set capture_distance [expr {max($capture_distance, [place_near $gate $rows $x $y])}]
+  foreach pin $pins {
+    lassign $pin x y inst
+    set capture_distance [expr {max($capture_distance, [place_near $inst $rows $x $y])}]
+  }
 }
-puts [format "Capture registers placed, at most %.1f um from their read-data pins" $capture_distance]
+puts [format "Capture registers and gates placed, at most %.1f um from their read-data pins" $capture_distance]
 
 # Memory-test crossing register
 # The northern macros' read data is selected in the north band and registered at the north mouth of

@@ -121,3 +121,14 @@ Area is the standard-cell area placed in the core, macros excluded.
      - 0
      - 1.078 (60,736 cells)
      - ``r10_second_repair_round.rst``
+   * - r11
+     - the commit that adds r11
+     - Closure run: changed RTL, fixed capture registers, detailed route, incremental ECO
+       (first round); the register-file region attempt overflowed global route
+     - -2.388 after the detailed route (flow extraction)
+     - -46.9
+     - -0.166 / -0.153
+     - 0 (8,078 with the region)
+     - 0 (router)
+     - 1.066 (59,949 cells, before the ECO)
+     - ``r11_closure_run.rst``

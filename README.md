@@ -14,14 +14,24 @@ Runs are listed in `runs/runs.rst`; each run is that of the commit that adds its
 The block runs from RTL to GDS and through every sign-off check (run r10). Setup and
 hold are met in both modes at every corner, and DRC, LVS, IR drop and the gate-level
 simulations pass. It is not signed off: slew and capacitance limits are exceeded on 40 and
-20 pins. `signoff/pending` lists every open item with its figure and cause.
+20 pins. The closure run r11 rebuilt the block with the memory-test read data registered
+before it crosses the middle row, capture registers fixed at their SRAM pins and an ECO
+that reroutes only what it changes; it reached the routed database and the ECO's first
+round, has not been through sign-off, and its detailed route left setup 2.39 ns short on
+nets that cross the middle row (`runs/r11_closure_run.rst`). The figures below are run
+r10's. `signoff/pending` lists every open item with its figure and cause.
 
 ## RTL freeze
 
 The RTL is frozen as of run r07. The die is 2,131.68 x 1,530.90 um (3.263 mm2), with a
 core of 2,111.52 x 1,508.22 um that a starting utilization of 56% gives for the frozen
-netlist with its scan flip-flops. `scripts/check_floorplan.py` holds the die to that
-outline. A later RTL change needs a reason from a report, a review or a failing test.
+netlist with its scan flip-flops. The flow keeps that outline (`CORE_WIDTH`,
+`CORE_HEIGHT`), and `scripts/check_floorplan.py` holds the die to it. A later RTL change
+needs a reason from a report, a review or a failing test. One has been made since: the
+memory-test read data is registered in each band before it crosses the middle macro
+row, because sign-off's electrical check on run r10 found its multiplexer's nets over
+the slew limit (`runs/r11_memory_test_crossing.rst`). Its 131 flip-flops take the
+starting utilization to 56.2%.
 
 ## Targets
 
