@@ -68,8 +68,9 @@ Stages
      - setup -2.388 ns, hold -0.166 / -0.153 ns; 0 pins over a limit
    * - ECO, round 1
      - 6
-     - see below
-     - estimate: setup -0.026 ns, hold +0.143 / +0.100 ns
+     - about 75 min
+     - estimate setup -0.026 ns, hold +0.143 / +0.100 ns; after its route setup
+       -0.836 ns, hold +0.147 / +0.061 ns
 
 ::
 
@@ -79,6 +80,8 @@ Stages
     Repaired, round 1, corner slow: setup WNS -0.026 ns, TNS -0.026 ns, hold WNS 0.143 ns
     Repaired, round 1, corner fast: setup WNS 3.158 ns, TNS 0.000 ns, hold WNS 0.100 ns
     ECO, round 1: 1278 cells added, resized or moved; 2466 nets to route again
+    Routed, round 1, corner slow: setup WNS -0.836 ns, TNS -5.084 ns, hold WNS 0.147 ns, TNS 0.000 ns
+    Routed, round 1, corner fast: setup WNS 3.201 ns, TNS 0.000 ns, hold WNS 0.061 ns, TNS 0.000 ns
 
 Worst setup path after the detailed route (slow corner)
 -------------------------------------------------------
@@ -104,9 +107,13 @@ mouths can be fixed like the crossing register.
     data required time                                                10.283
     slack (VIOLATED)                                                  -2.388
 
-The worst hold path and the final figures of the ECO were not available when this
-record was written; the ECO's log in ``build/flow/logs/eco.log`` of the next run holds
-them.
+The first round's route moved setup 0.81 ns away from its own estimate, against the
+50 ps that the plan allows, on the same kind of nets: repair buffers them by straight
+Steiner trees and the router takes them round the row. Hold held. Because setup was
+missed the ECO went on to its second round, which had not ended when this record was
+written, and the limit report after the first round was therefore not written (the
+ECO asks for it only when slack is met). The worst hold path and the final figures
+were not available either.
 
 Own checks on this run
 ----------------------
