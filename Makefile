@@ -19,7 +19,7 @@ LOGS = $(FLOW)/logs
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 # The SDC files that the flow reads, through constraints/hog_flow.sdc
 CONSTRAINTS = constraints/hog_flow.sdc constraints/hog_func.sdc constraints/hog_board.sdc
-OPEN_FILES = flow/libraries.tcl flow/constraints.tcl flow/config.mk $(CONSTRAINTS)
+OPEN_FILES = flow/libraries.tcl flow/constraints.tcl flow/wire_rc.tcl flow/config.mk $(CONSTRAINTS)
 
 .PHONY: all ci frame tcl synth floorplan scan grid global place congestion cts groute route final clock-report \
   check-floorplan early check-rf-nets scan-shift crossing-nets stage-counts power-sources signoff FORCE
@@ -101,7 +101,7 @@ $(FLOW)/global.odb: $(SUMS)/global.sum | $(FLOW)/grid.odb
 	scripts/timed.sh $(LOGS)/stage_times.log global $(NUM_CORES) $(OPENROAD) flow/global.tcl 2>&1 | tee $(LOGS)/global.log
 
 $(SUMS)/placed.sum: $(SUMS)/global.sum FORCE
-	$(call sum,$< flow/place.tcl flow/read_nets.tcl $(OPEN_FILES))
+	$(call sum,$< flow/place.tcl flow/read_nets.tcl flow/crossings.tcl $(OPEN_FILES))
 
 $(FLOW)/placed.odb: $(SUMS)/placed.sum | $(FLOW)/global.odb
 	scripts/timed.sh $(LOGS)/stage_times.log place $(NUM_CORES) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
@@ -128,7 +128,7 @@ $(FLOW)/cts.odb: $(SUMS)/cts.sum | $(FLOW)/placed.odb
 	scripts/timed.sh $(LOGS)/stage_times.log cts $(NUM_CORES) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
 $(SUMS)/groute.sum: $(SUMS)/cts.sum FORCE
-	$(call sum,$< flow/groute.tcl flow/reroute.tcl $(OPEN_FILES))
+	$(call sum,$< flow/groute.tcl flow/reroute.tcl flow/rebuffer.tcl $(OPEN_FILES))
 
 $(FLOW)/groute.odb: $(SUMS)/groute.sum | $(FLOW)/cts.odb
 	scripts/timed.sh $(LOGS)/stage_times.log groute $(NUM_CORES) $(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log
@@ -147,7 +147,7 @@ $(FLOW)/extract/slow.spef: $(SUMS)/extract.sum | $(FLOW)/routed.odb
 	scripts/timed.sh $(LOGS)/stage_times.log extract $(NUM_CORES) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract.log
 
 $(SUMS)/final.sum: $(SUMS)/extract.sum FORCE
-	$(call sum,$< flow/eco.tcl flow/extraction.tcl $(OPEN_FILES))
+	$(call sum,$< flow/eco.tcl flow/extraction.tcl flow/rebuffer.tcl $(OPEN_FILES))
 
 $(FLOW)/final.odb: $(SUMS)/final.sum | $(FLOW)/extract/slow.spef
 	scripts/timed.sh $(LOGS)/stage_times.log eco $(NUM_CORES) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log

@@ -14,5 +14,10 @@ if {[llength $sdc_warnings]} {
   error "the SDC gave [llength $sdc_warnings] warnings: [join $sdc_warnings {; }]"
 }
 
+# Wire estimates
+# The platform's layer values put Metal5 at 0.086 fF/um, where run r11's extraction found 0.20, so
+# global-route estimates saw half the load of long nets on it. Each corner takes the values fitted to
+# that extraction, scaled as sign-off scales the capacitance.
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -8,6 +8,7 @@ source flow/constraints.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 source flow/extraction.tcl
+source flow/rebuffer.tcl
 
 proc report_corners {stage} {
   foreach corner $::env(CORNERS) {
@@ -233,6 +234,7 @@ proc repair_round {round} {
   # Buffer removal is left out: its slew estimate crashes on a routed database (segfault in
   # Resizer::stitchTrees under UnbufferMove, OpenROAD 26Q2, seen in run r07).
   repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+  remove_rebuffer_chains "ECO, round $round" 0.1
   repair_timing -hold -hold_margin 0.1 -setup_margin 0.0 -skip_buffer_removal
   report_corners "Repaired, round $round"
 
@@ -301,7 +303,7 @@ proc repair_round {round} {
 }
 
 # Rounds
-# A second round repairs what the route of the first left, on this session's extraction.
+# Up to two more rounds repair what the route of the last left, on this session's extraction.
 proc met {stage} {
   foreach corner $::env(CORNERS) {
     lassign [dict get $::slacks $stage $corner] setup - hold -
@@ -313,11 +315,12 @@ proc met {stage} {
 }
 repair_round 1
 set rounds 1
-if {![met "Routed, round 1"] || [report_limits "Routed, round 1" build/flow/reports/eco_round1_limits.rpt] > 0} {
+while {$rounds < 3 && (![met "Routed, round $rounds"]
+    || [report_limits "Routed, round $rounds" build/flow/reports/eco_round${rounds}_limits.rpt] > 0)} {
   record_placement
   load_parasitics build/flow/eco
-  repair_round 2
-  set rounds 2
+  incr rounds
+  repair_round $rounds
 }
 
 # Slack against the repair's own estimate

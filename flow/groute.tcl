@@ -4,6 +4,7 @@ source flow/libraries.tcl
 read_db build/flow/cts.odb
 set ::clock_tree_built 1
 source flow/constraints.tcl
+source flow/rebuffer.tcl
 
 # Routing resources
 # Metal2 keeps room for pin access and the upper layers a small margin for the detailed router.
@@ -31,5 +32,10 @@ report_corners "Global route"
 # again in a session of its own, because in this session the router follows every cell that
 # legalization moves, and that had not ended after 15 minutes.
 repair_design
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.1
+remove_rebuffer_chains "Global route" 0.1
+
+# Hold
+# Hold buffers go in ahead of the detailed route, so that the closing ECO has few cells to add.
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 write_db build/flow/grepair.odb

@@ -57,6 +57,14 @@ foreach net $held {
   $net setDoNotTouch 0
 }
 
+# Nets across the middle macro row
+# Wires pass the row only through the channel between L1 and W and through the east gap, while the
+# placement estimate runs straight over the macros. Loads on the far side of the row from their
+# driver get a buffer in the gap that adds the least detour, so that the estimates from here on
+# follow the route. A net that already runs through a gap is left alone.
+source flow/crossings.tcl
+puts "Crossing buffers in the gaps of the middle row: [buffer_crossings]"
+
 # Slew, capacitance, fanout and long wires
 repair_design
 detailed_placement
