@@ -1,14 +1,33 @@
+.. Figures of the final sign-off run, each written with its unit and the run's name. The
+   insertion delays are sign-off's figures clock_arrival_clk_func_slow_1p08V_125C_ns and
+   clock_arrival_clk_func_fast_1p32V_m40C_ns.
+
+.. |figure-insertion-slow| replace::
+   **[insertion delay at the slow corner, from the final sign-off run]**
+.. |figure-insertion-fast| replace::
+   **[insertion delay at the fast corner, from the final sign-off run]**
+
 Benue-HOG integration notes
 ===========================
 
-These notes are for the chip team that places ``hog`` in the SoC. The ports, formats
-and reset behaviour are in the interface document, and the budgets in the
+``hog`` (top module ``hog_engine``) is a flat hard block in IHP SG13G2, with one clock
+at 117.5 MHz and seven SRAM macros inside. Its outline of 2,131.68 x 1,530.90 um was
+fixed at RTL freeze (run r07). The DMA's pixel stream enters on the west edge, the level
+and detection streams leave on the east edge, and the memory-test and scan ports are on
+the south edge. Signals use Metal1 to Metal5, the block's supplies are its TopMetal1
+straps, and TopMetal2 over the block belongs to the chip. The ports, packet formats and
+registers are specified in the interface document, and the budgets are derived in the
 specification.
+
+The block is not signed off. Run r10 stands at SIGNOFF OPEN on slew and capacitance,
+with every open item in ``signoff/pending``, and the closure run r11 has reached the
+routed database without sign-off. Figures that only the final sign-off run can give are
+shown in brackets until it exists.
 
 Block views
 -----------
 
-``make views`` builds the views that the chip needs from the final database into
+``make gds views`` builds the views that the chip needs from the final database into
 ``build/views/``:
 
 .. list-table::
@@ -20,7 +39,7 @@ Block views
      - ``hog_engine.gds``
    * - Abstract, with the TopMetal1 supply straps as pins
      - ``hog_engine.lef``
-   * - Timing, slow and fast
+   * - Timing, slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
      - ``hog_engine_slow.lib``, ``hog_engine_fast.lib``
    * - Netlist, without fill cells
      - ``hog_engine.v``
@@ -30,64 +49,168 @@ Block views
      - ``hog_func.sdc``, ``hog_shift.sdc``, ``hog_board.sdc``
 
 Each timing view is written in an OpenROAD session that loads only its own corner, so
-the fast view carries fast clock-to-output times. The views are written without the
-board's driving cell on the inputs, because the timing model would otherwise count it
-into every input arc. The kit's extraction rules hold one nominal corner. The slow
-view's parasitics take 1.12 times the extracted capacitance and the fast view's 0.88
-times, with the technology LEF's via resistances, which is how sign-off extracts them.
+the fast view carries fast clock-to-output times. Its arcs are referred to the ``clk``
+pin with the block's clock tree propagated, so they include the insertion delay. The
+views are written without the board's driving cell on the inputs, because the timing
+model would otherwise count it into every input arc. The kit's extraction rules hold one
+nominal corner, and the slow and fast parasitics take 1.12 and 0.88 times the extracted
+capacitance, with the technology LEF's via resistances.
 
 The mode SDC files source ``/opt/signoff/sdc.tcl``, which sets the port budgets against
 the mean clock arrival at the registers (``at_mean_arrival``). A chip flow that reads
 them needs that file or its own equivalent.
 
-Clock and reset
----------------
+Pins
+----
 
-``clk`` is the only clock, 117.5 MHz in function and 25 MHz in scan shift. All three
-streams are synchronous to it, and the DMA and the interconnect must launch and capture
-on the same clock. ``rst_n`` may come from any source; it is synchronized inside and must
-stay low for at least 3 clocks with ``clk`` running. Lower ``bist_en`` before resetting
-the block.
+The floorplan script places the pins in the spans that the macro rows leave free. The
+pixel input, ``clk`` and ``rst_n`` are on the west edge above the middle macro row. The
+level output is on the east edge between the middle and north rows, and the detection
+output on the east edge between the south and middle rows. The memory-test and scan
+ports are on the south edge, west of the partial-sum macros. West and east pins are on
+Metal3 and south pins on Metal2. The bits of most buses are not in index order along
+the edge, so the chip's buses reach the block through its router, not by abutment.
+
+The tables below are generated from the abstract, and they change only with the
+floorplan and the power grid:
+
+::
+
+    python3 scripts/pin_table.py --lef build/views/hog_engine.lef --out doc/pins.rst
+
+The committed tables come from the abstract of run r10's final database. Run r11's
+routed database has the same pins and supply straps.
+
+.. include:: pins.rst
+
+Clock
+-----
+
+``clk`` is the only clock. It runs at 117.5 MHz (8.51 ns) in function and at 25 MHz (40
+ns) in scan shift. All three streams are synchronous to it, so the DMA and the vision
+interconnect must launch and capture on the same chip clock.
+
+The block's own tree carries ``clk`` from the pin to the registers (7,927 in run r11),
+the seven SRAM clock pins and the clock gates. Its insertion delay is taken as the mean
+clock arrival at the registers in function mode, because that is where the port
+budgets count from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay
+   * - Slow (1.08 V, 125 C)
+     - |figure-insertion-slow|
+   * - Fast (1.32 V, -40 C)
+     - |figure-insertion-fast|
+
+The specification budgets about 3 ns at the slow corner. In function mode, sign-off
+holds every register on a port path within 0.5 ns of the mean at every corner. For the
+budgets to hold as the block was signed off, the chip's tree must deliver the edge to
+the block's ``clk`` pin earlier than to the chip registers that talk to the block, by
+the insertion delay. The insertion delay differs widely between the corners, so a chip
+branch balanced at one corner is off at the other unless its delay scales the same
+way. Whatever is left comes out of the port budgets, and chip-level timing with the
+block's Liberty views shows it.
+
+The Liberty views also give the earliest and latest clock sinks as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``. These include the SRAM
+clock pins and the clock gates, which are clocked ahead of the registers by design, so
+their midpoint is not the registers' mean.
 
 Port timing
 -----------
 
-The block's budgets count from the mean clock arrival at its registers:
+Every budget counts from the mean clock arrival at the block's registers. An input
+delay is the time that the chip may take from its clock edge to the block's pin, and an
+output delay is the time that the chip needs from the pin to its capturing register,
+setup included.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Input delay
-     - Output delay
-   * - ``pix_``, ``lvl_``, memory test and scan
-     - 3.4 ns
-     - 3.4 ns
-   * - ``det_``
-     - 4.3 ns
-     - 4.3 ns
-   * - every port in scan shift
-     - 10 ns
-     - 10 ns
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``pix_tdata``, ``pix_tuser``, ``pix_tlast``, ``pix_tvalid``, ``pix_tready``
+     - 3.4
+     - 3.4
+   * - ``lvl_tdata``, ``lvl_tlast``, ``lvl_tvalid``, ``lvl_tready``
+     - 3.4
+     - 3.4
+   * - ``det_tdata``, ``det_tlast``, ``det_tvalid``, ``det_tready``
+     - 4.3
+     - 4.3
+   * - Memory test and scan, in function
+     - 3.4
+     - 3.4
+   * - ``rst_n``
+     - 3.4, asynchronous
+     -
+   * - Every port in scan shift
+     - 10
+     - 10
 
-Every input is assumed driven by ``sg13g2_buf_4`` and every output loaded with 20 fF.
-The chip's clock tree must deliver ``clk`` to the block's pin with the insertion delay
-that the block's Liberty view gives, so that these budgets hold at the chip level.
+The minimum delays are 0 ns on every port, and the block's own checks include 0.25 ns
+of setup and 0.05 ns of hold uncertainty. Every input is taken as driven by
+``sg13g2_buf_4`` and every output as loading 20 fF. Every port that switches has an
+``sg13g2_buf_4`` between the pin and the logic, and the 17 record bits that the
+interface holds at 0 are driven by tie cells.
 
-Pins and power
---------------
+``rst_n`` reaches only the first stage of the reset synchronizer. Its path is bounded by
+one period without clock latency and has no hold check, so the chip may drive it from
+any source.
 
-The pixel input, ``clk`` and ``rst_n`` are on the west edge, both output streams on the
-east edge, and the memory-test and scan ports on the south edge. Signals use Metal1 to
-Metal5. The block's supply pins are its vertical TopMetal1 straps; the chip feeds them
-from its TopMetal2 straps. The block's IR-drop analysis assumes a feed at every crossing
-of a TopMetal1 strap with a TopMetal2 strap at a 150 um pitch, and it holds the drop
-within 3% of each rail. With those feeds the static drop on the sustained workload is
-0.13% on VSS and 0.09% on VDD (run r09). The chip's own drop on TopMetal2 and above
-adds to it.
+Power
+-----
 
-Every port that switches has an ``sg13g2_buf_4`` between the pin and the logic. The
-17 record bits that the interface holds at 0 are driven by tie cells.
+The block has one supply pair, ``VDD`` and ``VSS``, whose pins are the vertical
+TopMetal1 straps in the table above (28 a net, 75.6 um apart). The block has no shape
+on TopMetal2, and the abstract obstructs no layer above TopMetal1, so the chip can use
+TopMetal2 over the whole block for its grid and its own routing.
+
+The chip feeds both nets from TopMetal2 straps that run east and west over the block at
+a 150 um pitch for each net. Counted from the block's south edge, the ``VDD`` straps are
+centred at 37.5 + 150k um and the ``VSS`` straps at 112.5 + 150k um, for k = 0 to 9.
+Each crossing with a TopMetal1 strap of the same net takes a TopVia2 array, which gives
+280 feed points a net. ``signoff/hog.power.toml`` lists them as the block's IR-drop
+analysis uses them, and ``scripts/power_sources.py`` writes that file from the grid. A
+chip grid with fewer crossings or another pitch must have the block's drop computed
+again.
+
+The block is allowed a static IR drop of 3% of the supply on each rail, counted from
+those feed points. The chip's drop from its pads to the feed points adds to the block's,
+so the chip's own budget is what is left after the block's 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run r10 sign-off
+     - Value
+   * - Power on the sustained workload (estimate)
+     - 47.27 mW
+   * - Clock network
+     - 14.39 mW
+   * - Registers
+     - 12.70 mW
+   * - Logic
+     - 8.04 mW
+   * - SRAM macros
+     - 12.14 mW
+   * - Leakage, part of the total
+     - 0.02 mW
+   * - Static IR drop at that power, ``VSS`` (estimate)
+     - 0.13% (1.51 mV)
+   * - Static IR drop at that power, ``VDD`` (estimate)
+     - 0.09% (1.10 mV)
+
+The power comes from the typical corner (1.20 V, 25 C) in function mode at 8.51 ns, with
+extracted parasitics. The activity is that of the testbench's sustained workload
+(``+test=workload``: 260 rows of 960 pixels with a threshold that reports every window,
+900,469 clocks) simulated on the final netlist without cell delays. Glitch power is
+therefore left out, and the slow and fast corners were not run, so the power and the
+drop that rests on it are estimates.
 
 Software sequence
 -----------------
@@ -104,18 +227,59 @@ For every frame the SoC's driver:
 The engine takes the next packet as soon as the previous level is finished, so the
 register packet of the next level can be queued behind the level.
 
+Reset
+-----
+
+``rst_n`` is active low and passes through a two-stage synchronizer, so the internal
+reset is asserted and released on a rising edge of ``clk``, two clocks after ``rst_n``
+changes. ``rst_n`` must stay low for at least 3 clocks with ``clk`` running. While the
+block is in reset every TREADY and TVALID output and ``bist_dout`` are low. The SRAM
+contents, weights included, are kept.
+
+After a reset the input stage drops beats until the first beat of a packet, so the DMA
+restarts any packet that the reset cut. The first beat on ``det_`` is an end-of-level
+record with only its ``reset`` flag set, and the driver discards the detection packet
+that it closes. A level packet cut on ``lvl_`` ends without TLAST, and the DMA restarts
+that channel.
+
 Memory test
 -----------
 
-The SoC's memory-test controller runs with the engine out of reset and idle. It raises
-``bist_en``, waits two clocks, and then accesses the macro selected by ``bist_sel``
-through the BIST port of that macro. Read data is on ``bist_dout`` four clocks after
-the read is sampled, so the controller keeps ``bist_en`` high for three more clock edges
-after its last read. The weights must be loaded again after memory test.
+The SoC's memory-test controller reaches the BIST port of every macro through the
+``bist_`` bus, timed at 117.5 MHz in function mode. The select codes and data widths are
+in the interface document (Memory test). A session runs as follows:
+
+#. With the engine out of reset and idle, the controller raises ``bist_en``. The engine
+   then keeps off the macros and holds ``pix_tready`` low.
+#. The macros' BIST enable follows ``bist_en`` two clocks later. An access sampled on
+   edge E is carried out only if ``bist_en`` was also sampled high on edges E - 2 and
+   E - 1, so the first access goes on the third edge with ``bist_en`` high.
+#. One access can be made every clock, to any macro. The data of a read sampled on edge
+   E is on ``bist_dout`` after edge E + 4 and stays there until the next read's data
+   replaces it.
+#. ``bist_en`` stays high through edge E + 3 of the last read. For example, a read
+   sampled on edge 100 is on ``bist_dout`` after edge 104, and ``bist_en`` may be
+   sampled low from edge 104 on. ``bist_dout`` is 0 once memory test is off.
+#. The driver loads the weights again, because memory test overwrites the macros.
+
+A reset ends memory test at once and leaves the word accessed in that clock undefined,
+so the controller lowers ``bist_en`` before the block is reset. The testbench's ``bist``
+run checks the read latency on every read, and ``tests/bist_latency_bad.sh`` shows that
+run failing on a copy of the memory-test multiplexer with the earlier latency of E + 3.
 
 Scan
 ----
 
-Full scan, 16 chains of at most 500 flip-flops, from ``scan_in[i]`` to ``scan_out[i]``
-on the south edge. ``scan_en`` and ``test_mode`` are held at 1 during shift, at 25 MHz.
-``test_mode`` bypasses the reset synchronizer; hold ``rst_n`` low while it changes.
+Scan is full, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are
+stitched at global placement, and run r11's placement gave 495 to 497 scan flip-flops
+a chain (7,927 in all). Their order follows the placement, so test patterns are built
+from the final netlist, and ``scripts/scan_shift.sh`` traces and shifts every chain of
+it.
+
+``scan_en`` and ``test_mode`` are both 1 during shift, with ``clk`` at 25 MHz at most,
+and both 0 in function. ``scan_en`` is also the test enable of every clock gate, so the
+gated registers shift too. ``test_mode`` bypasses the reset synchronizer, so ``rst_n``
+drives the register resets directly and the tester controls them. ``rst_n`` must be held
+low while ``test_mode`` changes. Capture with ``test_mode`` at 1 uses the function
+mode's paths, which are timed at 117.5 MHz, except the reset bypass, which is timed
+only in shift mode at 40 ns.

@@ -233,8 +233,10 @@ proc repair_round {round} {
   # Setup and hold
   # Buffer removal is left out: its slew estimate crashes on a routed database (segfault in
   # Resizer::stitchTrees under UnbufferMove, OpenROAD 26Q2, seen in run r07).
-  repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
-  remove_rebuffer_chains "ECO, round $round" 0.1
+  # Setup repair sizes and swaps only. Its buffering strings rebuffer cells in chains, and taking
+  # them out again on a routed database stops the incremental global route (GRT-0703).
+  repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -skip_buffering
+  puts "ECO, round $round: [llength [rebuffer_chains]] cells in chains of four or more rebuffer cells"
   repair_timing -hold -hold_margin 0.1 -setup_margin 0.0 -skip_buffer_removal
   report_corners "Repaired, round $round"
 

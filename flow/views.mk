@@ -13,7 +13,7 @@ VIEW_LOGS = $(VIEW_FLOW)/logs
 VIEWS = $(VIEW_BUILD)/views
 PYTHON_EXE ?= python3
 
-.PHONY: gds views
+.PHONY: gds views views-check
 
 $(VIEW_SUMS)/final_odb.sum: FORCE | $(filter $(FLOW)/final.odb,$(VIEW_ODB))
 	$(call sum,$(VIEW_ODB))
@@ -46,7 +46,7 @@ $(VIEW_FLOW)/final.v: $(VIEW_FLOW)/final.gds
 # Hand-off views
 # Liberty and SPEF are written in one session for each corner, from the function-mode SDC.
 VIEW_SDC = constraints/hog_func.sdc constraints/hog_board.sdc constraints/hog_shift.sdc
-VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_NAME),.gds .v .lef) \
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_NAME),.gds .v _physical.v .lef) \
   $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib $(VIEWS)/$(DESIGN_NAME)_$(corner).spef) \
   $(addprefix $(VIEWS)/,$(notdir $(VIEW_SDC)))
 
@@ -56,9 +56,14 @@ $(VIEWS)/$(DESIGN_NAME).gds: $(VIEW_SUMS)/gds.sum | $(VIEW_FLOW)/final.gds
 	@mkdir -p $(@D)
 	cp $(VIEW_FLOW)/final.gds $@
 
-$(VIEWS)/$(DESIGN_NAME).v: $(VIEW_SUMS)/gds.sum | $(VIEW_FLOW)/final.gds
-	@mkdir -p $(@D)
-	cp $(VIEW_FLOW)/final.v $@
+# Netlists with every cell, and without fill, decap, tap and antenna cells
+$(VIEW_SUMS)/views_netlist.sum: $(VIEW_SUMS)/final_odb.sum FORCE
+	$(call sum,$< flow/views_netlist.tcl)
+
+$(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME)_physical.v &: $(VIEW_SUMS)/views_netlist.sum
+	@mkdir -p $(@D) $(VIEW_LOGS)
+	VIEW_ODB=$(VIEW_ODB) VIEW_NETLIST=$(VIEWS)/$(DESIGN_NAME).v VIEW_PHYSICAL_NETLIST=$(VIEWS)/$(DESIGN_NAME)_physical.v \
+	  $(OPENROAD) flow/views_netlist.tcl 2>&1 | tee $(VIEW_LOGS)/views_netlist.log
 
 $(VIEW_SUMS)/views_sdc.sum: FORCE
 	$(call sum,$(VIEW_SDC))
@@ -87,3 +92,12 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib $(VIEWS)/$(DESIGN_NAME)_%.spef: $(VIEW_SUMS)/views
 	VIEW_ODB=$(VIEW_ODB) VIEW_CORNER=$* VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_SDC=constraints/hog_func.sdc \
 	  VIEW_LIBERTY=$(VIEWS)/$(DESIGN_NAME)_$*.lib VIEW_SPEF=$(VIEWS)/$(DESIGN_NAME)_$*.spef \
 	  $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(VIEW_LOGS)/views_$*.log
+
+# Read-back check
+# Every view is read by the tool that a chip team would use, and each Liberty view is compared with
+# the block's own timing at its corner. The summary is views_check.rpt beside the views.
+views-check: $(VIEW_FILES) $(VIEW_FLOW)/final.gds
+	$(PYTHON_EXE) scripts/views_check.py --views $(VIEWS) --design $(DESIGN_NAME) --def $(VIEW_FLOW)/final.def \
+	  --lef $(STREAM_LEFS) --layers $(KLAYOUT_TECH_FILE:.lyt=.lyp) \
+	  $(foreach corner,$(CORNERS),--liberty $(corner) $(VIEW_LIBS_$(corner))) \
+	  --work $(VIEW_FLOW)/views_check --report $(VIEWS)/views_check.rpt --cores $(NUM_CORES)

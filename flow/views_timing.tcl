@@ -33,10 +33,12 @@ if {$::env(VIEW_PARASITICS) eq "extracted"} {
   error "VIEW_PARASITICS is $::env(VIEW_PARASITICS), not extracted or placement"
 }
 
-# Constraints without the input drivers
-# write_timing_model counts the clock port's driving cell into every arc, so set_driving_cell is
-# ignored while the SDC is read. The chip brings its own drivers.
+# Constraints without the input drivers and output loads
+# write_timing_model counts the clock port's driving cell into every arc, and the board's output load
+# into every clock-to-output time on top of its load axis, so set_driving_cell and set_load are ignored
+# while the SDC is read. The chip brings its own drivers and loads.
 proc ::set_driving_cell {args} {}
+proc ::set_load {args} {}
 read_sdc $::env(VIEW_SDC)
 if {$::env(VIEW_PARASITICS) eq "extracted"} {
   set_propagated_clock [all_clocks]
@@ -52,6 +54,15 @@ set text [read $file]
 close $file
 if {![regsub "^library \\(${library}_model\\)" $text "library ($library)" text]} {
   error "$::env(VIEW_LIBERTY) does not start with its library"
+}
+
+# Area
+# write_timing_model gives the sum of the cell areas without the closing semicolon. The outline's area
+# is what the chip's floorplan reserves.
+set die [$block getDieArea]
+set area [expr {double([$die dx]) * [$die dy] / [$block getDbUnitsPerMicron] ** 2}]
+if {![regsub {\n    area : [0-9.]+ *;?\n} $text [format "\n    area : %.3f;\n" $area] text]} {
+  error "$::env(VIEW_LIBERTY) has no cell area"
 }
 
 # Supply pins

@@ -110,10 +110,32 @@ mouths can be fixed like the crossing register.
 The first round's route moved setup 0.81 ns away from its own estimate, against the
 50 ps that the plan allows, on the same kind of nets: repair buffers them by straight
 Steiner trees and the router takes them round the row. Hold held. Because setup was
-missed the ECO went on to its second round, which had not ended when this record was
-written, and the limit report after the first round was therefore not written (the
-ECO asks for it only when slack is met). The worst hold path and the final figures
-were not available either.
+missed the ECO went on to its second round.
+
+Second round
+------------
+
+The second round changed 146 cells and routed 275 nets again. It ended at setup
+-0.649 ns and hold +0.153 / +0.091 ns, with 0 pins over a slew, capacitance or fanout
+limit on the final extraction, and 0.670 ns short of its own setup estimate. Its worst
+path ran through a chain of 26 single-load rebuffer cells that setup repair had strung
+on a side path (``r12_wire_estimates.rst``). The ECO took 6,892 s for both rounds at
+six threads.
+
+::
+
+    ECO, round 2: 146 cells added, resized or moved; 275 nets to route again
+    Routed, round 2, corner slow: setup WNS -0.649 ns, TNS -2.477 ns, hold WNS 0.153 ns
+    Routed, round 2, corner fast: setup WNS 3.041 ns, TNS 0.000 ns, hold WNS 0.091 ns
+    ECO: 0 pins over a slew, capacitance or fanout limit on the final extraction
+
+``scripts/clock_report.tcl`` on that final database and its extraction fails at the
+slow corner: register skew 0.794 ns (2.861 to 3.656 ns), against 0.438 ns on the tree's
+estimates. Four leaf nets of ``clk_regs`` (``clknet_leaf_47``, ``49``, ``51`` and ``53``,
+21 registers) arrive 0.16 to 0.18 ns after the next latest leaf, and the
+earliest registers sit under the normalizer's and the cell accumulator's large clock
+gates. A clock net with 9 pins also fails the fanout check. The SRAM advances were 0.438
+to 0.514 ns against their capture registers, within 0.3 to 0.6 ns.
 
 Own checks on this run
 ----------------------
@@ -122,7 +144,7 @@ Own checks on this run
   26.0 um of its pin, the seven capture clock gates 41.2 to 48.8 um away, so the check
   fails on the gates (fixed since for the next run).
 * ``scripts/clock_report.tcl`` on the tree's estimates: pass at both corners, skew
-  0.438 ns, advances 0.395 to 0.451 ns. Not yet run on the final extraction.
+  0.438 ns, advances 0.395 to 0.451 ns. On the final extraction it fails (above).
 * ``scripts/rf_net_length.py`` on ``routed.odb``: 1 of 6,633 read-port nets over 250 um
   (``net19624``, 260.57 um, driven by ``wire19650``, a long-wire buffer of the repair at
   global route). Not yet run on the final database.

@@ -52,6 +52,7 @@ step unit-normalizer tb/unit/run_normalizer.sh
 step unit-backend tb/unit/run_backend.sh
 step xcheck scripts/xcheck.sh
 step bist-latency-bad-input tests/bist_latency_bad.sh build/ci/bist_latency_bad
+step pin-table-bad-input tests/pin_table_bad.sh build/ci/pin_table_bad
 
 # Flow through placement, its floorplan and scan targets, and the early sign-off run
 step flow make place NUM_CORES=8

@@ -27,6 +27,8 @@ step() {
 # Flow to GDS and the hand-off views
 step flow make final NUM_CORES="$cores"
 step views make gds views NUM_CORES="$cores"
+step views-check make views-check NUM_CORES="$cores"
+step views-check-bad-input tests/views_check_bad.sh build build/tests/views_check
 step gds-check-bad-input tests/gds_check_bad.sh build/tests/gds_check
 
 # Own checks of the layout
