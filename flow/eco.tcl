@@ -108,6 +108,24 @@ foreach bterm $unbuffered {
 }
 puts "ECO: $port_buffer ports met another cell than a buffer"
 
+# Register skew
+# The tree is balanced on estimates, and the extraction spreads the registers wider (run r12: 0.647 ns
+# against 0.463 ns). Early subtrees get buffers until every register lies within 0.45 ns of the
+# latest, and the SRAM clocks follow their capture registers.
+source flow/clock_balance.tcl
+lassign [register_skew] earliest latest
+puts [format "Routed: register skew %.3f ns, %.3f to %.3f ns" [expr {$latest - $earliest}] $earliest $latest]
+if {$latest - $earliest > 0.47} {
+  set padded 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    incr padded [pad_early_subtrees 0.45 0.11]
+  }
+  incr padded [restore_sram_advance 0.58 0.45 0.11]
+  lassign [register_skew] earliest latest
+  puts [format "ECO: %d clock buffers, register skew %.3f ns on estimates, %.3f to %.3f ns" $padded \
+    [expr {$latest - $earliest}] $earliest $latest]
+}
+
 # Pins that repair_design leaves over a limit
 # It sizes its buffering by the Steiner length, so a net that detours round a macro, or a long wire
 # into a small SRAM pin, can stay over. A gate driving such a net gets a buffer beside it, a buffer

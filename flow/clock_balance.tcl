@@ -1,0 +1,164 @@
+# Register skew on the routed design's extraction
+
+# Late clock arrival at a pin, in ns
+proc late_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "no clock arrives at [get_full_name $pin]"
+  }
+  return [expr {[$path arrival] * 1e9}]
+}
+
+proc is_register {inst} {
+  return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+}
+
+proc is_clock_cell {inst} {
+  return [regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]]
+}
+
+# Earliest and latest register below a clock net, through buffers and clock gates
+proc clock_span {net} {
+  if {[dict exists $::clock_spans [$net getName]]} {
+    return [dict get $::clock_spans [$net getName]]
+  }
+  set earliest {}
+  set latest {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set span {}
+    if {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set arrival [late_arrival [sta::find_pin "[$inst getName]/CLK"]]
+      set span [list $arrival $arrival]
+    } elseif {[is_clock_cell $inst] && [[$iterm getMTerm] getName] in {A CLK}} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set span [clock_span [$output getNet]]
+      }
+    }
+    if {[llength $span]} {
+      lassign $span low high
+      set earliest [expr {$earliest eq {} ? $low : min($earliest, $low)}]
+      set latest [expr {$latest eq {} ? $high : max($latest, $high)}]
+    }
+  }
+  set span [expr {$earliest eq {} ? {} : [list $earliest $latest]}]
+  dict set ::clock_spans [$net getName] $span
+  return $span
+}
+
+# Register skew over every register, gated or not
+proc register_skew {} {
+  set ::clock_spans {}
+  sta::worst_slack_cmd max
+  set earliest {}
+  set latest {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_register $inst]} {
+      set arrival [late_arrival [sta::find_pin "[$inst getName]/CLK"]]
+      set earliest [expr {$earliest eq {} ? $arrival : min($earliest, $arrival)}]
+      set latest [expr {$latest eq {} ? $arrival : max($latest, $arrival)}]
+    }
+  }
+  return [list $earliest $latest]
+}
+
+# Early subtrees
+# From the clock port down, the first net whose registers all lie ahead of the window below the
+# latest register, and whose spread fits the window, gets buffers after its driver until its earliest
+# register is inside the window. One buffer at a clock gate's input or high in the tree delays every
+# register below it, so far fewer buffers are needed than at the leaves. Late registers cannot be
+# made earlier here, so the latest sets the target.
+proc pad_early_subtrees {window step} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  lassign [register_skew] earliest latest
+  set target [expr {$latest - $window}]
+  set padded 0
+  set pending [list [[$block findBTerm clk] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set span [clock_span $net]
+    if {![llength $span]} {
+      continue
+    }
+    lassign $span low high
+    if {$low >= $target} {
+      continue
+    }
+    set room [expr {$latest - $high}]
+    set need [expr {$target - $low}]
+    set count [expr {int(ceil($need / $step))}]
+    if {$count * $step <= $room + 0.02 && [$net getFirstOutput] ne "NULL"} {
+      lassign [[$net getFirstOutput] getAvgXY] - x y
+      for {set buffer 0} {$buffer < min($count, 4)} {incr buffer} {
+        incr ::clock_pad
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+          -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+          -buffer_name clock_pad_$::clock_pad -net_name clock_pad_net_$::clock_pad
+        incr padded
+      }
+      continue
+    }
+
+    # Too wide to pad as a whole: its children are tried
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_clock_cell $inst] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $padded
+}
+set clock_pad 0
+
+# SRAM advance
+# Padding can move a macro's capture registers later than its clock pin. A macro that leads its
+# capture registers by more than the high mark gets buffers in front of its clock pin, so that its
+# advance comes back to about the middle of the band.
+proc restore_sram_advance {high middle step} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  sta::worst_slack_cmd max
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![regexp {^(u_mem_\w+)\.u_sram$} [$inst getName] -> memory]} {
+      continue
+    }
+    set captures {}
+    foreach register [$block getInsts] {
+      if {[is_register $register] && [string match "$memory.read_data*" [$register getName]]} {
+        lappend captures [late_arrival [sta::find_pin "[$register getName]/CLK"]]
+      }
+    }
+    if {![llength $captures]} {
+      error "no capture registers found for [$inst getName]"
+    }
+    set capture [expr {[tcl::mathop::+ {*}$captures] / [llength $captures]}]
+    set clock [late_arrival [sta::find_pin "[$inst getName]/A_CLK"]]
+    set advance [expr {$capture - $clock}]
+    if {$advance <= $high} {
+      continue
+    }
+    set count [expr {max(1, round(($advance - $middle) / $step))}]
+    set pins [list [sta::find_pin "[$inst getName]/A_CLK"]]
+    lassign [pin_location [lindex $pins 0]] x y
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      incr ::clock_pad
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+        -buffer_name clock_pad_$::clock_pad -net_name clock_pad_net_$::clock_pad
+      incr added
+    }
+    puts [format "Clock balance: %s %.3f ns ahead of its capture registers, %d buffers in front of its clock" \
+      [$inst getName] $advance $count]
+  }
+  return $added
+}

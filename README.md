@@ -95,6 +95,7 @@ database in `build/flow/`.
     make route          # fill cells and detailed route
     make final          # closing ECO on extracted parasitics and a new detailed route, final.odb
     make gds views      # GDS stream and the hand-off views in build/views
+    make views-check    # every view read back by OpenROAD, OpenSTA or KLayout
     make signoff        # all of the above from a clean checkout, the own checks and signoff
                         # (2 h 49 min at eight threads from a clean clone, run r09)
     make frame          # full frame and its pyramid against the model, outside sign-off
@@ -106,8 +107,11 @@ advance), `make check-rf-nets` (routed length of every register-file read-port n
 Icarus), `make stage-counts` (cells and area at each stage), `make crossing-nets` (nets
 that cross the middle macro row, by gap), a comparison of the IR-drop feed points in
 `signoff/hog.power.toml` with those that `scripts/power_sources.py` writes from the
-grid, and `tests/gds_check_bad.sh`, which shows the GDS stream check rejecting a DEF
-with a missing via and a stream log with a missing LEF.
+grid, `make views-check` (every hand-off view read back by the tool that a chip team
+would use, with each Liberty view's arcs compared with the block at its corner),
+`tests/views_check_bad.sh`, which shows that check rejecting eight broken views, and
+`tests/gds_check_bad.sh`, which shows the GDS stream check rejecting a DEF with a missing
+via and a stream log with a missing LEF.
 
 The test command, which `.ci/run` calls, is:
 
@@ -117,6 +121,6 @@ It runs the model self-test, checks that the committed vectors are what the gene
 writes, runs `signoff run signoff/hog.toml --only lock,design,bench,coverage,mutants`,
 the unit testbenches, the four-state reset simulation, the flow through detailed
 placement, the floorplan and scan check (and the same check on a bad input, which must
-fail), the early sign-off run, the scan shift check on the placed netlist, and the scan
-and read-port checks on inputs that they must reject. Its last line counts the passed
+fail), the early sign-off run, the scan shift check on the placed netlist, and the scan,
+read-port, memory-test latency and pin-table checks on inputs that they must reject. Its last line counts the passed
 and failed steps.
