@@ -126,6 +126,18 @@ if {$latest - $earliest > 0.47} {
     [expr {$latest - $earliest}] $earliest $latest]
 }
 
+# Register-file read-port nets
+# The specification limits each to 250 um of routed wire. Repair after placement can still leave a
+# net longer than that once routed (run r12: 275 um), so every one over 235 um on the routed database
+# gets a buffer for its far loads.
+source flow/split_net.tcl
+set read_split 0
+foreach net [long_read_nets build/flow/routed.odb build/flow/reports/rf_net_length_routed.txt 235] {
+  incr read_split
+  split_net $net 235 eco_read_split_$read_split
+}
+puts "ECO: $read_split read-port nets over 235 um routed, each split"
+
 # Pins that repair_design leaves over a limit
 # It sizes its buffering by the Steiner length, so a net that detours round a macro, or a long wire
 # into a small SRAM pin, can stay over. A gate driving such a net gets a buffer beside it, a buffer
