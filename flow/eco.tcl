@@ -311,12 +311,6 @@ proc repair_round {round} {
   puts "ECO, round $round: $changed cells added, resized or moved; [dict size $cleared] nets to route again, $stored of them with wires cleared here"
   global_route -end_incremental
 
-  # Antennas
-  # Diodes go in on the global route, ahead of the detailed route. A second detailed route for
-  # diodes alone once ran over 40 min in a single guide-tile iteration (run r12).
-  repair_antennas -iterations 5 -ratio_margin 20
-  check_placement
-
   # Fill, detailed route and antennas
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
