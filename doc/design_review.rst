@@ -176,10 +176,10 @@ Review after the first full layout
      - serious
      - Skew is taken over register clock pins only, gated or not. Gates are balanced
        through to their registers, and their lead is reported on its own line
-     - ``scripts/clock_report.tcl`` on the final extraction, with skew over register pins
-       only and the gate leads on their own lines: run r11 on the tree's estimates, 0.438 ns
-       (the final extraction is not yet measured). Run r10
-       measured 1.34 ns of register skew at the slow corner, listed as open
+     - ``scripts/clock_report.tcl`` on the extraction, with skew over register pins
+       only and the gate leads on their own lines. Run r12: 0.647 ns on the routed
+       extraction, 0.430 ns after the ECO's skew balance (first round, slow corner), gate
+       leads 0.476 to 1.367 ns. Run r10 measured 1.34 ns
    * - A3
      - The 3 ns insertion delay was taken to come out of the detection output's 4.3 ns
        budget.
@@ -198,9 +198,10 @@ Review after the first full layout
      - moderate
      - Each macro's input and capture registers are clocked from one branch of the tree
      - ``scripts/clock_report.tcl``: the advance of each macro against both its capture
-       and its launching registers, and the hold-buffer count: run r11 on the tree's estimates,
-       0.295 to 0.530 ns against the launching registers and 959 hold buffers (run r10:
-       1,043); the common branch itself is not built yet
+       and its launching registers, and the hold-buffer count. Run r12 after the ECO's
+       first round: 0.373 to 0.481 ns against the capture registers, 0.289 to 0.554 ns
+       against the launching registers, 2,067 hold buffers (run r10: 1,013 after its
+       ECO). The common branch itself is not built yet
    * - A5
      - A south band 1.7 times the north band puts the front end's growth at synthesis in
        a band that would run at 52% to 84% density.

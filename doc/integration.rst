@@ -1,11 +1,10 @@
-.. Figures of the final sign-off run, each written with its unit and the run's name. The
-   insertion delays are sign-off's figures clock_arrival_clk_func_slow_1p08V_125C_ns and
-   clock_arrival_clk_func_fast_1p32V_m40C_ns.
+.. Insertion delays: sign-off's mean clock arrival at the registers in function mode
+   (clock_arrival_clk_func_slow_1p08V_125C_ns and clock_arrival_clk_func_fast_1p32V_m40C_ns).
 
 .. |figure-insertion-slow| replace::
-   **[insertion delay at the slow corner, from the final sign-off run]**
+   3.284 ns (run r12, database after the first ECO round, not signed off)
 .. |figure-insertion-fast| replace::
-   **[insertion delay at the fast corner, from the final sign-off run]**
+   1.392 ns (run r12, database after the first ECO round, not signed off)
 
 Benue-HOG integration notes
 ===========================
@@ -19,10 +18,10 @@ straps, and TopMetal2 over the block belongs to the chip. The ports, packet form
 registers are specified in the interface document, and the budgets are derived in the
 specification.
 
-The block is not signed off. Run r10 stands at SIGNOFF OPEN on slew and capacitance,
-with every open item in ``signoff/pending``, and the closure run r11 has reached the
-routed database without sign-off. Figures that only the final sign-off run can give are
-shown in brackets until it exists.
+The block is not signed off. Run r12's database after the first round of its closing
+ECO misses setup on one path, one antenna rule and some slew and capacitance limits,
+with every open item in ``signoff/pending``. Its figures are given here where they
+exist, and each names its run.
 
 Block views
 -----------

@@ -125,10 +125,23 @@ Area is the standard-cell area placed in the core, macros excluded.
      - the commit that adds r11
      - Closure run: changed RTL, fixed capture registers, detailed route, incremental ECO
        (first round); the register-file region attempt overflowed global route
-     - -2.388 after the detailed route (flow extraction)
-     - -46.9
-     - -0.166 / -0.153
+     - -2.388 after the detailed route, -0.649 after the ECO's second round (flow
+       extraction)
+     - -46.9 routed, -2.48 after the ECO
+     - -0.166 / -0.153 routed, +0.153 / +0.091 after the ECO
      - 0 (8,078 with the region)
      - 0 (router)
      - 1.066 (59,949 cells, before the ECO)
      - ``r11_closure_run.rst``
+   * - r12
+     - b383745 to the routed database, 844c47f for the ECO
+     - Closure run: fitted wire estimates, gap buffers, skew balance and read-net split in
+       the ECO; ECO in its second round at the time of this record
+     - -1.142 after the detailed route, -0.419 after the ECO's first round (flow
+       extraction)
+     - -3.99 routed, -0.61 after the first round
+     - +0.061 / -0.046 routed, +0.208 / +0.070 after the first round
+     - 0
+     - 0 (router)
+     - 1.086 routed (60,721 cells), 1.105 after the first round (61,971)
+     - ``r12_closure_run.rst``

@@ -11,15 +11,15 @@ IHP SG13G2 at 117.5 MHz with seven SRAM macros.
 
 Runs are listed in `runs/runs.rst`; each run is that of the commit that adds its record.
 
-The block runs from RTL to GDS and through every sign-off check (run r10). Setup and
-hold are met in both modes at every corner, and DRC, LVS, IR drop and the gate-level
-simulations pass. It is not signed off: slew and capacitance limits are exceeded on 40 and
-20 pins. The closure run r11 rebuilt the block with the memory-test read data registered
-before it crosses the middle row, capture registers fixed at their SRAM pins and an ECO
-that reroutes only what it changes; it reached the routed database and the ECO's first
-round, has not been through sign-off, and its detailed route left setup 2.39 ns short on
-nets that cross the middle row (`runs/r11_closure_run.rst`). The figures below are run
-r10's. `signoff/pending` lists every open item with its figure and cause.
+The block runs from RTL to GDS and through every sign-off check. It is not signed off.
+The closure run r12 rebuilt it with wire estimates fitted to the extraction, buffers in
+the gaps of the middle macro row and an ECO that balances the register skew on the
+extraction (`runs/r12_closure_run.rst`). Sign-off of its database after the first ECO
+round passed DRC, LVS, IR drop, power, the gate-level simulations and every other
+check but these: setup is 0.418 ns short on one path at the slow corner, one net breaks
+an antenna rule, 43 register clock pins are over the typical corner's clock slew limit,
+and 6 slew and 2 capacitance pins are over their limits. The ECO's second round had not finished when this was written. The figures below
+name their run; `signoff/pending` lists every open item with its figure and cause.
 
 ## RTL freeze
 
@@ -37,27 +37,30 @@ starting utilization to 56.2%.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock, slow corner | 8.51 ns | met, setup WNS +0.269 ns (sign-off) | r10 |
-| Hold, every corner | no violation | met, hold WNS +0.066 ns (sign-off, worst corner) | r10 |
+| Clock, slow corner | 8.51 ns | missed, setup WNS -0.418 ns on 3 of 17,343 endpoints (sign-off) | r12 after the first ECO round, 844c47f |
+| Hold, every corner | no violation | met, hold WNS +0.070 ns (sign-off, fast corner) | r12 after the first ECO round, 844c47f |
 | Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload`, r09 sign-off run |
 | Frame and pyramid | within 33.3 ms | 30.85 ms | `make frame`, 8ffb5fd |
-| Placed standard cells | about 34,000, corrected to about 60,000 at `COLUMNS = 4` (specification, Size) | 60,736, fill excluded | r10 |
-| Starting utilization, outline | 56%, 1.4:1 | 56.0%, die 2,131.68 x 1,530.90 um | r07 |
-| Scan | 16 chains of at most 500 | 16 chains of 487 to 489; shift passes on the final netlist | r10 |
-| SRAM clock advance | 0.3 to 0.6 ns at the slow corner | 0.41 to 0.64 ns (W macro 0.637 ns) on extracted parasitics | r10 |
-| Global-route overflow | none | 0 on every layer | r07 |
-| Detailed route | no violation | 0 router violations, 0 antenna violations, 0 DRC markers (main rules) | r10 |
-| Power | | 47.27 mW on the sustained workload, typical corner | r10 |
-| Static IR drop | 3% per rail | 0.13% (worst rail) | r10 |
-| Register-file read-port nets | at most 250 um | 8 of 6,484 over, longest 300 um | r10 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (electrical) | r10 |
+| Placed standard cells | about 34,000, corrected to about 60,000 at `COLUMNS = 4` (specification, Size) | 61,971, fill excluded | r12 after the first ECO round |
+| Starting utilization, outline | 56%, 1.4:1 | 56.2%, die 2,131.68 x 1,530.90 um | r12 |
+| Scan | 16 chains of at most 500 | 16 chains of 495 to 497; shift passes on the netlist of r12 after the first ECO round | r12 |
+| Register skew, slow corner | at most 0.5 ns | 0.430 ns on the flow's extraction | r12 after the first ECO round |
+| SRAM clock advance | 0.3 to 0.6 ns at the slow corner | 0.373 to 0.481 ns on the flow's extraction | r12 after the first ECO round |
+| Global-route overflow | none | 0 on every layer | r12 |
+| Detailed route | no violation | 0 router violations, DRC and LVS pass; 1 net over the antenna ratio (sign-off) | r12 after the first ECO round |
+| Power | | 50.37 mW on the sustained workload, typical corner (sign-off) | r12 after the first ECO round |
+| Static IR drop | 3% per rail | 0.10% (worst rail, sign-off) | r12 after the first ECO round |
+| Register-file read-port nets | at most 250 um | 1 of 6,582 over, 251.46 um | r12 after the first ECO round |
+| Sign-off | SIGNOFF PASS | not signed off: setup, antenna, 6 slew and 2 capacitance pins, 43 clock-pin slews | r12 after the first ECO round |
 
 Closed: the specification and interface, the reference model, the full RTL at
 `COLUMNS = 4`, the testbench (eleven runs that compare every output beat with the model,
 all passing, with 99% line and branch coverage and the mutant bars met), the
-constraints by mode, the flow from synthesis to GDS and the hand-off views, and timing
-in both modes. Open: the slew and capacitance misses after the closing ECO, the W
-macro's clock advance, the register-file read-port nets over 250 um, and the
+constraints by mode, the flow from synthesis to GDS, the hand-off views and their
+read-back check, the register skew and the SRAM clock advance on the flow's extraction,
+and the capture registers at their pins. Open: one setup path, one antenna net, the
+slew and capacitance pins and the clock-pin slews above, one read-port net 1.46 um over
+its limit, the common clock branch of each macro's input and capture registers, and the
 specification's cell count.
 
 ## Layout of the repository
