@@ -150,7 +150,7 @@ Database after the first ECO round
 ----------------------------------
 
 The first round wrote ``final.odb`` before its extraction, and the second round was
-still routing when this record was written. That database was streamed to GDS in a
+stopped in its detailed route (below). That database was streamed to GDS in a
 separate folder (``make gds`` with ``VIEW_ODB`` set to a copy) and run through
 ``signoff run signoff/hog.toml -j 12`` and the own checks. Because the ECO had not
 ended, these are the figures of an intermediate database, not of a finished run.
@@ -206,4 +206,5 @@ Open after this run
   band, or the ECO must split clock nets whose pins are over 0.18 ns at the slow corner.
 * The read-port split in the ECO must run again on each round's own database.
 * The single-threaded guide-tile iteration of the ECO's detailed route took 64 min in
-  round 1 and was past 47 min in round 2 when this was written.
+  round 1, and round 2 was stopped after 58 min in it, with 91 violations left after
+  the second iteration. No database of round 2 exists.

@@ -136,7 +136,7 @@ Area is the standard-cell area placed in the core, macros excluded.
    * - r12
      - b383745 to the routed database, 844c47f for the ECO
      - Closure run: fitted wire estimates, gap buffers, skew balance and read-net split in
-       the ECO; ECO in its second round at the time of this record
+       the ECO; ECO stopped in its second round's detailed route
      - -1.142 after the detailed route, -0.419 after the ECO's first round (flow
        extraction)
      - -3.99 routed, -0.61 after the first round
