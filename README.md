@@ -18,9 +18,9 @@ extraction (`runs/r12_closure_run.rst`). Sign-off of its database after the firs
 round passed DRC, LVS, IR drop, power, the gate-level simulations and every other
 check but these: setup is 0.418 ns short on one path at the slow corner, one net breaks
 an antenna rule, 43 register clock pins are over the typical corner's clock slew limit,
-and 6 slew and 2 capacitance pins are over their limits. The ECO's second round was stopped in its detailed route, after 58 minutes in one
-guide-tile iteration, so that the session could land. The figures below
-name their run; `signoff/pending` lists every open item with its figure and cause.
+and 6 slew and 2 capacitance pins are over their limits. The ECO's second round was
+stopped in its detailed route after 58 minutes in one guide-tile iteration, and no
+database of that round exists. The figures below name their run; `signoff/pending` lists every open item with its figure and cause.
 
 ## RTL freeze
 
