@@ -162,3 +162,37 @@ proc restore_sram_advance {high middle step} {
   }
   return $added
 }
+
+# Clock pins over a slew
+# The tree's leaf nets can span the middle macro row (run r12: u_input's configuration registers on
+# both sides of it, 0.408 ns at the slow corner and 316 ps at the typical corner, against sign-off's
+# 150 ps there). Register clock pins over THRESHOLD at the slow corner get a buf_8 of their own,
+# shared by the pins of one net within 60 um of each other, so that only a short wire reaches them.
+# The typical corner's slews ran 0.64 to 0.78 of the slow corner's in run r12, so 0.16 ns here keeps
+# them under 125 ps. Balancing follows, and takes up the delay of these buffers.
+proc split_slow_clock_loads {threshold} {
+  sta::worst_slack_cmd max
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $threshold} {
+      dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set added 0
+  dict for {net pins} $nets {
+    foreach group [pin_groups $pins 60] {
+      set worst [tcl::mathfunc::max {*}[lmap pin $group {get_property $pin slew_max}]]
+      lassign [group_centre $group] x y
+      incr ::clock_pad
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group -location [list $x $y] \
+        -buffer_name clock_slew_buffer_$::clock_pad -net_name clock_slew_net_$::clock_pad
+      puts [format "Clock slew: %d clock pins of %s behind a buf_8 at (%.1f, %.1f), worst %.3f ns" [llength $group] $net \
+        $x $y $worst]
+      incr added
+    }
+  }
+  return $added
+}

@@ -19,24 +19,68 @@ proc report_corners {stage} {
   }
 }
 
-# Slew, capacitance and fanout against the kit's and the SDC's limits, as sign-off judges them
+# Output of a report command as text. An error in the command stops the ECO. OpenROAD's
+# with_output_to_variable takes a variable and a script, and catches the script's error: called as
+# with_output_to_variable report_check_types -max_slew ..., it returned the text of the error
+# 'invalid command name "-max_slew"', so the limit reports of runs r10 to r12 counted no pin at all.
+proc report_text {args} {
+  sta::redirect_string_begin
+  if {[catch {uplevel 1 $args} message options]} {
+    sta::redirect_string_end
+    return -options $options $message
+  }
+  return [sta::redirect_string_end]
+}
+
+# Pins over the slew, capacitance and fanout limits at one corner, as a dict from limit to pins.
+# Every line that reads VIOLATED must lie in a section of the report and name a pin.
+proc limit_violators {corner} {
+  set text [report_text report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner]
+  set found [dict create slew {} capacitance {} fanout {}]
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)$} $line -> section]} {
+      continue
+    }
+    if {[string match *VIOLATED* $line]} {
+      if {$section eq "" || ![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+\s+)?\(VIOLATED\)$} $line -> name]} {
+        error "unparsed line in the limit report at corner $corner: $line"
+      }
+      dict lappend found $section $name
+    }
+  }
+  return [list $found $text]
+}
+
+# Slew, capacitance and fanout against the kit's and the SDC's limits, as sign-off judges them.
+# Returns the number of pins over a slew or capacitance limit. Fanout is reported but not counted:
+# sign-off counts a pin's fanout in its own way (run r12: 4 where the report here gives 15) and
+# finds no pin over it. The report's pins are compared with the timer's own violation counts, so
+# that a report that lists nothing while the timer counts pins over stops the ECO.
 proc report_limits {stage file} {
   set output [open $file w]
   set total 0
+  set all [dict create slew {} capacitance {} fanout {}]
   foreach corner $::env(CORNERS) {
-    set text [with_output_to_variable report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner]
-    set count 0
-    foreach line [split $text "\n"] {
-      if {[string match *VIOLATED* $line]} {
-        incr count
-      }
+    lassign [limit_violators $corner] found text
+    set count [expr {[llength [dict get $found slew]] + [llength [dict get $found capacitance]]}]
+    foreach limit {slew capacitance fanout} {
+      dict set all $limit [lsort -unique [concat [dict get $all $limit] [dict get $found $limit]]]
     }
-    puts $output "corner $corner: $count pins over a limit"
+    puts $output "corner $corner: $count pins over a slew or capacitance limit, [llength [dict get $found fanout]] over a fanout limit"
     puts $output $text
-    puts "$stage, corner $corner: $count pins over a slew, capacitance or fanout limit"
+    puts [format "%s, corner %s: %d pins over a slew or capacitance limit (%d slew, %d capacitance), %d over a fanout limit" \
+      $stage $corner $count [llength [dict get $found slew]] [llength [dict get $found capacitance]] [llength [dict get $found fanout]]]
     incr total $count
   }
   close $output
+  foreach {limit counted} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+      fanout [sta::max_fanout_violation_count]] {
+    set listed [llength [dict get $all $limit]]
+    if {($listed == 0) != ($counted == 0)} {
+      error "$stage: the limit report lists $listed pins over the $limit limit where the timer counts $counted"
+    }
+  }
   return $total
 }
 
@@ -82,6 +126,56 @@ file mkdir build/flow/reports
 report_corners "Routed"
 report_limits "Routed" build/flow/reports/routed_limits.rpt
 
+# Centre of a pin's shapes in microns, so that a buffer for an SRAM pin goes to the macro's edge
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+# Load pins in groups that share a buffer: an SRAM pin has one of its own at the macro's edge, and
+# other pins join the first group within DISTANCE um of its first pin. A buffer at the centre of
+# pins on three macros lay far from each (run r12: A_BIST_ADDR[2] of P0, P1 and W, behind three
+# stacked buffers and still over the slew limit).
+proc pin_groups {pins distance} {
+  set groups {}
+  foreach pin $pins {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend groups [list $pin]
+      continue
+    }
+    lassign [pin_location $pin] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set first [lindex $groups $index 0]
+      if {[[[[sta::sta_to_db_pin $first] getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [pin_location $first] first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $distance} {
+        lset groups $index [concat [lindex $groups $index] [list $pin]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $pin]
+    }
+  }
+  return $groups
+}
+
+proc group_centre {pins} {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [pin_location $pin] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+
 # Port buffers
 # Placement gives every switching port a buffer. A port that meets another cell here gets one beside it.
 set unbuffered {}
@@ -113,6 +207,7 @@ puts "ECO: $port_buffer ports met another cell than a buffer"
 # against 0.463 ns). Early subtrees get buffers until every register lies within 0.45 ns of the
 # latest, and the SRAM clocks follow their capture registers.
 source flow/clock_balance.tcl
+puts "ECO: [split_slow_clock_loads 0.16] clock buffers for register clock pins over 0.16 ns at the slow corner"
 lassign [register_skew] earliest latest
 puts [format "Routed: register skew %.3f ns, %.3f to %.3f ns" [expr {$latest - $earliest}] $earliest $latest]
 if {$latest - $earliest > 0.47} {
@@ -128,15 +223,20 @@ if {$latest - $earliest > 0.47} {
 
 # Register-file read-port nets
 # The specification limits each to 250 um of routed wire. Repair after placement can still leave a
-# net longer than that once routed (run r12: 275 um), so every one over 235 um on the routed database
-# gets a buffer for its far loads.
+# net longer than that once routed (run r12: 275 um), and a net that the ECO routes again can come
+# out longer (run r12: 251.46 um after the first round). So each round splits every one over 225 um
+# on the database that it starts from.
 source flow/split_net.tcl
 set read_split 0
-foreach net [long_read_nets build/flow/routed.odb build/flow/reports/rf_net_length_routed.txt 235] {
-  incr read_split
-  split_net $net 235 eco_read_split_$read_split
+proc split_read_nets {round odb} {
+  set count 0
+  foreach net [long_read_nets $odb build/flow/reports/rf_net_length_round$round.txt 225] {
+    incr ::read_split
+    incr count
+    split_net $net 225 eco_read_split_$::read_split
+  }
+  puts "ECO, round $round: $count read-port nets over 225 um on $odb, each split"
 }
-puts "ECO: $read_split read-port nets over 235 um routed, each split"
 
 # Pins that repair_design leaves over a limit
 # It sizes its buffering by the Steiner length, so a net that detours round a macro, or a long wire
@@ -144,22 +244,18 @@ puts "ECO: $read_split read-port nets over 235 um routed, each split"
 # the next size up, and loads over the limit get a buffer of their own beside them.
 # Clock pins are left to the tree, and ports already have their buffers.
 proc electrical_violators {corner} {
-  set text [with_output_to_variable report_check_types -max_slew -max_capacitance -violators -corner $corner]
+  lassign [limit_violators $corner] found
   set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line -> name]} {
-      if {[string first / $name] < 0} {
-        continue
-      }
-      set pin [sta::find_pin $name]
-      if {$pin eq "NULL"} {
-        error "no pin $name from the limit report"
-      }
-      if {![sta::is_clock $pin]} {
-        dict set pins $name 1
-      }
-    } elseif {[string match *VIOLATED* $line]} {
-      error "unparsed line in the limit report: $line"
+  foreach name [concat [dict get $found slew] [dict get $found capacitance]] {
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "no pin $name from the limit report"
+    }
+    if {![sta::is_clock $pin]} {
+      dict set pins $name 1
     }
   }
   return [dict keys $pins]
@@ -185,13 +281,6 @@ proc sram_input_violators {} {
     }
   }
   return $pins
-}
-
-# Centre of a pin's shapes in microns, so that a buffer for an SRAM pin goes to the macro's edge
-proc pin_location {pin} {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
 }
 
 set next_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
@@ -233,27 +322,123 @@ proc repair_limits {} {
       if {[dict exists $drivers $net_name]} {
         continue
       }
-      set x 0
-      set y 0
-      foreach pin $pins {
-        lassign [pin_location $pin] pin_x pin_y
-        set x [expr {$x + $pin_x}]
-        set y [expr {$y + $pin_y}]
+      foreach group [pin_groups $pins 50] {
+        lassign [group_centre $group] x y
+        incr ::electrical_buffer
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $group -location [list $x $y] \
+          -buffer_name electrical_buffer_$::electrical_buffer -net_name electrical_net_$::electrical_buffer
+        puts [format "ECO: %d loads of %s behind a buf_4 at (%.1f, %.1f)" [llength $group] $net_name $x $y]
       }
-      set x [expr {$x / [llength $pins]}]
-      set y [expr {$y / [llength $pins]}]
-      incr ::electrical_buffer
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
-        -buffer_name electrical_buffer_$::electrical_buffer -net_name electrical_net_$::electrical_buffer
-      puts [format "ECO: %d loads of %s behind a buf_4 at (%.1f, %.1f)" [llength $pins] $net_name $x $y]
     }
   }
 }
 
+# Long wires on near-critical paths
+# The extraction shows wires that a small driver cannot carry (run r12: a mux2_2 into 0.41 pF of
+# wire to its crossing buffer, -0.419 ns). Sizing repair times a resized driver's net on its
+# placement estimate, which leaves out the route's detour: in run r12 it estimated +0.121 ns where
+# the route gave -0.419 ns. So these nets are buffered here, on their extraction and ahead of
+# repair: a buffer driver becomes a buf_8, any other driver gets a buf_8 beside it.
+set long_wire_buffer 0
+proc buffer_long_wires {round slack_limit wire_limit} {
+  set ends [find_timing_paths -path_delay max -corner slow -slack_max $slack_limit -group_path_count 2000 -endpoint_path_count 1]
+  set seen {}
+  set changed 0
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set name [get_full_name $net]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      set text [report_text report_net -corner slow $name]
+      if {![regexp {Wire capacitance: ([0-9.]+)} $text -> wire]} {
+        error "no wire capacitance in the report of net $name"
+      }
+      if {$wire < $wire_limit} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {^sg13g2_buf_(1|2|4)$} $master]} {
+        replace_cell $cell sg13g2_buf_8
+        puts [format "ECO, round %d: %s from %s to sg13g2_buf_8 for %.3f pF of wire" $round [get_full_name $cell] $master $wire]
+        incr changed
+        continue
+      }
+      if {[regexp {^sg13g2_buf_(8|16)$|^RM_} $master]} {
+        continue
+      }
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      if {[llength [get_ports -quiet -of_objects $net]] || ![llength $loads]} {
+        continue
+      }
+      lassign [pin_location $pin] x y
+      incr ::long_wire_buffer
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list $x $y] \
+        -buffer_name long_wire_buffer_$::long_wire_buffer -net_name long_wire_net_$::long_wire_buffer
+      puts [format "ECO, round %d: %s (%s) drives %.3f pF of wire through a buf_8 beside it" $round \
+        [get_full_name $pin] $master $wire]
+      incr changed
+    }
+  }
+  return $changed
+}
+
+# Antenna violations that the diode passes of the last round left: each pin over gets a buffer
+# beside it, so that only a short wire reaches its gate (run r12: W's A_BIST_DIN[28], 421.91
+# against 200 on Metal4 after three passes). The report is check_antennas' own.
+proc antenna_pins {report} {
+  if {![file exists $report]} {
+    error "no antenna report $report"
+  }
+  set file [open $report]
+  set pins {}
+  set pin ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[string match *VIOLATED* $line]} {
+      if {$pin eq ""} {
+        error "antenna violation before any pin in $report: $line"
+      }
+      dict set pins $pin 1
+    }
+  }
+  close $file
+  return [dict keys $pins]
+}
+set antenna_buffer 0
+proc buffer_antenna_pins {round report} {
+  set names [antenna_pins $report]
+  foreach name $names {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "no pin $name from $report"
+    }
+    lassign [pin_location $pin] x y
+    incr ::antenna_buffer
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name antenna_buffer_$::antenna_buffer -net_name antenna_net_$::antenna_buffer
+    puts "ECO, round $round: $name over an antenna ratio after the last round, behind a buf_2 beside it"
+  }
+  return [llength $names]
+}
 
 # Repair round: design limits, own limit repair, setup and hold, then legalization and a detailed
 # route of the changed cells' nets
-proc repair_round {round} {
+proc repair_round {round odb} {
+  split_read_nets $round $odb
+  if {$round > 1} {
+    buffer_antenna_pins $round build/flow/reports/eco_antennas.rpt
+  }
+  puts "ECO, round $round: [buffer_long_wires $round 0.15 0.12] drivers of long wires on paths within 0.15 ns of failing"
+
   # Slew and capacitance
   # Repair aims at 85% of the limits, a margin for the typical corner, which the flow does not load,
   # and for the reroute.
@@ -265,7 +450,7 @@ proc repair_round {round} {
   # Resizer::stitchTrees under UnbufferMove, OpenROAD 26Q2, seen in run r07).
   # Setup repair sizes and swaps only. Its buffering strings rebuffer cells in chains, and taking
   # them out again on a routed database stops the incremental global route (GRT-0703).
-  repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -skip_buffering
+  repair_timing -setup -setup_margin 0.2 -skip_buffer_removal -skip_buffering
   puts "ECO, round $round: [llength [rebuffer_chains]] cells in chains of four or more rebuffer cells"
   repair_timing -hold -hold_margin 0.1 -setup_margin 0.0 -skip_buffer_removal
   report_corners "Repaired, round $round"
@@ -323,7 +508,7 @@ proc repair_round {round} {
     global_connect
     detailed_route -output_drc build/flow/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
   }
-  check_antennas -report_file build/flow/reports/eco_antennas.rpt
+  set ::antenna_left [check_antennas -report_file build/flow/reports/eco_antennas.rpt]
   if {![design_is_routed]} {
     error "the ECO left unrouted nets"
   }
@@ -345,14 +530,14 @@ proc met {stage} {
   }
   return 1
 }
-repair_round 1
+repair_round 1 build/flow/routed.odb
 set rounds 1
-while {$rounds < 3 && (![met "Routed, round $rounds"]
-    || [report_limits "Routed, round $rounds" build/flow/reports/eco_round${rounds}_limits.rpt] > 0)} {
+while {$rounds < 3 && ([report_limits "Routed, round $rounds" build/flow/reports/eco_round${rounds}_limits.rpt] > 0
+    || ![met "Routed, round $rounds"] || $::antenna_left > 0)} {
   record_placement
   load_parasitics build/flow/eco
   incr rounds
-  repair_round $rounds
+  repair_round $rounds build/flow/final.odb
 }
 
 # Slack against the repair's own estimate
