@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and
-the plan, later once more from the plan alone, and again after the first full layout,
-when the clock budget, the rules for closing the layout and the planned size changed.
+The findings below were raised against the specification before design work, again
+later, and after the first full layout, when the clock budget, the rules for closing the
+layout and the size estimate changed.
 Each row gives the failing case that was shown, its severity, the fix, and the test or
 run that covers it. Bench runs are the ``+test=`` runs of ``tb/hog_tb.sv``; layout runs
 are recorded in ``runs/``.
@@ -24,7 +24,7 @@ First review
      - With five columns only three of eight register-file entries fill while five are
        scored, so a group takes about 1,345 clocks, 271 per block position against 200.
      - serious if five columns are chosen
-     - Five columns only with a normalizer of at most 185 clocks a block and a two-block
+     - Five columns only with a normalizer of at most 189 clocks a block and a two-block
        buffer; otherwise four
      - ``+test=workload``: 238.24 clocks per block position at ``COLUMNS = 4``; the
        register file has two halves of ``COLUMNS`` entries, so five columns would get
@@ -46,14 +46,16 @@ First review
    * - R4
      - The input stage takes one beat in about 30 clocks at level 0, not one in 8.
      - minor
-     - Both rates stated in the specification
+     - No change in the design. The specification gives the clocks of each level
+       (Schedule and throughput) and the interface the pixels of a beat (Pixel format),
+       from which the beat rate follows
      - Documentation only
    * - R5
      - Nothing crosses a macro row from north to south, and the planned 60 um channel
        had 119% of its vertical tracks in demand.
      - serious
-     - A 150 um channel for the configuration bus and a 250 um east gap for the
-       memory-test bus and the register-file writes
+     - A 150 um channel for the configuration bus and an east gap of about 334 um for
+       the memory-test bus and the register-file writes
      - Run r03: no global-route overflow on any layer; run r06: units split across
        the middle row cost 1.3 mm detours, fixed by the band ratio; run r07: no
        overflow after the clock tree and repair, with the overflow table in its record,
@@ -75,7 +77,8 @@ First review
        than this finding's estimate too; run r07: cells and area at every stage
        (``make stage-counts``), 58,903 cells and 1.05 mm2 at global route; run r09:
        59,801 cells and 1.063 mm2 after the closing ECO; run r10: 60,736 cells and
-       1.078 mm2 after the closing ECO with its second repair round
+       1.078 mm2 after the closing ECO with its second repair round; run r12: 61,971
+       cells after the ECO's first round (cell area not recorded)
    * - R8
      - The SRAM read time was taken at the smallest slew and load; at 0.19 ns and 5 fF
        it is 6.48 ns, leaving about 1.0 ns to the capture register.
@@ -88,7 +91,8 @@ First review
        keep 0.87 to 1.36 ns at the slow corner; run r09: 0.54 to 1.36 ns on
        sign-off's parasitics, and a clock advance of 0.41 to 0.64 ns, the W macro
        0.038 ns over the bound; run r10: 0.91 to 1.35 ns on the ECO's final extraction,
-       and the W macro still 0.637 ns ahead
+       and the W macro still 0.637 ns ahead; run r12 after the ECO's first round: every
+       advance 0.373 to 0.481 ns on the ECO's extraction (read-path slacks not recorded)
    * - R9
      - An asynchronous reset assertion clears ``pix_tready`` in mid-cycle, so the DMA
        counts a beat that the block dropped, and SRAM inputs move in their hold window.
@@ -160,14 +164,16 @@ Review after the first full layout
      - Covered by
    * - A1
      - At the first estimate of 0.72 mm2 of cells the starting utilization would be 62% to
-       72%, and a placed count of 55,000 to 58,000 is below the 60,736 cells measured,
-       even with their 2,000 or so hold and scan-link buffers taken out.
+       72%, and a placed count of 55,000 to 58,000 is below the 61,971 cells measured
+       after the first ECO round of run r12 (run r10: 60,736), even with their 2,067 hold
+       and 930 scan-link buffers taken out.
      - serious
      - None needed in the design, whose outline already came from the frozen netlist's
        0.87 mm2 of cells (die 2,131.68 x 1,530.90 um at 56%). The specification's
        floorplan and size sections give these figures and about 60,000 placed cells
      - ``scripts/check_floorplan.py`` in CI (die outline and starting utilization); cell
-       counts at every stage by ``make stage-counts``; run r10: 60,736 placed cells
+       counts at every stage by ``make stage-counts``; run r12: 61,971 placed cells after
+       the ECO's first round (run r10: 60,736)
    * - A2
      - A clock gate leads its own registers by its subtree, 0.5 to 1.8 ns under the
        fanout limit of 8, so a skew bound over register and gate pins together cannot be
@@ -209,5 +215,5 @@ Review after the first full layout
      - None needed in the design, whose bands were already set from the synthesized
        areas, the south band about 0.9 times the north (``BAND_RATIO`` in
        ``flow/config.mk``)
-     - Placement picture of run r11 (``runs/r11_placed.png``); ``scripts/check_floorplan.py``
-       holds the band heights to that ratio in CI
+     - Placement picture of run r12 (``runs/r12_placed.png``);
+       ``scripts/check_floorplan.py`` holds the band heights to that ratio in CI

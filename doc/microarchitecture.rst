@@ -13,7 +13,7 @@ Modules
 
    * - Module
      - Instance in ``hog_engine``
-     - Does
+     - Function
    * - ``hog_reset_sync``
      - ``u_reset_sync``
      - Two-stage reset synchronizer, bypassed in ``test_mode``
@@ -44,6 +44,9 @@ Modules
    * - ``hog_gradient``
      - ``u_gradient``
      - Centered differences, CORDIC, vote weights, L1 line store port
+   * - ``hog_cordic``
+     - ``u_gradient.u_cordic``
+     - Vectoring CORDIC, gradient magnitude and orientation
    * - ``hog_cell_accumulator``
      - ``u_cell_accumulator``
      - Row sums in registers, ring read-modify-write, ring flow control
@@ -53,6 +56,12 @@ Modules
    * - ``hog_block_normalizer``
      - ``u_normalizer``
      - L2-Hys, quantization, register-file writes
+   * - ``hog_isqrt``
+     - ``u_normalizer.u_isqrt``
+     - Integer square root, one root bit a clock
+   * - ``hog_reciprocal``
+     - ``u_normalizer.u_reciprocal``
+     - Scaled reciprocal ``2^(L + 11) / n2``, one quotient bit a clock
    * - ``hog_register_file``
      - ``u_register_file``
      - Eight entries, one write port, ``COLUMNS`` read ports
@@ -71,9 +80,12 @@ Modules
    * - ``hog_detection_output``
      - ``u_detection_output``
      - Reset record, end-of-level record, skid buffer to ``det_``
+   * - ``hog_pkg``
+     - none (package)
+     - ``COLUMNS``, the engine's default column count
 
 ``COLUMNS`` is a parameter of ``hog_engine`` (default 4) passed down to the register
-file, the scheduler and the partial-sum unit.
+file, the scheduler and the partial-sum unit. Its default comes from ``hog_pkg``.
 
 Every SRAM wrapper has the same functional port: ``enable``, ``write``,
 ``address[8:0]``, ``write_data``, and ``read_data`` two cycles after the request. The

@@ -287,7 +287,7 @@ against 33.3 ms at 30 frames a second.
 Memories
 --------
 
-All seven macros are kit SRAMs with a BIST port. Each sits behind a wrapper that ties
+All seven macros are PDK SRAMs with a BIST port. Each sits behind a wrapper that ties
 ``A_DLY`` to 1 and ``A_BM`` high, clocks the macro from ``clk``, and registers
 ``A_DOUT`` in flip-flops at the macro's pins with no logic between. A read issued in
 cycle ``t`` gives its data on the wrapper's output from cycle ``t + 2``. Functional
@@ -297,7 +297,7 @@ writes are whole words.
    :header-rows: 1
 
    * - Instance
-     - Kit macro
+     - PDK macro
      - Holds
      - Organization
    * - L0
@@ -341,8 +341,8 @@ The register file holds ``2 * COLUMNS`` block entries of 36 features, eight entr
 2,304 bits of flip-flops at four columns,
 with one write port of four features from the normalizer and ``COLUMNS`` read ports of
 four features. Entry ``e`` holds quad ``q`` (features ``4q`` to ``4q + 3``, feature
-``4q + j`` in bits ``8j + 7`` to ``8j``). It is built in 32 bit slices, each holding
-one bit of every quad of every entry (72 flip-flops) and the first levels of the read
+``4q + j`` in bits ``8j + 7`` to ``8j``). It is built in 32 one-bit slices, each holding
+its bit of every quad of every entry (72 flip-flops) and the first levels of the read
 multiplexers, so most read-port nets stay inside a slice. Each read port has its own
 address register. Column ``k`` always scores block ``k`` of a group, so its port reads
 only entries ``k`` and ``COLUMNS + k``, and synthesis reduces its multiplexer from 72
@@ -364,7 +364,7 @@ Clocks, reset and test
 ----------------------
 
 There is one clock, ``clk``. The tree is built for the registers and clock gates alone,
-with leaf clusters of at most eight sinks under the kit's fanout limit, and its leaf
+with leaf clusters of at most eight sinks under the PDK's fanout limit, and its leaf
 buffers are sized so that the tree alone keeps the clock slew within sign-off's 150 ps
 at the typical corner. The budget of the tree is set at the slow corner on extracted
 parasitics:
@@ -384,10 +384,12 @@ parasitics:
 The clock reaches a clock gate earlier than the gate's registers, by the delay of the
 gate's own subtree (at least one leaf level). The gates are therefore balanced through to
 their registers and not against them, and the gate lead is reported on a line of its own
-instead of counting as skew. The tree's own leaf buffers meet the clock slew, and a
-buffer that goes onto a clock net after the tree is built counts against the same
-budget. Skew above the budget is paid for in hold buffers on the functional and
-scan paths, which cost area and power and serve no function.
+instead of counting as skew. The aim is that the tree's own leaf buffers meet the clock
+slew, and a buffer that goes onto a clock net after the tree is built counts against the
+same budget. This is not met yet. After the first ECO round of run r12, 43 of 7,927
+register clock pins were over 150 ps at the typical corner (``hog:clocks:slew/*`` in
+``signoff/pending``). Skew above the budget is paid for in hold buffers on the
+functional and scan paths, which cost area and power and serve no function.
 
 The port budgets in the table below count from the mean clock arrival at the registers,
 so the insertion delay does not come out of them. Sign-off holds the registers at the
@@ -397,18 +399,22 @@ The SRAM clock pins are taken from the tree ahead of the register leaves, so tha
 macro sees its edge 0.3 to 0.6 ns before its capture registers at the slow corner. The
 read data then has more time to reach its register, and hold at the macro inputs (up to
 1.06 ns at the slow corner and 0.41 ns at the fast corner on data pins) needs fewer
-delay cells. The registers that drive a macro's inputs hang from the same branch of the
-tree as its capture registers, so the advance also holds against the registers that
-launch into the macro. The advance is measured on the final extraction, after hold
-repair.
+delay cells. The registers that drive a macro's inputs are to hang from the same branch
+of the tree as its capture registers, so that the advance also holds against the
+registers that launch into the macro. That common branch is not built yet, and the
+advance against the launching registers is only reported. After the first ECO round of
+run r12 it was 0.289 to 0.554 ns (``sram-input-branch`` in ``signoff/pending``). The
+advance is measured on the final extraction, after hold repair.
 
 The tree builder left three small gated trees with one buffer for 16 registers, so the
 flow splits any clock net with more than eight loads by position behind buffers of its
 own. A tree buffer whose sinks see more than 0.17 ns of slew at the slow corner (about
-the 150 ps of the typical corner) is made one size larger, so the tree meets the clock
-slew limit with its own buffers. Leaf nets whose registers see the clock more than
-0.38 ns ahead of the latest register get a buf_8 after their driver, and those buffers
-are taken out again if they widen the skew. Each SRAM's clock pin is then driven by its own buffer beside the pin, fed from the
+the 150 ps of the typical corner) is made one size larger, so that the tree should meet
+the clock slew limit with its own buffers. The sizing works on Steiner estimates, so it
+misses a leaf net whose wire runs round a macro (run r12, the open item above). Leaf
+nets whose registers see the clock more than 0.38 ns ahead of the latest register get a
+buf_8 after their driver, and those buffers are taken out again if they widen the skew.
+Each SRAM's clock pin is then driven by its own buffer beside the pin, fed from the
 ungated tree net whose arrival puts the macro 0.45 ns ahead of the mean arrival at its
 capture registers. The flow measures the advance after each connection and tries the
 next candidate net until it lies between 0.35 and 0.55 ns. ``scripts/clock_report.tcl``
@@ -498,11 +504,11 @@ MX only:
    * - Row
      - Macros, west to east
      - Pins face
-   * - North edge
+   * - North edge, east-aligned
      - H0, H1
      - South, to the front end and the normalizer
    * - Middle
-     - L0, L1, a routing channel of about 150 um, W, an east gap of about 250 um
+     - L0, L1, a routing channel of about 150 um, W, an east gap of about 334 um
      - L0 and L1 north, W south
    * - South edge, east-aligned
      - P0, P1
@@ -530,45 +536,65 @@ spread each unit along its band and raised the total wire length by 70%, and mir
 the stray cells across the row after placement left paths of -1.7 ns at placement.
 
 The SRAMs block Metal1 to Metal4 over their whole area and Metal5 runs east and west,
-so no signal crosses a macro row from north to south. Everything that passes between
-the bands goes through the two gaps in the middle row. The east gap carries the
-normalizer's writes into the register file (about 45 nets) and the memory-test bus to
-the four northern macros (about 210 nets). The channel between L1 and W carries the
-configuration bus to W (about 75 nets). Narrow gaps between macros and the die edge get
-placement blockages.
+so no signal crosses a macro row from north to south. Nets between the bands pass the
+middle row through the channel between L1 and W, through the east gap or, a few of
+them, through the 10 um gap between L0 and L1. The first estimate gave the channel the
+configuration bus to W (about 75 nets), and the east gap the normalizer's writes into
+the register file (about 45 nets) and the memory-test bus to the four northern macros
+(about 210 nets). On the global route of run r07, ``scripts/crossing_nets.py`` counted
+303 nets through the channel, 156 through the east gap (333.8 um wide) and 16 between
+L0 and L1, with no overflow. The 10 um gaps between paired macros get hard placement
+blockages, and the channel a soft one that leaves room for repair buffers.
 
 The power grid uses Metal1 followpins, horizontal Metal5 straps that also cross the
 SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps that are the block's
-supply pins. TopMetal2 is the chip's. Signals route on Metal1 to Metal5. Static IR drop
-stays within 3% on each rail, with the chip's feed at the TopMetal1 straps' crossings
-with its TopMetal2 straps at a 150 um pitch.
+supply pins. TopMetal2 is the chip's. Signals route on Metal2 to Metal5 (Metal1 within
+cells). Static IR drop stays within 3% on each rail, with the chip's feed at the
+TopMetal1 straps' crossings with its TopMetal2 straps at a 150 um pitch.
 
 Closing the layout
 ------------------
 
-Each SRAM's capture registers and their clock gate are placed by the floorplan script
-along the macro's pin edge, within about 40 um of the read-data pins, before global
-placement, and they are not moved afterwards. A read-data pin then drives only a few
+Each SRAM's capture registers and their clock gate are placed ahead of global placement
+(``flow/preplace.tcl``) along the macro's pin edge, within about 40 um of the read-data
+pins, and they are not moved afterwards. A read-data pin then drives only a few
 tens of microns against its limit of 64 fF, and the registers drive the long wires
 toward the logic through repair buffers.
 
-The register file, the four columns and the weight register are placed together in one
-region of the south band under W, with the weight register at its middle. That region
-and a wire-length limit in the repair that runs before routing keep every read-port net
-under 250 um, so the routed lengths only confirm the limit.
+The register file and the columns are not held in a region of their own. A region
+under W was tried and dropped, because it overflowed the global route (run r11). The
+read-port nets are split instead. In placement, repair buffers them at a wire length of
+120 um while every other net is held, and any read-port net whose pins still span more
+than 125 um is cut in two with a buffer for its far loads. Each round of the closing ECO
+then splits every read-port net that routes over 225 um on the database that it starts
+from. Run r12's ECO split the three nets over 235 um once, on the routed database, and
+after its first round 1 of 6,582 read-port nets was still over 250 um (251.46 um). The
+split in every round was added after that run and has not been run yet.
 
-Every net that crosses the middle macro row is driven by a register or a sized buffer at
-one edge of its gap and runs to the other edge, so that the global and detailed routes
-take it through the gap in the same way. The memory-test read data of the four northern
-macros is selected in the north band and registered before it crosses. The interface
-document gives the resulting ``bist_dout`` latency.
+Every net that crosses the middle macro row is to be driven by a register or a sized
+buffer at one edge of its gap and run to the other edge, so that the global and detailed
+routes take it through the gap in the same way. The memory-test read data of the four
+northern macros is selected in the north band and registered before it crosses. The
+interface document gives the resulting ``bist_dout`` latency. Placement gives the other
+nets whose loads lie across the row from their driver a buffer in the gap (240 gap
+buffers in run r12). The normalizer's write data into the register file does not meet
+the rule yet. In run r12 it leaves a ``sg13g2_mux2_2`` into 0.41 pF of wire to its gap
+buffer, and that is the path that misses setup (``hog:slack:setup/*`` in
+``signoff/pending``).
 
 The design is detailed-routed once. The closing ECO works on the extraction of the
 routed design, changes only the cells that its repair touches and reroutes only their
-nets. Its slack must then come within about 50 ps of its own estimate, and its slew,
-capacitance and fanout within a few percent. The flow's last report of slew,
-capacitance and fanout, on the final extraction, must list the same pins as sign-off's
-electrical check, and it is read before sign-off is run.
+nets. It first balances the register skew on the extraction. When the registers spread
+over more than 0.47 ns, early subtrees get buf_8 cells after their driver until every
+register lies within 0.45 ns of the latest, and the SRAM clocks follow their capture
+registers (run r12: 11 buffers, skew from 0.647 to 0.439 ns on the ECO's estimates).
+Each round then splits the long read-port nets, repairs and reroutes. When setup, hold,
+the limit report or the antenna check still fails after a round's route, the ECO
+repairs again on its own extraction, up to three rounds in all (run r12's second round
+was stopped in its detailed route). Its slack must then come within about 50 ps of its
+own estimate, and its slew, capacitance and fanout within a few percent. The flow's last
+report of slew, capacitance and fanout, on the final extraction, must list the same pins
+as sign-off's electrical check, and it is read before sign-off is run.
 
 Size
 ----
@@ -609,9 +635,9 @@ Size
 
 The table is the first estimate, which put the placed count at 34,000 to 40,000
 against the specification's size of about 34,000 placed cells. The design came out
-larger. Synthesis at ``COLUMNS = 4`` gave 38,647 logic cells and 7,742 flip-flops, which
-sign-off's size check counts as 46,571 cells with buffers and ties aside, and placement
-gave 54,188 cells before the clock tree (run r03). The unit syntheses of run r01 show where the
+larger. Synthesis at ``COLUMNS = 4`` gave 38,647 logic cells and 7,742 flip-flops, and
+46,571 cells as the size check counts them (run r03). Placement gave 54,188 cells
+before the clock tree (run r03). The unit syntheses of run r01 show where the
 growth lies: the normalizer's multipliers (11,200 cells against 3,500), the cell
 accumulator's row-sum adders and weight multipliers (11,000 against 6,500) and the
 rescaler's interpolation (3,700 against 2,000).
@@ -627,7 +653,7 @@ specification's figure kept beside it:
      - First estimate
      - Corrected
      - Measured
-   * - Logic cells and registers after synthesis, buffers and ties aside
+   * - Cells after synthesis, as the size check counts them
      - About 28,000
      - About 46,500
      - 46,571 (run r03)
@@ -638,15 +664,18 @@ specification's figure kept beside it:
    * - Placed cells, fill excluded
      - About 34,000 (specification), 34,000 to 40,000
      - About 60,000
-     - 54,188 before the clock tree (run r03), 60,736 after the closing ECO (run r10)
+     - 54,188 before the clock tree (run r03), 60,736 after the closing ECO (run r10),
+       61,971 after the first ECO round (run r12)
 
 The placed count adds the clock tree, tie cells for the reset pins of flip-flops without
 a reset (one for at most eight pins), the ``scan_en`` and read-select buffer trees under
-the kit's fanout limit of 8, and the repair and hold buffers. No logic is added or
+the PDK's fanout limit of 8, and the repair and hold buffers. No logic is added or
 removed to move the count toward 34,000. What can still be recovered lies in buffers
 that serve no function, above all the hold buffers and scan-link buffers that follow
-from clock skew. In run r10 the closing ECO alone added 1,013 hold buffers, and the scan
-links hold 1,004 buffers.
+from clock skew. After the first ECO round of run r12 there were 61,971 placed cells,
+with 2,067 hold buffers and 930 scan-link buffers by ``scripts/stage_counts.py``. Run
+r10 ended at 60,736 placed cells, with 2,056 hold buffers and 974 scan-link buffers by
+the same script.
 
 The register file always has two halves of ``COLUMNS`` entries, so at five columns it
 would have ten entries and the normalizer would have to deliver a block in at most 189

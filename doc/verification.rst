@@ -6,7 +6,8 @@ step by step, and its generator writes the vectors of the top-level testbench in
 ``tests/cases/``. The testbench ``tb/hog_tb.sv`` was written from the specification and
 the interface, without reading the RTL. It drives the pixel stream with random gaps,
 checks every level beat and every detection record against the model, and checks the
-stream rules, the reset rules and the memory-test latency on its own.
+stream rules, the reset rules and the memory-test latency on its own (not while
+``scan_en`` is high, see Not covered yet).
 
 Top-level runs
 --------------
@@ -26,19 +27,20 @@ Top-level runs
    * - ``+test=config``
      - New registers and weights between levels, dropped and overlapping packets
    * - ``+test=edges``
-     - Full width with strong edges at both sides (review R13)
+     - Full width with strong edges at both sides (design review, R13)
    * - ``+test=partial``
-     - Partly filled last groups at every alignment of a group to a P word (R3)
+     - Partly filled last groups at every alignment of a group to a P word (design
+       review, R3)
    * - ``+test=height``, ``+test=rowcut``
-     - Too many and too few rows, and a cut last row (R11)
+     - Too many and too few rows, and a cut last row (design review, R11)
    * - ``+test=reset``
      - Resets of 3 clocks from random points, ``rst_n`` falling at several points of a
        clock and in every phase of a transfer on each stream, a transfer in the first
        cycle after reset, the reset record, and resets in a weight load and in a level
-       followed by a clean level (R9, R10, second review S1)
+       followed by a clean level (design review, R9, R10 and S1)
    * - ``+test=bist``
      - Every macro written and read back through the memory-test bus, ``pix_tready``
-       held low, weights reloaded, then a clean level (R12)
+       held low, weights reloaded, then a clean level (design review, R12)
    * - ``+test=bistreset``
      - A reset falling in the middle of memory-test writes, which go on while the
        internal reset is asserted. The words written then read back unchanged in a second
@@ -56,7 +58,8 @@ every beat with the model, outside sign-off.
 Own checks
 ----------
 
-Each check that the project writes was run once on a bad input and failed:
+Each check that the project writes must be seen to fail on a bad input. The table gives
+the bad input that each one failed on, or says that it has not been seen to fail yet:
 
 .. list-table::
    :header-rows: 1
@@ -109,9 +112,36 @@ Each check that the project writes was run once on a bad input and failed:
      - ``tests/gds_check_bad.sh`` drops one via from the final DEF and adds a missing-LEF
        line to the stream log, and requires the check to pass the streamed GDS and
        reject both; ``make signoff`` runs it after the views
+   * - ``scripts/views_check.py``
+     - ``tests/views_check_bad.sh`` breaks eight views of the built block (a TopMetal2
+       obstruction and a missing pin in the LEF, a west pin on Metal2, an unknown cell
+       in the netlist, a Liberty view without a pin, a TopMetal2 shape in the GDS, an
+       unknown SPEF net and an SDC name that matches nothing) and requires each to be
+       rejected for its own reason. ``make signoff`` runs it after the views. The commit
+       that added it (a084423) gives all eight as rejected, and no run record holds its
+       output yet
+   * - ``scripts/pin_table.py``
+     - ``tests/pin_table_bad.sh`` writes a small abstract and ten broken copies of it (a
+       port without a layer, a pin without a port, a layer without a rectangle, an
+       unparsable line, a rectangle with three numbers, a pin off the edge, two
+       overlapping pins, no supply pins, a file cut short, a missing file), and requires
+       the table from the good one and a rejection with no table for each broken one; CI
+       runs it
+   * - ECO limit report (``flow/eco.tcl``)
+     - ``tests/eco_limits_bad.sh`` feeds the ECO's limit report made-up reports in seven
+       cases: a good report, an empty one with no pin over, an empty one while the timer
+       counts pins over, a violation outside a section, an unparsed line, pins listed
+       while the timer counts none, and a failing report command. It requires the right
+       count from the first two and a stop on each of the other five. It failed against
+       the former ``with_output_to_variable`` call, which the limit reports of runs r10
+       to r12 used; CI runs it
+   * - ``scripts/crossing_nets.py``
+     - Not yet seen to fail. It counts the nets by gap and judges no limit. It stops
+       when a macro is missing or a net has no global-route guides, but no bad-input
+       test exists yet
    * - ``scripts/power_sources.py``
-     - ``make signoff`` compares its output with ``signoff/hog.power.toml``; not yet
-       run on a changed grid
+     - Not yet seen to fail. ``make signoff`` compares its output with
+       ``signoff/hog.power.toml``, but it has not yet been run on a changed grid
 
 Mutants
 -------

@@ -12,11 +12,12 @@ The first synthesis of the whole RTL at ``COLUMNS = 4`` used the flow's settings
       192 5.92E+03   sg13g2_slgcp_1
 
 About 50,500 of the cells are ABC's buffers, which the floorplan stage removes, so the
-design has about 47,600 logic cells and 8,247 flip-flops. The plan expected about
-28,000 cells and 7,100 flip-flops after synthesis. The unit syntheses show where the
-difference lies: the normalizer came to 11,200 cells and 1,000 flip-flops (planned
-3,500 and 500), the gradient unit and cell accumulator to 11,000 cells and 1,550
-flip-flops (planned 6,500 and 1,050), and the rescaler to 3,700 cells (planned 2,000).
+design has about 47,600 logic cells and 8,247 flip-flops. The specification's first
+estimate was about 28,000 cells and 7,100 flip-flops after synthesis. The unit syntheses
+show where the difference lies: the normalizer came to 11,200 cells and 1,000 flip-flops
+(estimate 3,500 and 500), the gradient unit and cell accumulator to 11,000 cells and
+1,550 flip-flops (estimate 6,500 and 1,050), and the rescaler to 3,700 cells (estimate
+2,000).
 The four normalizer multipliers, the eighteen row-sum adders and nine row-weight
 multipliers of the accumulator, and the rescaler's interpolation account for most of it.
 

@@ -13,8 +13,8 @@ was repeated once with the chain limit raised on the command line only.
     Corner fast: hold WNS -0.290 ns
 
 The SRAM read paths to their capture registers had 1.19 ns of slack, close to the
-plan's budget of about 1.0 ns before the macro clock advance. The placer's congestion
-estimate was 1.24, so a global route was added to the flow (r03).
+specification's budget of about 1.0 ns before the macro clock advance. The placer's
+congestion estimate was 1.24, so a global route was added to the flow (r03).
 
 What followed: the normalizer's value store was removed (see r01), and the global-route
 stage was written.

@@ -38,9 +38,9 @@ Size
      - 0.757 mm2 without ABC buffers
      - 0.929 mm2
 
-The sign-off command's size check counts 46,571 logic cells and 7,742 registers in the
-synthesized netlist. The placed count of 54,188 cells is about 1.6 times the
-specification's 34,000 before the clock tree and hold buffers, as r01 explained.
+The synthesized netlist has 46,571 cells as the size check counts them. The placed count
+of 54,188 cells is about 1.6 times the specification's 34,000 before the clock tree and
+hold buffers, as r01 explained.
 
 Floorplan
 ---------
@@ -53,8 +53,8 @@ Floorplan
     Scan chain 0: 485 flip-flops ... (all 16 chains 483 to 485)
     1434 checks: floorplan and scan targets met
 
-The core is 3.18 mm2, larger than the plan's 2,020 x 1,440 um because the cells are
-0.87 mm2 with scan flip-flops instead of 0.72.
+The core is 3.18 mm2, larger than the specification's first estimate of 2,020 x 1,440 um
+because the cells are 0.87 mm2 with scan flip-flops instead of 0.72.
 
 Timing at placement
 -------------------

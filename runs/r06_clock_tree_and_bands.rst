@@ -20,8 +20,9 @@ that puts the macro about 0.45 ns ahead of its capture registers:
     u_mem_p1.u_sram: tap delaybuf_33_clk at 251 um, macro clock 2.832 ns, capture registers 3.213 ns, advance 0.380 ns
     u_mem_w.u_sram: tap delaybuf_1_clk at 29 um, macro clock 2.905 ns, capture registers 3.357 ns, advance 0.452 ns
 
-Every advance lies between 0.38 and 0.51 ns at the slow corner, inside the planned 0.3
-to 0.6 ns. The insertion delay to the registers is about 3.2 ns at the slow corner.
+Every advance lies between 0.38 and 0.51 ns at the slow corner, inside the
+specification's 0.3 to 0.6 ns. The insertion delay to the registers is about 3.2 ns at
+the slow corner.
 
 Right after the tree the slow corner read -2.05 ns, most of it on 500 reset pins:
 
@@ -31,8 +32,8 @@ Right after the tree the slow corner read -2.05 ns, most of it on 500 reset pins
     u_level_output.u_skid.out_data[0]$_DFF_PN0_/RESET_B   8.30   8.70   -0.40 (VIOLATED)
 
 The flow constraints leave ``test_mode`` free, so ``rst_n`` also reached every reset pin
-through the synchronizer bypass under the function mode's one-period bound, which
-ignores the 3.2 ns of clock latency. Shift mode times that route at 40 ns, so
+through the synchronizer bypass under the functional mode's (``func``) one-period bound,
+which ignores the 3.2 ns of clock latency. Shift mode times that route at 40 ns, so
 ``constraints/hog_flow.sdc`` now bounds it at 30 ns (the period less the shift-mode
 input delay). With that fix, setup and hold repair after the tree met both corners on
 placement estimates:
@@ -73,9 +74,9 @@ middle row.
 
 The north band was also too small for the front end. Tracing every cell to its nearest
 registers gives 0.46 mm2 of cells to the north band's units and 0.41 mm2 to the south
-band's, against the plan's 1 to 1.7, and 5,963 cells of front-end units sat beside the
-middle row on its south side. ``BAND_RATIO`` is now 0.9, which makes the bands 492 um
-(north) and 442 um (south).
+band's, against the specification's first estimate of 1 to 1.7, and 5,963 cells of
+front-end units sat beside the middle row on its south side. ``BAND_RATIO`` is now 0.9,
+which makes the bands 492 um (north) and 442 um (south).
 
 Two ways of holding every cell in its band were tried. Each cell was given the band of
 its nearest registers through its nets (0.46 mm2 north, 0.41 mm2 south, as above).

@@ -89,10 +89,11 @@ Cells and area by stage
       on clock nets           0       0          0       0       2697   97299       2697   97299
     placed cells          47697  760116      54590  931459      58658 1048319      58903 1050079
 
-The floorplan column is the synthesized netlist before the scan swap. The specification's
-size of about 34,000 placed cells is missed by 73% at global route (review finding R7).
-The logic alone (34,005 cells) and the flip-flops (7,798) are already past it, and the
-clock tree adds 2,697 buffers and 97,000 um2, more than the plan's allowance for it.
+The floorplan column is the synthesized netlist before the scan swap. The
+specification's size of about 34,000 placed cells is missed by 73% at global route
+(review finding R7). The logic alone (34,005 cells) and the flip-flops (7,798) are
+already past it, and the clock tree adds 2,697 buffers and 97,000 um2, more than the
+specification's first estimate allowed for it.
 
 Nets across the middle row
 --------------------------
@@ -107,9 +108,9 @@ Nets across the middle row
     channel between L1 and W       150.0    303
     east gap                       333.8    156
 
-The channel carries four times the plan's 75 nets and the east gap fewer than its 255,
-without overflow in either. The script counts a net once for each gap whose guides
-cross the row's centre line.
+The channel carries four times the specification's first estimate of 75 nets and the
+east gap fewer than its 255, without overflow in either. The script counts a net once
+for each gap whose guides cross the row's centre line.
 
 Detailed route
 --------------
@@ -145,7 +146,7 @@ output also runs to the next flip-flop of its scan chain.
 Closing ECO
 -----------
 
-``flow/eco.tcl`` extracted the routed database with the kit's rules (one nominal
+``flow/eco.tcl`` extracted the routed database with the PDK's rules (one nominal
 corner) and timed it:
 
 ::

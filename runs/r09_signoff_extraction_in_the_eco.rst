@@ -33,7 +33,7 @@ Changes
   shift, so that pin is not captured. The Makefile's stage hashes now cover only the SDC
   files that the flow reads. Earlier databases were restamped by hand after that
   change, since none of their inputs changed.
-* The kit's extra DRC rules are left out, as at a release over 10,000 cells.
+* The PDK's extra DRC rules are left out, as at a release over 10,000 cells.
 
 Results
 -------
@@ -115,7 +115,7 @@ database gave:
 
 Every other check passed, among them structure, crossings, equiv, gatesim, power, ir,
 routing, clocks, mutants and the sustained-workload goal (952.96 against 1,000). The
-run wrote ``runs/signoff.csv``; the drc deck ran without the kit's extra rules.
+run wrote ``runs/signoff.csv``; the drc deck ran without the PDK's extra rules.
 
 Own checks: scan shift passed on all 16 chains. ``scripts/rf_net_length.py`` failed
 with 9 nets over 250 um (longest 335.3 um). ``scripts/clock_report.tcl`` failed at the

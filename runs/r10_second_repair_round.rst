@@ -21,7 +21,7 @@ Changes
   every net that repair changes is estimated. The global route's estimate was tried
   first: each hold buffer was then legalized and rerouted on insertion, and hold repair
   had not ended after 20 minutes, so that attempt was stopped.
-* Design limits of 85% of the kit's (2.13 ns, 255 fF) for ``repair_design``, then a
+* Design limits of 85% of the PDK's (2.13 ns, 255 fF) for ``repair_design``, then a
   limit repair of our own for the pins that it leaves over: a gate driving such a net
   gets a buffer beside it, a buffer the next size up, and loads over the limit, SRAM
   inputs over 0.5 ns among them, get a buf_4 beside them.

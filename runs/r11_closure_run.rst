@@ -65,7 +65,9 @@ Stages
    * - Extraction
      - 12
      - 65
-     - setup -2.388 ns, hold -0.166 / -0.153 ns; 0 pins over a limit
+     - setup -2.388 ns, hold -0.166 / -0.153 ns; 0 pins over a limit by the ECO's
+       limit report, which was broken (see Second round), so the zero is not a
+       measurement
    * - ECO, round 1
      - 6
      - about 75 min
@@ -92,8 +94,9 @@ short. It runs from ``u_scheduler.dot_valid`` in the south band to the enable of
 whose nets detour round the middle macro row: 282 fF on ``place15484/X`` with a slew
 of 1.78 ns, 177 fF on ``place12894/X``. The configuration gates' enables
 (``u_width_gate``, ``u_height_gate``, ``u_weight_gate``) and the normalizer's
-register-file writes fill the rest of the list. These are the nets that the plan wants
-driven from a register or a sized buffer at a gap's edge, and only the memory-test read
+register-file writes fill the rest of the list. These are the nets that the
+specification's closing rules want driven from a register or a sized buffer at a gap's
+edge, and only the memory-test read
 data is so far. Their fix belongs before global placement, where buffers at the gap
 mouths can be fixed like the crossing register.
 
@@ -108,19 +111,19 @@ mouths can be fixed like the crossing register.
     slack (VIOLATED)                                                  -2.388
 
 The first round's route moved setup 0.81 ns away from its own estimate, against the
-50 ps that the plan allows, on the same kind of nets: repair buffers them by straight
-Steiner trees and the router takes them round the row. Hold held. Because setup was
-missed the ECO went on to its second round.
+50 ps that the specification allows, on the same kind of nets: repair buffers them by
+straight Steiner trees and the router takes them round the row. Hold held. Because setup
+was missed the ECO went on to its second round.
 
 Second round
 ------------
 
 The second round changed 146 cells and routed 275 nets again. It ended at setup
 -0.649 ns and hold +0.153 / +0.091 ns, with 0 pins over a slew, capacitance or fanout
-limit on the final extraction, and 0.670 ns short of its own setup estimate. Its worst
-path ran through a chain of 26 single-load rebuffer cells that setup repair had strung
-on a side path (``r12_wire_estimates.rst``). The ECO took 6,892 s for both rounds at
-six threads.
+limit on the final extraction by the ECO's limit report (not a measurement, see below),
+and 0.670 ns short of its own setup estimate. Its worst path ran through a chain of 26
+single-load rebuffer cells that setup repair had strung on a side path
+(``r12_wire_estimates.rst``). The ECO took 6,892 s for both rounds at six threads.
 
 ::
 
@@ -128,6 +131,12 @@ six threads.
     Routed, round 2, corner slow: setup WNS -0.649 ns, TNS -2.477 ns, hold WNS 0.153 ns
     Routed, round 2, corner fast: setup WNS 3.041 ns, TNS 0.000 ns, hold WNS 0.091 ns
     ECO: 0 pins over a slew, capacitance or fanout limit on the final extraction
+
+The ECO's limit report in runs r10 to r12 was broken. It called
+``with_output_to_variable`` with the report command in place of a variable and a script,
+so it counted the text of a caught error and listed no pin. Every "0 pins over a limit"
+in this record comes from that report, so the zero is not a measurement. The report is
+fixed in the ECO that follows run r12.
 
 ``scripts/clock_report.tcl`` on that final database and its extraction fails at the
 slow corner: register skew 0.794 ns (2.861 to 3.656 ns), against 0.438 ns on the tree's

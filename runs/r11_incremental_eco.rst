@@ -54,6 +54,7 @@ Attempts that did not serve
 
 In run r11 the first round changed 1,278 cells and routed 2,466 nets again, and its
 route left setup at -0.836 ns against an estimate of -0.026 ns, 0.81 ns off, where the
-plan allows about 50 ps. Hold stayed within 0.05 ns of its estimate. The miss is the
-crossing nets again, so the ECO's estimate can only match its route once those nets
-start at the gaps' edges. The run's figures are in ``r11_closure_run.rst``.
+specification allows about 50 ps (Closing the layout). Hold stayed within 0.05 ns of its
+estimate. The miss is the crossing nets again, so the ECO's estimate can only match its
+route once those nets start at the gaps' edges. The run's figures are in
+``r11_closure_run.rst``.

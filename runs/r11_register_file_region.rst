@@ -58,8 +58,7 @@ went from 437 (run r10) to 620, and the global route failed.
 
 A trial on run r10's netlist gave the same picture before repair: 311 read-port nets
 with pins spanning over 250 um, against 164 without the region. The region is
-therefore off (``RF_REGION = 0`` in ``flow/config.mk``), and this attempt is the first
-of the three that the specification allows before the target is listed as missed.
+therefore off (``RF_REGION = 0`` in ``flow/config.mk``).
 
 Wire-length limit in repair
 ---------------------------

@@ -65,6 +65,7 @@ step early make early
 step scan-shift-placed bash -c 'make build/flow/placed.v && SIMULATORS=verilator scripts/scan_shift.sh build/flow/placed.v build/ci/scan_shift'
 step scan-shift-bad-input tests/scan_shift_bad.sh build/flow/placed.v build/ci/scan_shift_bad
 step rf-net-length-bad-input tests/rf_net_length_bad.sh build/ci/rf_net_length
+step eco-limits-bad-input tests/eco_limits_bad.sh build/ci/eco_limits
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

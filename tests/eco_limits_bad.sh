@@ -1,0 +1,17 @@
+#!/bin/bash
+# The ECO's limit report on made-up reports (tests/cases/eco_limits.tcl): it must count a good report
+# and stop on a report that it cannot read or that lists nothing while the timer counts pins over.
+set -u
+
+cd "$(dirname "$0")/.."
+work=$(readlink -m "${1:-build/tests/eco_limits}")
+mkdir -p "$work"
+RF_CASE_DIR=$work openroad -no_init -exit -threads 1 tests/cases/eco_limits.tcl > "$work/run.log" 2>&1
+code=$?
+grep "^eco_limits:" "$work/run.log"
+cases=$(grep -c "as expected$" "$work/run.log")
+if [ "$code" -ne 0 ] || [ "$cases" -ne 7 ]; then
+  echo "eco_limits_bad: exit $code with $cases of 7 cases as expected, see $work/run.log"
+  exit 1
+fi
+echo "eco_limits_bad: 7 of 7 cases as expected"
