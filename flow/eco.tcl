@@ -208,9 +208,19 @@ puts "ECO: $port_buffer ports met another cell than a buffer"
 # latest, and the SRAM clocks follow their capture registers.
 source flow/clock_balance.tcl
 puts "ECO: [split_slow_clock_loads 0.16] clock buffers for register clock pins over 0.16 ns at the slow corner"
-lassign [register_skew] earliest latest
-puts [format "Routed: register skew %.3f ns, %.3f to %.3f ns" [expr {$latest - $earliest}] $earliest $latest]
-if {$latest - $earliest > 0.47} {
+
+# balance_register_skew STAGE: early subtrees get buffers when the register skew is over 0.47 ns, and
+# the SRAM clocks follow their capture registers. Returns the number of buffers.
+# The buffers for slow clock pins above make their registers later, by more than their placement
+# estimate shows: their input wire runs round a macro (run r13: 3.931 ns against 3.694 ns before,
+# register skew 0.683 ns on the first round's extraction). So each later round balances again, on
+# the extraction of the round before.
+proc balance_register_skew {stage} {
+  lassign [register_skew] earliest latest
+  puts [format "%s: register skew %.3f ns, %.3f to %.3f ns" $stage [expr {$latest - $earliest}] $earliest $latest]
+  if {$latest - $earliest <= 0.47} {
+    return 0
+  }
   set padded 0
   for {set pass 1} {$pass <= 2} {incr pass} {
     incr padded [pad_early_subtrees 0.45 0.11]
@@ -219,7 +229,13 @@ if {$latest - $earliest > 0.47} {
   lassign [register_skew] earliest latest
   puts [format "ECO: %d clock buffers, register skew %.3f ns on estimates, %.3f to %.3f ns" $padded \
     [expr {$latest - $earliest}] $earliest $latest]
+  return $padded
 }
+proc skew_over {limit} {
+  lassign [register_skew] earliest latest
+  return [expr {$latest - $earliest > $limit}]
+}
+balance_register_skew "Routed"
 
 # Register-file read-port nets
 # The specification limits each to 250 um of routed wire. Repair after placement can still leave a
@@ -436,6 +452,7 @@ proc repair_round {round odb} {
   split_read_nets $round $odb
   if {$round > 1} {
     buffer_antenna_pins $round build/flow/reports/eco_antennas.rpt
+    balance_register_skew "Routed, round [expr {$round - 1}]"
   }
   puts "ECO, round $round: [buffer_long_wires $round 0.15 0.12] drivers of long wires on paths within 0.15 ns of failing"
 
@@ -533,7 +550,7 @@ proc met {stage} {
 repair_round 1 build/flow/routed.odb
 set rounds 1
 while {$rounds < 3 && ([report_limits "Routed, round $rounds" build/flow/reports/eco_round${rounds}_limits.rpt] > 0
-    || ![met "Routed, round $rounds"] || $::antenna_left > 0)} {
+    || ![met "Routed, round $rounds"] || $::antenna_left > 0 || [skew_over 0.47])} {
   record_placement
   load_parasitics build/flow/eco
   incr rounds
@@ -550,7 +567,7 @@ foreach corner $::env(CORNERS) {
 
 # Last report of the limits, on the final extraction
 set over [report_limits "ECO" build/flow/reports/eco_limits.rpt]
-puts "ECO: $over pins over a slew, capacitance or fanout limit on the final extraction (build/flow/reports/eco_limits.rpt)"
+puts "ECO: $over pins over a slew or capacitance limit on the final extraction (build/flow/reports/eco_limits.rpt)"
 
 report_checks -path_delay max -corner slow -group_path_count 20 -format end
 report_checks -path_delay min -corner fast -group_path_count 20 -format end
