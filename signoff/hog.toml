@@ -3,6 +3,10 @@
 include = ["signoff/hog.limits.toml", "signoff/hog.power.toml"]
 design = "design.json"
 
+# Every tool's time-out doubled: the gate-level workload run took 14 minutes of its 20 on an idle
+# machine (sign-off of run r12) and ran out of time in run r13's sign-off, with an ECO beside it.
+patience = 2
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
