@@ -183,9 +183,10 @@ Review after the first full layout
      - Skew is taken over register clock pins only, gated or not. Gates are balanced
        through to their registers, and their lead is reported on its own line
      - ``scripts/clock_report.tcl`` on the extraction, with skew over register pins
-       only and the gate leads on their own lines. Run r12: 0.647 ns on the routed
-       extraction, 0.430 ns after the ECO's skew balance (first round, slow corner), gate
-       leads 0.476 to 1.367 ns. Run r10 measured 1.34 ns
+       only and the gate leads on their own lines. Run r14: 0.455 ns on the final
+       extraction at the slow corner, after the ECO's balance in each round, gate leads
+       0.476 to 1.668 ns (run r12: 0.430 ns after its first round; run r13: 0.683 ns).
+       Run r10 measured 1.34 ns
    * - A3
      - The 3 ns insertion delay was taken to come out of the detection output's 4.3 ns
        budget.
@@ -204,10 +205,10 @@ Review after the first full layout
      - moderate
      - Each macro's input and capture registers are clocked from one branch of the tree
      - ``scripts/clock_report.tcl``: the advance of each macro against both its capture
-       and its launching registers, and the hold-buffer count. Run r12 after the ECO's
-       first round: 0.373 to 0.481 ns against the capture registers, 0.289 to 0.554 ns
-       against the launching registers, 2,067 hold buffers (run r10: 1,013 after its
-       ECO). The common branch itself is not built yet
+       and its launching registers, and the hold-buffer count. Run r14: 0.396 to 0.481 ns
+       against the capture registers for six macros and 0.138 ns for L1, which misses the
+       band (``sram-clock-advance`` in ``signoff/pending``); 0.205 to 0.542 ns against the
+       launching registers. The common branch itself is not built yet
    * - A5
      - A south band 1.7 times the north band puts the front end's growth at synthesis in
        a band that would run at 52% to 84% density.
