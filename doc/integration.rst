@@ -2,9 +2,9 @@
    (clock_arrival_clk_func_slow_1p08V_125C_ns and clock_arrival_clk_func_fast_1p32V_m40C_ns).
 
 .. |figure-insertion-slow| replace::
-   3.284 ns (run r12, database after the first ECO round, not signed off)
+   3.609 ns (run r14, release 1.0)
 .. |figure-insertion-fast| replace::
-   1.392 ns (run r12, database after the first ECO round, not signed off)
+   1.533 ns (run r14, release 1.0)
 
 Benue-HOG integration notes
 ===========================
@@ -13,15 +13,14 @@ Benue-HOG integration notes
 at 117.5 MHz and seven SRAM macros inside. Its outline of 2,131.68 x 1,530.90 um was
 fixed at RTL freeze (run r07). The DMA's pixel stream enters on the west edge, the level
 and detection streams leave on the east edge, and the memory-test and scan ports are on
-the south edge. Signals use Metal1 to Metal5, the block's supplies are its TopMetal1
+the south edge. Signals use Metal2 to Metal5 (Metal1 within cells), the block's supplies are its TopMetal1
 straps, and TopMetal2 over the block belongs to the chip. The ports, packet formats and
 registers are specified in the interface document, and the budgets are derived in the
 specification.
 
-The block is not signed off. Run r12's database after the first round of its closing
-ECO misses setup on one path, one antenna rule and some slew and capacitance limits,
-with every open item in ``signoff/pending``. Its figures are given here where they
-exist, and each names its run.
+Release 1.0 comes from run r14 (``doc/release_notes.rst``). Sign-off passes on its database (SIGNOFF PASS, 28 checks); the project's clock report finds L1's SRAM clock 0.138 ns ahead of its capture registers, under the specification's 0.3 to 0.6 ns. Every open
+item is in ``signoff/pending``. Its figures are given here where they exist, and each
+names its run.
 
 Block views
 -----------
@@ -77,8 +76,7 @@ floorplan and the power grid:
 
     python3 scripts/pin_table.py --lef build/views/hog_engine.lef --out doc/pins.rst
 
-The committed tables come from the abstract of run r10's final database. Run r11's
-routed database has the same pins and supply straps.
+The committed tables come from the abstract of run r14's final database (release 1.0).
 
 .. include:: pins.rst
 
@@ -89,7 +87,7 @@ Clock
 ns) in scan shift. All three streams are synchronous to it, so the DMA and the vision
 interconnect must launch and capture on the same chip clock.
 
-The block's own tree carries ``clk`` from the pin to the registers (7,927 in run r11),
+The block's own tree carries ``clk`` from the pin to the registers (7,927 in run r14),
 the seven SRAM clock pins and the clock gates. Its insertion delay is taken as the mean
 clock arrival at the registers in function mode, because that is where the port
 budgets count from:
@@ -185,24 +183,24 @@ so the chip's own budget is what is left after the block's 3%.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run r10 sign-off
+   * - Figure, run r14 sign-off
      - Value
    * - Power on the sustained workload (estimate)
-     - 47.27 mW
+     - 50.82 mW
    * - Clock network
-     - 14.39 mW
+     - 17.06 mW
    * - Registers
-     - 12.70 mW
+     - 13.45 mW
    * - Logic
-     - 8.04 mW
+     - 8.19 mW
    * - SRAM macros
-     - 12.14 mW
+     - 12.11 mW
    * - Leakage, part of the total
      - 0.02 mW
    * - Static IR drop at that power, ``VSS`` (estimate)
-     - 0.13% (1.51 mV)
+     - 0.104% (1.24 mV)
    * - Static IR drop at that power, ``VDD`` (estimate)
-     - 0.09% (1.10 mV)
+     - 0.084% (1.01 mV)
 
 The power comes from the typical corner (1.20 V, 25 C) in function mode at 8.51 ns, with
 extracted parasitics. The activity is that of the testbench's sustained workload
@@ -270,7 +268,7 @@ Scan
 ----
 
 Scan is full, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are
-stitched at global placement, and run r11's placement gave 495 to 497 scan flip-flops
+stitched at global placement, and run r14's placement (that of run r12) gave 495 to 497 scan flip-flops
 a chain (7,927 in all). Their order follows the placement, so test patterns are built
 from the final netlist, and ``scripts/scan_shift.sh`` traces and shifts every chain of
 it.

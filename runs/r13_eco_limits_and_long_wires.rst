@@ -1,5 +1,5 @@
 r13: the ECO's limit report, long wires and clock-pin slews
-==========================================================
+===========================================================
 
 Run r13 is the closing ECO of commit 73e2e65 on run r12's routed database. The clone of
 run r12 was moved to 73e2e65 and ``make signoff NUM_CORES=11`` ran in it again. Only the

@@ -6,7 +6,7 @@ and at the slow and fast corners (hold), with ideal clocks until the clock tree 
 Area is the standard-cell area placed in the core, macros excluded.
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run, as
-``signoff run signoff/hog.toml --record`` writes them (run r10). It is not edited by hand.
+``signoff run signoff/hog.toml --record`` writes them (run r14). It is not edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +145,23 @@ Area is the standard-cell area placed in the core, macros excluded.
      - 0 (router)
      - 1.086 routed (60,721 cells), 1.105 after the first round (61,971)
      - ``r12_closure_run.rst``
+   * - r13
+     - 73e2e65 for the ECO, r12's stages before it
+     - ECO with working limit reports, long-wire and clock-pin buffers (two rounds), sign-off
+     - +0.072 sign-off
+     - 0
+     - +0.203 / +0.082 sign-off
+     - 0
+     - 0
+     - 1.107 (62,080 cells)
+     - ``r13_eco_limits_and_long_wires.rst``
+   * - r14
+     - bc68810 for the ECO, r12's stages before it; sign-off configuration of 7b60460
+     - ECO with the skew balanced in every round (three rounds), views, sign-off; release 1.0
+     - +0.035 sign-off
+     - 0
+     - +0.211 / +0.078 sign-off
+     - 0
+     - 0
+     - 1.112 (62,352 cells)
+     - ``r14_release_run.rst``

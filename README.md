@@ -7,20 +7,20 @@ and scores every 64 x 128 window with a linear SVM, reporting the windows that c
 programmed threshold. The block `hog` (top module `hog_engine`) is hardened flat in
 IHP SG13G2 at 117.5 MHz with seven SRAM macros.
 
-![Final layout, run r10](doc/hog_layout.png)
+![Final layout, run r14](runs/r14_final.png)
 
-Runs are listed in `runs/runs.rst`; each run is that of the commit that adds its record.
+Runs are listed in `runs/runs.rst`; each run record names the commit that was run.
 
-The block runs from RTL to GDS and through every sign-off check. It is not signed off.
-The closure run r12 rebuilt it with wire estimates fitted to the extraction, buffers in
-the gaps of the middle macro row and an ECO that balances the register skew on the
-extraction (`runs/r12_closure_run.rst`). Sign-off of its database after the first ECO
-round passed DRC, LVS, IR drop, power, the gate-level simulations and every other
-check but these: setup is 0.418 ns short on one path at the slow corner, one net breaks
-an antenna rule, 43 register clock pins are over the typical corner's clock slew limit,
-and 6 slew and 2 capacitance pins are over their limits. The ECO's second round was
-stopped in its detailed route after 58 minutes in one guide-tile iteration, and no
-database of that round exists. The figures below name their run; `signoff/pending` lists every open item with its figure and cause.
+Release 1.0 (`doc/release_notes.rst`) comes from run r14 (`runs/r14_release_run.rst`):
+the closing ECO of commit bc68810 on run r12's routed database, the views, the project's
+checks and sign-off, with the sign-off configuration of commit 7b60460. Sign-off passes: `SIGNOFF PASS hog: 28 passed`.
+Setup is met at the slow corner (+0.035 ns in the flow, +0.035 ns in sign-off), and
+no pin is over a slew, capacitance, clock-slew or antenna limit. One project check
+fails on this database: `scripts/clock_report.tcl` finds L1's SRAM clock 0.138 ns ahead
+of its capture registers, against 0.3 to 0.6 ns, while the register skew (0.455 ns) is
+within its 0.5 ns. The run before it, r13, had every SRAM advance within the band but a
+register skew of 0.683 ns (`runs/r13_eco_limits_and_long_wires.rst`). `signoff/pending`
+lists every open item with its figure and cause.
 
 ## RTL freeze
 
@@ -38,37 +38,38 @@ starting utilization to 56.2%.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock, slow corner | 8.51 ns | missed, setup WNS -0.418 ns on 3 of 17,343 endpoints (sign-off) | r12 after the first ECO round, 844c47f |
-| Hold, every corner | no violation | met, hold WNS +0.070 ns (sign-off, fast corner) | r12 after the first ECO round, 844c47f |
-| Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload`, r09 sign-off run |
-| Frame and pyramid | within 33.3 ms | 30.85 ms | `make frame`, 8ffb5fd |
-| Placed standard cells | about 34,000, corrected to about 60,000 at `COLUMNS = 4` (specification, Size) | 61,971, fill excluded | r12 after the first ECO round |
-| Starting utilization, outline | 56%, 1.4:1 | 56.2%, die 2,131.68 x 1,530.90 um | r12 |
-| Scan | 16 chains of at most 500 | 16 chains of 495 to 497; shift passes on the netlist of r12 after the first ECO round | r12 |
-| Register skew, slow corner | at most 0.5 ns | 0.430 ns on the flow's extraction | r12 after the first ECO round |
-| SRAM clock advance | 0.3 to 0.6 ns at the slow corner | 0.373 to 0.481 ns on the flow's extraction | r12 after the first ECO round |
-| Global-route overflow | none | 0 on every layer | r12 |
-| Detailed route | no violation | 0 router violations, DRC and LVS pass; 1 net over the antenna ratio (sign-off) | r12 after the first ECO round |
-| Power | | 50.37 mW on the sustained workload, typical corner (sign-off) | r12 after the first ECO round |
-| Static IR drop | 3% per rail | 0.10% (worst rail, sign-off) | r12 after the first ECO round |
-| Register-file read-port nets | at most 250 um | 1 of 6,582 over, 251.46 um | r12 after the first ECO round |
-| Sign-off | SIGNOFF PASS | not signed off: setup, antenna, 6 slew and 2 capacitance pins, 43 clock-pin slews | r12 after the first ECO round |
+| Clock, slow corner | 8.51 ns | met, setup WNS +0.035 ns (sign-off, func) | r14, bc68810 |
+| Hold, every corner | no violation | met, hold WNS +0.078 ns (sign-off, fast corner) | r14, bc68810 |
+| Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload` in r14's sign-off |
+| Frame and pyramid | within 33.3 ms | 30.85 ms, on RTL before the freeze | `make frame`, 8ffb5fd (r03); not run on the frozen RTL |
+| Placed standard cells | about 34,000, corrected to about 60,000 at `COLUMNS = 4` (specification, Size) | 62,352, fill excluded | r14 |
+| Starting utilization, outline | 56%, 1.4:1 | 56.2%, die 2,131.68 x 1,530.90 um | r12 (r14's floorplan) |
+| Scan | 16 chains of at most 500 | 16 chains of 495 to 497; shift passes on r14's final netlist | r14 |
+| Register skew, slow corner | at most 0.5 ns | 0.455 ns on the final extraction | r14 |
+| SRAM clock advance | 0.3 to 0.6 ns at the slow corner | missed at L1: 0.138 ns; the other six 0.396 to 0.481 ns | r14 |
+| Clock slew | 150 ps at the typical corner | 96.6 ps worst, no pin over (sign-off) | r14 |
+| Global-route overflow | none | 0 on every layer | r12 (r14's global route) |
+| Detailed route | no violation | 0 router violations; DRC and LVS pass (590 PDK rules, extra rules off; LVS on 364,353 instances); 0 antenna nets | r14 |
+| Power | | 50.82 mW on the sustained workload, typical corner (sign-off) | r14 |
+| Static IR drop | 3% per rail | 0.104% (VSS, 1.24 mV) (worst rail, sign-off) | r14 |
+| Register-file read-port nets | at most 250 um | 0 of 6,588 over, longest 223.69 um | r14 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; `scripts/clock_report.tcl` fails on L1's SRAM advance | r14 |
 
 Closed: the specification and interface, the reference model, the full RTL at
 `COLUMNS = 4`, the testbench (eleven runs that compare every output beat with the model,
-all passing, with 99% line and branch coverage and the mutant bars met), the
+all passing, with 99% line and branch coverage and the mutation thresholds met), the
 constraints by mode, the flow from synthesis to GDS, the hand-off views and their
-read-back check, the register skew and the SRAM clock advance on the flow's extraction,
-and the capture registers at their pins. Open: one setup path, one antenna net, the
-slew and capacitance pins and the clock-pin slews above, one read-port net 1.46 um over
-its limit, the common clock branch of each macro's input and capture registers, and the
-specification's cell count.
+read-back check, setup and hold, the slew, capacitance, clock-slew and antenna limits,
+the register skew, the read-port net lengths and the capture registers at their pins.
+Open: L1's SRAM clock advance, the common clock branch of each macro's input and
+capture registers, the ECO's 50 ps between estimate and route, and the specification's
+cell count.
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface, micro-architecture, integration notes, design review |
+| `doc/` | specification, interface, micro-architecture, integration notes, design review, release notes |
 | `rtl/` | SystemVerilog, one module a file; `hog_pkg.sv` holds `COLUMNS` |
 | `model/` | bit-exact reference model and the vector generator |
 | `tb/` | top-level testbench `hog_tb.sv`, unit testbenches in `tb/unit/`, four-state check |
@@ -100,8 +101,9 @@ database in `build/flow/`.
     make final          # closing ECO on extracted parasitics and a new detailed route, final.odb
     make gds views      # GDS stream and the hand-off views in build/views
     make views-check    # every view read back by OpenROAD, OpenSTA or KLayout
-    make signoff        # all of the above from a clean checkout, the own checks and signoff
-                        # (2 h 49 min at eight threads from a clean clone, run r09)
+    make signoff        # all of the above, the project's checks and sign-off
+                        # (run r12: 84 min at 11 threads to the routed extraction;
+                        # run r14: 2 h 47 min for the ECO, 7 min for the views and their check, 36 min for sign-off for the ECO, views, checks and sign-off)
     make frame          # full frame and its pyramid against the model, outside sign-off
 
 The own checks that `make signoff` runs after the flow are `make clock-report`
@@ -126,5 +128,6 @@ writes, runs `signoff run signoff/hog.toml --only lock,design,bench,coverage,mut
 the unit testbenches, the four-state reset simulation, the flow through detailed
 placement, the floorplan and scan check (and the same check on a bad input, which must
 fail), the early sign-off run, the scan shift check on the placed netlist, and the scan,
-read-port, memory-test latency and pin-table checks on inputs that they must reject. Its last line counts the passed
+read-port, memory-test latency and pin-table checks and the ECO's limit report on inputs
+that they must reject. Its last line counts the passed
 and failed steps.
