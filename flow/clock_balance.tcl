@@ -120,47 +120,127 @@ proc pad_early_subtrees {window step} {
 }
 set clock_pad 0
 
+# Registers below a clock cell, through buffers and clock gates: {name arrival ...}
+proc registers_below {inst} {
+  set found {}
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return $found
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[is_register $load] && [[$iterm getMTerm] getName] eq "CLK"} {
+      dict set found [$load getName] [late_arrival [sta::find_pin "[$load getName]/CLK"]]
+    } elseif {[is_clock_cell $load] && [[$iterm getMTerm] getName] in {A CLK}} {
+      set found [dict merge $found [registers_below $load]]
+    }
+  }
+  return $found
+}
+
 # SRAM advance
-# Padding can move a macro's capture registers later than its clock pin. A macro that leads its
-# capture registers by more than the high mark gets buffers in front of its clock pin, so that its
-# advance comes back to about the middle of the band.
-proc restore_sram_advance {high middle step} {
+# Each macro's clock leads its capture registers by LOW to HIGH. Padding can move the capture
+# registers later than the macro's clock pin: a macro that leads by more than HIGH gets buffers in
+# front of its clock pin. Padding can also move the macro's clock later than its capture registers,
+# whose clock gate sits on another branch (run r14: L1 0.138 ns on the final extraction, its clock
+# behind clkbuf_leaf_7_clk and its capture gate behind clkbuf_leaf_5_clk): a macro that leads by
+# less than LOW gets buffers in front of its capture gate, while the registers below that gate stay
+# ahead of the latest register. Buffers go in one at a time, each measured, until the advance is
+# within 0.03 ns of MIDDLE: stacked at one pin a buf_8 gave 0.065 ns where a padded subtree gives
+# about 0.11 ns (r14's final database, on estimates). Returns the number of buffers.
+proc sram_advance {memory} {
   set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
   sta::worst_slack_cmd max
+  set arrivals {}
+  foreach register [$block getInsts] {
+    if {[is_register $register] && [string match "$memory.read_data*" [$register getName]]} {
+      lappend arrivals [late_arrival [sta::find_pin "[$register getName]/CLK"]]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no capture registers found for $memory"
+  }
+  set capture [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [expr {$capture - [late_arrival [sta::find_pin "$memory.u_sram/A_CLK"]]}]
+}
+
+proc restore_sram_advance {low high middle} {
+  set block [ord::get_db_block]
+  lassign [register_skew] earliest latest
   set added 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || ![regexp {^(u_mem_\w+)\.u_sram$} [$inst getName] -> memory]} {
       continue
     }
-    set captures {}
-    foreach register [$block getInsts] {
-      if {[is_register $register] && [string match "$memory.read_data*" [$register getName]]} {
-        lappend captures [late_arrival [sta::find_pin "[$register getName]/CLK"]]
+    set advance [sram_advance $memory]
+    set before $advance
+    set count 0
+    if {$advance > $high} {
+      set pins [list [sta::find_pin "[$inst getName]/A_CLK"]]
+      set where "its clock"
+      set limit {}
+    } elseif {$advance < $low} {
+      set gate [$block findInst "$memory.u_capture_gate.u_cell"]
+      if {$gate eq "NULL"} {
+        error "no capture clock gate found for [$inst getName]"
       }
-    }
-    if {![llength $captures]} {
-      error "no capture registers found for [$inst getName]"
-    }
-    set capture [expr {[tcl::mathop::+ {*}$captures] / [llength $captures]}]
-    set clock [late_arrival [sta::find_pin "[$inst getName]/A_CLK"]]
-    set advance [expr {$capture - $clock}]
-    if {$advance <= $high} {
+      set below [registers_below $gate]
+      foreach register [$block getInsts] {
+        if {[is_register $register] && [string match "$memory.read_data*" [$register getName]]
+            && ![dict exists $below [$register getName]]} {
+          error "capture register [$register getName] is not below [$gate getName]"
+        }
+      }
+      set pins [list [sta::find_pin "[$gate getName]/CLK"]]
+      set where "its capture gate"
+      set limit $latest
+    } else {
       continue
     }
-    set count [expr {max(1, round(($advance - $middle) / $step))}]
-    set pins [list [sta::find_pin "[$inst getName]/A_CLK"]]
     lassign [pin_location [lindex $pins 0]] x y
-    for {set buffer 0} {$buffer < $count} {incr buffer} {
+    set step 0
+    while {$count < 8 && abs($advance - $middle) > 0.03} {
+      if {$limit ne {} && [tcl::mathfunc::max {*}[dict values [registers_below $gate]]] + $step > $limit + 0.02} {
+        puts [format "Clock balance: no room below the latest register (%.3f ns) for another buffer at %s" $limit \
+          [$gate getName]]
+        break
+      }
       incr ::clock_pad
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
         -buffer_name clock_pad_$::clock_pad -net_name clock_pad_net_$::clock_pad
+      incr count
       incr added
+      set next [sram_advance $memory]
+      set step [expr {abs($next - $advance)}]
+      set advance $next
+      if {($where eq "its clock" && $advance < $middle) || ($where ne "its clock" && $advance > $middle)} {
+        break
+      }
     }
-    puts [format "Clock balance: %s %.3f ns ahead of its capture registers, %d buffers in front of its clock" \
-      [$inst getName] $advance $count]
+    puts [format "Clock balance: %s %.3f ns ahead of its capture registers, %d buffers in front of %s, %.3f ns on estimates" \
+      [$inst getName] $before $count $where $advance]
   }
   return $added
+}
+
+# SRAM advances outside LOW to HIGH, on the loaded parasitics
+proc sram_advance_outside {low high} {
+  set outside 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || ![regexp {^(u_mem_\w+)\.u_sram$} [$inst getName] -> memory]} {
+      continue
+    }
+    set advance [sram_advance $memory]
+    if {$advance < $low || $advance > $high} {
+      puts [format "Clock balance: %s %.3f ns ahead of its capture registers, outside %.2f to %.2f ns" \
+        [$inst getName] $advance $low $high]
+      incr outside
+    }
+  }
+  return $outside
 }
 
 # Clock pins over a slew

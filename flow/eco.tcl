@@ -210,22 +210,24 @@ source flow/clock_balance.tcl
 puts "ECO: [split_slow_clock_loads 0.16] clock buffers for register clock pins over 0.16 ns at the slow corner"
 
 # balance_register_skew STAGE: early subtrees get buffers when the register skew is over 0.47 ns, and
-# the SRAM clocks follow their capture registers. Returns the number of buffers.
+# the SRAM clocks follow their capture registers (into 0.34 to 0.58 ns, inside the specification's
+# 0.3 to 0.6 ns). Returns the number of buffers.
 # The buffers for slow clock pins above make their registers later, by more than their placement
 # estimate shows: their input wire runs round a macro (run r13: 3.931 ns against 3.694 ns before,
 # register skew 0.683 ns on the first round's extraction). So each later round balances again, on
-# the extraction of the round before.
+# the extraction of the round before. The SRAM advance is restored in every round, whatever the
+# skew: in run r14 the third round padded the registers round L1's capture gate and not L1's clock
+# (0.138 ns on the final extraction).
 proc balance_register_skew {stage} {
   lassign [register_skew] earliest latest
   puts [format "%s: register skew %.3f ns, %.3f to %.3f ns" $stage [expr {$latest - $earliest}] $earliest $latest]
-  if {$latest - $earliest <= 0.47} {
-    return 0
-  }
   set padded 0
-  for {set pass 1} {$pass <= 2} {incr pass} {
-    incr padded [pad_early_subtrees 0.45 0.11]
+  if {$latest - $earliest > 0.47} {
+    for {set pass 1} {$pass <= 2} {incr pass} {
+      incr padded [pad_early_subtrees 0.45 0.11]
+    }
   }
-  incr padded [restore_sram_advance 0.58 0.45 0.11]
+  incr padded [restore_sram_advance 0.34 0.58 0.45]
   lassign [register_skew] earliest latest
   puts [format "ECO: %d clock buffers, register skew %.3f ns on estimates, %.3f to %.3f ns" $padded \
     [expr {$latest - $earliest}] $earliest $latest]
@@ -550,7 +552,8 @@ proc met {stage} {
 repair_round 1 build/flow/routed.odb
 set rounds 1
 while {$rounds < 3 && ([report_limits "Routed, round $rounds" build/flow/reports/eco_round${rounds}_limits.rpt] > 0
-    || ![met "Routed, round $rounds"] || $::antenna_left > 0 || [skew_over 0.47])} {
+    || ![met "Routed, round $rounds"] || $::antenna_left > 0 || [skew_over 0.47]
+    || [sram_advance_outside 0.3 0.6] > 0)} {
   record_placement
   load_parasitics build/flow/eco
   incr rounds
