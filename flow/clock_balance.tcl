@@ -146,7 +146,8 @@ proc registers_below {inst} {
 # registers later than the macro's clock pin: a macro that leads by more than HIGH gets buffers in
 # front of its clock pin. Padding can also move the macro's clock later than its capture registers,
 # whose clock gate sits on another branch (run r14: L1 0.138 ns on the final extraction, its clock
-# behind clkbuf_leaf_7_clk and its capture gate behind clkbuf_leaf_5_clk): a macro that leads by
+# behind clkbuf_leaf_7_clk 0.511 ns later than on the routed database, its capture gate behind
+# clkbuf_leaf_5_clk 0.291 ns later): a macro that leads by
 # less than LOW gets buffers in front of its capture gate, while the registers below that gate stay
 # ahead of the latest register. Buffers go in one at a time, each measured, until the advance is
 # within 0.03 ns of MIDDLE: stacked at one pin a buf_8 gave 0.065 ns where a padded subtree gives

@@ -216,8 +216,8 @@ puts "ECO: [split_slow_clock_loads 0.16] clock buffers for register clock pins o
 # estimate shows: their input wire runs round a macro (run r13: 3.931 ns against 3.694 ns before,
 # register skew 0.683 ns on the first round's extraction). So each later round balances again, on
 # the extraction of the round before. The SRAM advance is restored in every round, whatever the
-# skew: in run r14 the third round padded the registers round L1's capture gate and not L1's clock
-# (0.138 ns on the final extraction).
+# skew: in run r14 the padding delayed L1's macro clock by 0.511 ns and its capture gate, on another
+# branch, by 0.291 ns (routed database against final, slow corner), which left 0.138 ns.
 proc balance_register_skew {stage} {
   lassign [register_skew] earliest latest
   puts [format "%s: register skew %.3f ns, %.3f to %.3f ns" $stage [expr {$latest - $earliest}] $earliest $latest]
