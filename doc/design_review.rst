@@ -26,16 +26,17 @@ First review
      - serious if five columns are chosen
      - Five columns only with a normalizer of at most 189 clocks a block and a two-block
        buffer; otherwise four
-     - ``+test=workload``: 238.24 clocks per block position at ``COLUMNS = 4``; the
-       register file has two halves of ``COLUMNS`` entries, so five columns would get
-       ten entries
+     - ``+test=workload``: 238.24 clocks per block position at ``COLUMNS = 4`` (run r14's
+       sign-off); the register file has two halves of ``COLUMNS`` entries, so five
+       columns would get ten entries
    * - R2
      - The first block row needs 21 pixel rows, so a short workload counted from the
        first beat reads 260 clocks per block position.
      - moderate
      - The sustained figure is measured on full rows over whole block rows after the
        first, on at least 16 block rows; the fill counts in the frame time
-     - ``+test=workload``; ``make frame`` (five levels in 30.85 ms)
+     - ``+test=workload``; ``make frame`` (five levels in 30.85 ms on the RTL of commit
+       8ffb5fd, before the freeze, not run on the frozen RTL)
    * - R3
      - Two window updates in one step that share a P0 word (windows 4 and 6 at offset
        (1,0) of group 1) overwrite each other with read, read, write, write.
@@ -47,12 +48,12 @@ First review
      - The input stage takes one beat in about 30 clocks at level 0, not one in 8.
      - minor
      - No change in the design. The specification gives the clocks of each level
-       (Schedule and throughput) and the interface the pixels of a beat (Pixel format),
+       (Processing) and the interface the pixels of a beat (Pixel format),
        from which the beat rate follows
      - Documentation only
    * - R5
-     - Nothing crosses a macro row from north to south, and the planned 60 um channel
-       had 119% of its vertical tracks in demand.
+     - Nothing crosses a macro row from north to south, and the first floorplan's 60 um
+       channel had 119% of its vertical tracks in demand.
      - serious
      - A 150 um channel for the configuration bus and an east gap of about 334 um for
        the memory-test bus and the register-file writes
@@ -77,8 +78,8 @@ First review
        than this finding's estimate too; run r07: cells and area at every stage
        (``make stage-counts``), 58,903 cells and 1.05 mm2 at global route; run r09:
        59,801 cells and 1.063 mm2 after the closing ECO; run r10: 60,736 cells and
-       1.078 mm2 after the closing ECO with its second repair round; run r12: 61,971
-       cells after the ECO's first round (cell area not recorded)
+       1.078 mm2 after the closing ECO with its second repair round; run r14: 62,352
+       cells and 1.112 mm2 on the final database
    * - R8
      - The SRAM read time was taken at the smallest slew and load; at 0.19 ns and 5 fF
        it is 6.48 ns, leaving about 1.0 ns to the capture register.
@@ -91,8 +92,9 @@ First review
        keep 0.87 to 1.36 ns at the slow corner; run r09: 0.54 to 1.36 ns on
        sign-off's parasitics, and a clock advance of 0.41 to 0.64 ns, the W macro
        0.038 ns over the bound; run r10: 0.91 to 1.35 ns on the ECO's final extraction,
-       and the W macro still 0.637 ns ahead; run r12 after the ECO's first round: every
-       advance 0.373 to 0.481 ns on the ECO's extraction (read-path slacks not recorded)
+       and the W macro still 0.637 ns ahead; run r14 on the final extraction: six
+       advances of 0.396 to 0.481 ns and L1's 0.138 ns, below the band (read-path slacks
+       not recorded)
    * - R9
      - An asynchronous reset assertion clears ``pix_tready`` in mid-cycle, so the DMA
        counts a beat that the block dropped, and SRAM inputs move in their hold window.
@@ -164,16 +166,16 @@ Review after the first full layout
      - Covered by
    * - A1
      - At the first estimate of 0.72 mm2 of cells the starting utilization would be 62% to
-       72%, and a placed count of 55,000 to 58,000 is below the 61,971 cells measured
-       after the first ECO round of run r12 (run r10: 60,736), even with their 2,067 hold
-       and 930 scan-link buffers taken out.
+       72%, and a placed count of 55,000 to 58,000 is below the 62,352 cells of run r14's
+       final database, even with its 2,382 hold-repair cells and 1,129 cells on scan links
+       taken out (``scripts/stage_counts.py``).
      - serious
      - None needed in the design, whose outline already came from the frozen netlist's
        0.87 mm2 of cells (die 2,131.68 x 1,530.90 um at 56%). The specification's
        floorplan and size sections give these figures and about 60,000 placed cells
      - ``scripts/check_floorplan.py`` in CI (die outline and starting utilization); cell
-       counts at every stage by ``make stage-counts``; run r12: 61,971 placed cells after
-       the ECO's first round (run r10: 60,736)
+       counts at every stage by ``make stage-counts``; run r14: 62,352 placed cells on the
+       final database (run r10: 60,736)
    * - A2
      - A clock gate leads its own registers by its subtree, 0.5 to 1.8 ns under the
        fanout limit of 8, so a skew bound over register and gate pins together cannot be
@@ -194,8 +196,8 @@ Review after the first full layout
      - No change. The port budgets count from the mean clock arrival at the registers
        (``at_mean_arrival`` in ``constraints/hog_func.sdc`` and ``hog_shift.sdc``), so
        the insertion delay cancels
-     - Sign-off's ``clocks`` check holds the port registers near that mean. Run r10: every
-       port register within 0.24 ns of the mean arrival of 3.105 ns (slow corner,
+     - Sign-off's ``clocks`` check holds the port registers near that mean. Run r14: every
+       port register within 0.20057 ns of the mean arrival of 3.609 ns (slow corner,
        ``func``), against 0.5 ns
    * - A4
      - The SRAM advance is stated against the capture registers, but hold at the macro

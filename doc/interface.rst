@@ -24,7 +24,7 @@ from a flip-flop, and no input reaches an output through logic alone.
    * - ``clk``
      - in
      - west
-     - The only clock, 117.5 MHz in function, 25 MHz in scan shift
+     - The only clock, 117.5 MHz in ``func`` mode, 25 MHz in scan shift
    * - ``rst_n``
      - in
      - west
@@ -80,7 +80,7 @@ from a flip-flop, and no input reaches an output through logic alone.
    * - ``scan_en``, ``test_mode``
      - in
      - south
-     - Scan shift enable, test mode (both 0 in function)
+     - Scan shift enable, test mode (both 0 in ``func`` mode)
    * - ``scan_in[15:0]``
      - in
      - south

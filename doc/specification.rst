@@ -365,9 +365,9 @@ Clocks, reset and test
 
 There is one clock, ``clk``. The tree is built for the registers and clock gates alone,
 with leaf clusters of at most eight sinks under the PDK's fanout limit, and its leaf
-buffers are sized so that the tree alone keeps the clock slew within sign-off's 150 ps
-at the typical corner. The budget of the tree is set at the slow corner on extracted
-parasitics:
+buffers are sized so that the tree alone keeps the clock slew within its limit. The
+budget of the tree is set at the slow corner on extracted parasitics, and the clock slew
+at the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -380,16 +380,21 @@ parasitics:
      - About 3 ns
    * - SRAM clock advance over the macro's capture registers, after hold repair
      - 0.3 to 0.6 ns
+   * - Clock slew at every register clock pin, typical corner
+     - At most 150 ps
 
 The clock reaches a clock gate earlier than the gate's registers, by the delay of the
 gate's own subtree (at least one leaf level). The gates are therefore balanced through to
 their registers and not against them, and the gate lead is reported on a line of its own
 instead of counting as skew. The aim is that the tree's own leaf buffers meet the clock
 slew, and a buffer that goes onto a clock net after the tree is built counts against the
-same budget. This is not met yet. After the first ECO round of run r12, 43 of 7,927
-register clock pins were over 150 ps at the typical corner (``hog:clocks:slew/*`` in
-``signoff/pending``). Skew above the budget is paid for in hold buffers on the
-functional and scan paths, which cost area and power and serve no function.
+same budget. The tree alone did not meet it. After the first ECO round of run r12, 43 of
+7,927 register clock pins were over 150 ps at the typical corner, on a leaf net whose
+wire runs round W. The closing ECO therefore gives every register clock pin over
+0.16 ns at the slow corner a buf_8 beside it (20 buffers in run r14). On run r14's final
+database sign-off finds no pin over the limit, and the worst is 96.58 ps. Skew above the
+budget is paid for in hold buffers on the functional and scan paths, which cost area
+and power and serve no function.
 
 The port budgets in the table below count from the mean clock arrival at the registers,
 so the insertion delay does not come out of them. Sign-off holds the registers at the
@@ -397,23 +402,25 @@ ports close to that mean.
 
 The SRAM clock pins are taken from the tree ahead of the register leaves, so that each
 macro sees its edge 0.3 to 0.6 ns before its capture registers at the slow corner. The
-read data then has more time to reach its register, and hold at the macro inputs (up to
-1.06 ns at the slow corner and 0.41 ns at the fast corner on data pins) needs fewer
-delay cells. The registers that drive a macro's inputs are to hang from the same branch
-of the tree as its capture registers, so that the advance also holds against the
-registers that launch into the macro. That common branch is not built yet, and the
-advance against the launching registers is only reported. After the first ECO round of
-run r12 it was 0.289 to 0.554 ns (``sram-input-branch`` in ``signoff/pending``). The
-advance is measured on the final extraction, after hold repair.
+read data then has more time to reach its register, and hold at the macro inputs (see
+Timing budget) needs fewer delay cells. The registers that drive a macro's inputs are to
+hang from the same branch of the tree as its capture registers, so that the advance also
+holds against the registers that launch into the macro. That common branch is not built
+yet, and the advance against the launching registers is only reported. On the final
+extraction of run r14 it was 0.205 to 0.542 ns (``sram-input-branch`` in
+``signoff/pending``). The advance is measured on the final extraction, after hold
+repair. In run r14 six macros led their capture registers by 0.396 to 0.481 ns, and L1
+by only 0.138 ns, which misses the band (``sram-clock-advance`` in ``signoff/pending``).
 
 The tree builder left three small gated trees with one buffer for 16 registers, so the
 flow splits any clock net with more than eight loads by position behind buffers of its
 own. A tree buffer whose sinks see more than 0.17 ns of slew at the slow corner (about
-the 150 ps of the typical corner) is made one size larger, so that the tree should meet
-the clock slew limit with its own buffers. The sizing works on Steiner estimates, so it
-misses a leaf net whose wire runs round a macro (run r12, the open item above). Leaf
-nets whose registers see the clock more than 0.38 ns ahead of the latest register get a
-buf_8 after their driver, and those buffers are taken out again if they widen the skew.
+the 150 ps of the typical corner) is made one size larger, so that the tree meets the
+clock slew limit with its own buffers where it can. The sizing works on Steiner
+estimates, so it misses a leaf net whose wire runs round a macro, and the ECO's
+clock-pin buffers above cover those. Leaf nets whose registers see the clock more than
+0.38 ns ahead of the latest register get a buf_8 after their driver, and those buffers
+are taken out again if they widen the skew.
 Each SRAM's clock pin is then driven by its own buffer beside the pin, fed from the
 ungated tree net whose arrival puts the macro 0.45 ns ahead of the mean arrival at its
 capture registers. The flow measures the advance after each connection and tries the
@@ -476,13 +483,20 @@ Timing budget
        branches) = about 1.0 ns, before the macro clock advance
    * - Pixel input to first register
      - 8.26 - 3.4 = 4.86 ns, less the register's clock offset from the mean arrival
+   * - Last register to level output
+     - 8.26 - 3.4 = 4.86 ns
+   * - Memory-test and scan ports in ``func``, in and out
+     - 8.26 - 3.4 = 4.86 ns
    * - Last register to detection output
      - 8.26 - 4.3 = 3.96 ns
    * - Register-file read, MAC, accumulate
      - One clock each, at least 5% of the period left at placement
+   * - Hold, fast and slow corners
+     - 50 ps of uncertainty, with SRAM data-pin hold times of up to 1.06 ns (slow) and
+       0.41 ns (fast)
 
-Setup is checked at the slow corner (1.08 V, 125 C) with maximum RC and 5% OCV, hold at
-the fast and slow corners with 50 ps of uncertainty.
+Setup is checked at the slow corner (1.08 V, 125 C) with maximum RC and 5% OCV, and hold
+at the fast and slow corners.
 
 Floorplan
 ---------
@@ -543,7 +557,8 @@ configuration bus to W (about 75 nets), and the east gap the normalizer's writes
 the register file (about 45 nets) and the memory-test bus to the four northern macros
 (about 210 nets). On the global route of run r07, ``scripts/crossing_nets.py`` counted
 303 nets through the channel, 156 through the east gap (333.8 um wide) and 16 between
-L0 and L1, with no overflow. The 10 um gaps between paired macros get hard placement
+L0 and L1, with no overflow. On the global route of run r12, which run r14 kept, it
+counted 300, 210 and 18. The 10 um gaps between paired macros get hard placement
 blockages, and the channel a soft one that leaves room for repair buffers.
 
 The power grid uses Metal1 followpins, horizontal Metal5 straps that also cross the
@@ -567,9 +582,10 @@ read-port nets are split instead. In placement, repair buffers them at a wire le
 120 um while every other net is held, and any read-port net whose pins still span more
 than 125 um is cut in two with a buffer for its far loads. Each round of the closing ECO
 then splits every read-port net that routes over 225 um on the database that it starts
-from. Run r12's ECO split the three nets over 235 um once, on the routed database, and
-after its first round 1 of 6,582 read-port nets was still over 250 um (251.46 um). The
-split in every round was added after that run and has not been run yet.
+from. Run r12's ECO split the long nets once, on the routed database, and left 1 of
+6,582 read-port nets over 250 um (251.46 um). In run r14 the ECO split 6 nets in its
+first round and 1 in each of the other two, and on the final database every one of the
+6,588 read-port nets was within 250 um, the longest 223.69 um.
 
 Every net that crosses the middle macro row is to be driven by a register or a sized
 buffer at one edge of its gap and run to the other edge, so that the global and detailed
@@ -578,23 +594,34 @@ northern macros is selected in the north band and registered before it crosses. 
 interface document gives the resulting ``bist_dout`` latency. Placement gives the other
 nets whose loads lie across the row from their driver a buffer in the gap (240 gap
 buffers in run r12). The normalizer's write data into the register file does not meet
-the rule yet. In run r12 it leaves a ``sg13g2_mux2_2`` into 0.41 pF of wire to its gap
-buffer, and that is the path that misses setup (``hog:slack:setup/*`` in
-``signoff/pending``).
+the rule. In run r12 a ``sg13g2_mux2_2`` drove 0.41 pF of wire to its gap buffer, and
+that path missed setup. The closing ECO now gives every driver of more than 0.12 pF of
+wire on a path within 0.15 ns of failing a buf_8 beside it (35 drivers in run r14's
+first round). In run r14 this path, from the square-root unit to the register-file
+write data, is the worst in sign-off and meets setup by 0.035 ns.
 
 The design is detailed-routed once. The closing ECO works on the extraction of the
 routed design, changes only the cells that its repair touches and reroutes only their
-nets. It first balances the register skew on the extraction. When the registers spread
-over more than 0.47 ns, early subtrees get buf_8 cells after their driver until every
-register lies within 0.45 ns of the latest, and the SRAM clocks follow their capture
-registers (run r12: 11 buffers, skew from 0.647 to 0.439 ns on the ECO's estimates).
-Each round then splits the long read-port nets, repairs and reroutes. When setup, hold,
-the limit report or the antenna check still fails after a round's route, the ECO
-repairs again on its own extraction, up to three rounds in all (run r12's second round
-was stopped in its detailed route). Its slack must then come within about 50 ps of its
-own estimate, and its slew, capacitance and fanout within a few percent. The flow's last
-report of slew, capacitance and fanout, on the final extraction, must list the same pins
-as sign-off's electrical check, and it is read before sign-off is run.
+nets. It first adds the clock-pin buffers and balances the register skew on the
+extraction. When the registers spread over more than 0.47 ns, early subtrees get buf_8
+cells after their driver until every register lies within 0.45 ns of the latest, and
+the SRAM clocks follow their capture registers (run r14: 11 buffers, skew from 0.647 to
+0.439 ns on the ECO's estimates). Each round then splits the long read-port nets,
+buffers the long wires of near-critical paths, repairs and reroutes. When setup, hold,
+the limit report or the antenna check still fails after a round's route, or the
+register skew is over 0.47 ns, the ECO balances the skew again and repairs on its own
+extraction, up to three rounds in all. Run r14 took three rounds and ended at a register
+skew of 0.455 ns. The ECO's slack must come within about 50 ps of its own estimate, and
+its slew, capacitance and fanout within a few percent. In run r14 the routed slack came
+within 37, 97 and 96 ps of the estimate in the three rounds (``eco-estimate`` in
+``signoff/pending``). The flow's last report of slew, capacitance and fanout, on the
+final extraction, must list the same pins as sign-off's electrical check, and it is
+read before sign-off is run. In runs r13 and r14 both listed no pin over a slew or
+capacitance limit.
+
+After run r14 the balance was extended to restore every macro's advance in each round,
+also when the advance falls below the band, and to start another round while an
+advance lies outside 0.3 to 0.6 ns. That change has not been run yet.
 
 Size
 ----
@@ -636,11 +663,11 @@ Size
 The table is the first estimate, which put the placed count at 34,000 to 40,000
 against the specification's size of about 34,000 placed cells. The design came out
 larger. Synthesis at ``COLUMNS = 4`` gave 38,647 logic cells and 7,742 flip-flops, and
-46,571 cells as the size check counts them (run r03). Placement gave 54,188 cells
-before the clock tree (run r03). The unit syntheses of run r01 show where the
-growth lies: the normalizer's multipliers (11,200 cells against 3,500), the cell
-accumulator's row-sum adders and weight multipliers (11,000 against 6,500) and the
-rescaler's interpolation (3,700 against 2,000).
+46,571 cells as the size check counts them, buffers and ties aside (run r03).
+Placement gave 54,188 cells before the clock tree (run r03). The unit syntheses of run
+r01 show where the growth lies: the normalizer's multipliers (11,200 cells against
+3,500), the cell accumulator's row-sum adders and weight multipliers (11,000 against
+6,500) and the rescaler's interpolation (3,700 against 2,000).
 
 Five columns would add about 3,500 cells and move further from the specification's
 figure, so ``COLUMNS`` is 4. The size at four columns is corrected as follows, with the
@@ -656,7 +683,7 @@ specification's figure kept beside it:
    * - Cells after synthesis, as the size check counts them
      - About 28,000
      - About 46,500
-     - 46,571 (run r03)
+     - 46,571 (run r03), 47,083 (run r14)
    * - Cell area with scan flip-flops
      - 0.72 mm2
      - 0.87 mm2
@@ -664,18 +691,17 @@ specification's figure kept beside it:
    * - Placed cells, fill excluded
      - About 34,000 (specification), 34,000 to 40,000
      - About 60,000
-     - 54,188 before the clock tree (run r03), 60,736 after the closing ECO (run r10),
-       61,971 after the first ECO round (run r12)
+     - 54,188 before the clock tree (run r03), 62,352 on the final database (run r14)
 
 The placed count adds the clock tree, tie cells for the reset pins of flip-flops without
 a reset (one for at most eight pins), the ``scan_en`` and read-select buffer trees under
 the PDK's fanout limit of 8, and the repair and hold buffers. No logic is added or
 removed to move the count toward 34,000. What can still be recovered lies in buffers
 that serve no function, above all the hold buffers and scan-link buffers that follow
-from clock skew. After the first ECO round of run r12 there were 61,971 placed cells,
-with 2,067 hold buffers and 930 scan-link buffers by ``scripts/stage_counts.py``. Run
-r10 ended at 60,736 placed cells, with 2,056 hold buffers and 974 scan-link buffers by
-the same script.
+from clock skew. On run r14's final database ``scripts/stage_counts.py`` counts 62,352
+placed cells, with 2,382 hold-repair cells, 1,129 cells on scan links and 3,308 on clock
+nets. Run r10 ended at 60,736 placed cells, with 2,056 hold-repair buffers and 974 on
+scan links by the same script.
 
 The register file always has two halves of ``COLUMNS`` entries, so at five columns it
 would have ten entries and the normalizer would have to deliver a block in at most 189

@@ -55,8 +55,8 @@ Top-level runs
 ``make frame`` streams a full 960 x 540 frame and its four pyramid levels and compares
 every beat with the model, outside sign-off.
 
-Own checks
-----------
+Project checks
+--------------
 
 Each check that the project writes must be seen to fail on a bad input. The table gives
 the bad input that each one failed on, or says that it has not been seen to fail yet:
@@ -117,9 +117,8 @@ the bad input that each one failed on, or says that it has not been seen to fail
        obstruction and a missing pin in the LEF, a west pin on Metal2, an unknown cell
        in the netlist, a Liberty view without a pin, a TopMetal2 shape in the GDS, an
        unknown SPEF net and an SDC name that matches nothing) and requires each to be
-       rejected for its own reason. ``make signoff`` runs it after the views. The commit
-       that added it (a084423) gives all eight as rejected, and no run record holds its
-       output yet
+       rejected for its own reason. ``make signoff`` runs it after the views, and in run
+       r14 it rejected all eight
    * - ``scripts/pin_table.py``
      - ``tests/pin_table_bad.sh`` writes a small abstract and ten broken copies of it (a
        port without a layer, a pin without a port, a layer without a rectangle, an
@@ -146,8 +145,10 @@ the bad input that each one failed on, or says that it has not been seen to fail
 Mutants
 -------
 
-The sign-off command's mutant check passes. Three mutants survive, and no test at the
-ports can tell them from the design:
+The sign-off command's mutant check passes in run r14. It caught 30 of 30 mutants in its
+main draw, with two more proved equivalent and one set aside, and 17 of 20 in its
+control draw. The three control mutants that survive are ones that no test at the
+ports can tell from the design:
 
 * ``u_gradient.u_cordic.stage_vote`` without its reset. Stale vote bits leave the
   CORDIC within nine clocks of a reset, before any level can start, and the next
@@ -160,13 +161,14 @@ ports can tell them from the design:
   a half that is free, so the extra writes repeat the last quad or put it into the
   entry being filled, whose quad is written again before its group is offered.
 
-These are readings of the RTL, not proofs; the mutant check could not decide them.
+These are readings of the RTL and not proofs. The mutant check could not decide them.
 
 Coverage
 --------
 
-The eleven runs reach 99.4% of the RTL's lines and 99.1% of its branches (sign-off
-coverage check).
+In run r14's sign-off the eleven runs reach 99.4% of the RTL's lines (1,248 of 1,256)
+and 99.1% of its branches (458 of 462). The four branches left are in the normalizer
+and the CORDIC.
 
 Not covered yet
 ---------------
@@ -178,12 +180,12 @@ r10 the ``testmode`` run therefore shifted every stitched chain in four bursts o
 59 clocks, with capture clocks between (read from sign-off's gate-level logs and the
 flattened netlist, not observed cycle by cycle). No output is judged in that window, so
 the run shows that shift and capture leave nothing behind that a reset does not clear,
-not what the chains carry, and captured values are compared nowhere. Full-length scan
-shift through all 16 chains is simulated on gate-level netlists by
-``scripts/scan_shift.sh``: in CI on the placed netlist, and in ``make signoff`` on the
-final one. The simulation has
-no delays, so it shows the chains' connections and the clock gates' and reset bypass's
-behaviour in shift, not shift timing, which the shift mode's timing covers.
+not what the chains carry, and captured values are compared nowhere. The gate-level logs
+of later runs were not read again. Full-length scan shift through all 16 chains is
+simulated on gate-level netlists by ``scripts/scan_shift.sh``: in CI on the placed
+netlist, and in ``make signoff`` on the final one. The simulation has no delays, so it
+shows the chains' connections and the clock gates' and reset bypass's behaviour in
+shift, not shift timing, which the shift mode's timing covers.
 
 The interface leaves open whether memory test goes on when ``bist_en`` is still high as
 the reset ends, so the ``bistreset`` run lowers it while ``rst_n`` is low. It also leaves

@@ -67,8 +67,8 @@ Timing at placement
 Setup is within 5% of the period (no worse than -0.43 ns) at the slow corner with scan flip-flops,
 clock gates, OCV and uncertainty in. The worst register paths are the normalizer's
 14 x 14 multipliers (+0.10 ns). Hold is repaired after the clock tree. The SRAM read
-paths (review R8) have 0.63 ns (H1) to 1.07 ns (L0) of slack with ideal clocks, before
-the macro clock advance:
+paths (design review, R8) have 0.63 ns (H1) to 1.07 ns (L0) of slack with ideal clocks,
+before the macro clock advance:
 
 ::
 
@@ -90,7 +90,7 @@ Global route
     Total          1702414        579905           34.06%             0 /  0 /  0
 
 There is no overflow, so the crossings between the bands fit through the 150 um channel
-and the 331 um east gap (review R5). The congestion heat map was not drawn, because
+and the 331 um east gap (design review, R5). The congestion heat map was not drawn, because
 OpenROAD's display controls do not work in batch mode; the overflow table is the record.
 
 With global-route parasitics the slow corner misses setup by 3.245 ns:

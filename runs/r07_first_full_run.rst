@@ -66,7 +66,7 @@ Global route
 
 The bands removed the detours of run r06: before repair the slow corner reads
 -0.82 ns on global-route parasitics, against -4.73 ns there. The global route has no
-overflow on any layer (review finding R5). The two setup misses left are partial-sum
+overflow on any layer (design review, R5). The two setup misses left are partial-sum
 write registers at -0.06 ns; hold misses come from the route's longer wires and are left
 for the closing ECO on extracted parasitics.
 
@@ -91,7 +91,7 @@ Cells and area by stage
 
 The floorplan column is the synthesized netlist before the scan swap. The
 specification's size of about 34,000 placed cells is missed by 73% at global route
-(review finding R7). The logic alone (34,005 cells) and the flip-flops (7,798) are
+(design review, R7). The logic alone (34,005 cells) and the flip-flops (7,798) are
 already past it, and the clock tree adds 2,697 buffers and 97,000 um2, more than the
 specification's first estimate allowed for it.
 

@@ -1,5 +1,5 @@
 r08: closing ECO, GDS and the first sign-off run
-===============================================
+================================================
 
 This run takes the routed database of run r07 through the closing ECO (``make final``),
 streams the GDS and writes the hand-off views (``make gds views``), and runs every
@@ -37,7 +37,7 @@ The setup repair reached the clock-gate enable of run r07 by upsizing eight cell
 the useful-skew step for clock gates inserted nothing. Hold repair and two antenna
 rounds added 271 delay cells and 28 diodes (``make stage-counts``: 59,245 cells and
 1.055 mm2, fill excluded). The SRAM read paths keep 0.87 to 1.36 ns at the slow corner
-on the flow's extraction (review finding R8):
+on the flow's extraction (design review, R8):
 
 ::
 
@@ -105,7 +105,7 @@ no final database before; those rows go. The real misses are these.
      - The markers lie 5 nm from the macro pin's edge, which the router does not see in
        the LEF; the minimum-area markers are the dropped patches
 
-Own checks on this database: scan shift passed on all 16 chains (426 buffers on the
+Project checks on this database: scan shift passed on all 16 chains (426 buffers on the
 links). ``scripts/rf_net_length.py`` failed with 8 of 6,484 read-port nets over 250 um
 (longest 319.8 um). ``scripts/clock_report.tcl`` failed at the slow corner because the
 W macro's clock advance was 0.603 ns (limit 0.6); register skew was 0.81 ns at the slow

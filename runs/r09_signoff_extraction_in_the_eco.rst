@@ -53,15 +53,16 @@ Results
 
 The flow's figures after the ECO now equal sign-off's to the picosecond (setup
 -0.242 ns, hold -0.065 ns at the slow corner). On these parasitics the SRAM read paths
-keep 0.54 ns (P0) to 1.36 ns (W) at the slow corner (review finding R8):
+keep 0.54 ns (P0) to 1.36 ns (W) at the slow corner (design review, R8):
 
 ::
 
     u_mem_h0.read_data[0]$_DFF_P_/D (sg13g2_sdfrbpq_1)   10.88   10.05    0.82 (MET)
     u_mem_p0.read_data[5]$_DFF_P_/D (sg13g2_sdfrbpq_1)   11.02   10.49    0.54 (MET)
     u_mem_w.read_data[1]$_DFF_P_/D (sg13g2_sdfrbpq_1)    11.15    9.79    1.36 (MET)
- The full reroute after repair still costs
-0.3 ns of setup and 0.1 ns of hold against the repair's estimates.
+
+The full reroute after repair still costs 0.3 ns of setup and 0.1 ns of hold against
+the repair's estimates.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +118,7 @@ Every other check passed, among them structure, crossings, equiv, gatesim, power
 routing, clocks, mutants and the sustained-workload goal (952.96 against 1,000). The
 run wrote ``runs/signoff.csv``; the drc deck ran without the PDK's extra rules.
 
-Own checks: scan shift passed on all 16 chains. ``scripts/rf_net_length.py`` failed
+Project checks: scan shift passed on all 16 chains. ``scripts/rf_net_length.py`` failed
 with 9 nets over 250 um (longest 335.3 um). ``scripts/clock_report.tcl`` failed at the
 slow corner on the W macro's advance of 0.638 ns, with a register skew of 1.13 ns; the
 22 registers behind their own clock buffer arrive latest.
@@ -156,6 +157,6 @@ rebuild used eight (setup -0.24158 ns, hold -0.06484 ns, power 47.181 mW, 59,801
     PASS  signoff (2084 s)
     SIGNOFF OPEN hog (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The two own checks failed on the misses already listed (the W macro's clock advance of
+The two project checks failed on the misses already listed (the W macro's clock advance of
 0.638 ns and nine read-port nets over 250 um). In the clone, sign-off found no locked
 limits to compare, so its lock check was not applicable.

@@ -69,8 +69,8 @@ step has therefore not been seen to clear anything.
 Sign-off
 --------
 
-``make signoff NUM_CORES=12`` reused the final database and ran the views, the own
-checks and ``signoff run signoff/hog.toml -j 12 --record`` (which wrote
+``make signoff NUM_CORES=12`` reused the final database and ran the views, the
+project's checks and ``signoff run signoff/hog.toml -j 12 --record`` (which wrote
 ``runs/signoff.csv``). Setup slack is +0.269 ns and hold slack +0.066 ns over every mode
 and corner. The verdict was SIGNOFF FAIL only because ``signoff/pending`` still held the
 setup and hold rows, which now go, so the same database stands at SIGNOFF OPEN on the
@@ -130,7 +130,7 @@ database gave ``PASS  slack  42 of 42 items passed``.
      - 59,801; 1.063 mm2
      - 60,736; 1.078 mm2
 
-Own checks: scan shift passed on all 16 chains (1,004 buffers on the links).
+Project checks: scan shift passed on all 16 chains (1,004 buffers on the links).
 ``scripts/clock_report.tcl`` failed at the slow corner on the W macro's advance of
 0.637 ns. The ECO had measured 0.549 ns after the macro's buf_2, before hold repair and
 the reroutes, and the mean clock of its capture registers came out 0.10 ns later than

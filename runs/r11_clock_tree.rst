@@ -26,9 +26,9 @@ Fix
 * The capture registers sit at their macro's pins (``r11_capture_registers.rst``), so
   the subtree under each capture gate is short and local.
 
-An attempt that padded every leaf net more than 0.3 ns early, in the run with the
-register-file region, added 736 buffers for a skew of 0.436 ns; the threshold of
-0.38 ns took 90 buffers for 0.438 ns.
+An attempt that gave a clock delay buffer to every leaf net more than 0.3 ns early, in
+the run with the register-file region, added 736 buffers for a skew of 0.436 ns; the
+threshold of 0.38 ns took 90 buffers for 0.438 ns.
 
 Each macro's input registers are not yet put on the branch of its capture registers.
 The report gives the advance against them: on the tree's estimates it lies between

@@ -6,9 +6,9 @@ through the first round of the new closing ECO, with every change of this milest
 that was ready: the memory-test crossing register (``r11_memory_test_crossing.rst``),
 capture registers fixed at their pins (``r11_capture_registers.rst``), port buffers and
 read-port net splits in placement (``r11_register_file_region.rst``), the tree's own
-slew sizing and skew padding (``r11_clock_tree.rst``), and the incremental ECO
-(``r11_incremental_eco.rst``). The register-file region was tried first and is off.
-``make final NUM_CORES=12`` ran from synthesis to extraction. The ECO ran with six
+slew sizing and skew-balancing clock delay buffers (``r11_clock_tree.rst``), and the
+incremental ECO (``r11_incremental_eco.rst``). The register-file region was tried first
+and is off. ``make final NUM_CORES=12`` ran from synthesis to extraction. The ECO ran with six
 threads in a copy of ``build/`` after the attempt with crossing buffers was stopped.
 The run has not been through sign-off, so none of its figures is a sign-off figure.
 
@@ -146,8 +146,8 @@ earliest registers sit under the normalizer's and the cell accumulator's large c
 gates. A clock net with 9 pins also fails the fanout check. The SRAM advances were 0.438
 to 0.514 ns against their capture registers, within 0.3 to 0.6 ns.
 
-Own checks on this run
-----------------------
+Project checks on this run
+--------------------------
 
 * ``scripts/check_floorplan.py`` on the placement: every capture register within
   26.0 um of its pin, the seven capture clock gates 41.2 to 48.8 um away, so the check

@@ -1,5 +1,5 @@
-r11: planned size
-=================
+r11: size against the first estimate
+====================================
 
 The specification first put the block at about 34,000 placed cells. Run r01's synthesis
 and run r03's placement at ``COLUMNS`` = 4 showed where the estimate fell short: the

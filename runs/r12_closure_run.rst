@@ -46,8 +46,8 @@ Stages
    * - Clock tree
      - 11
      - 311
-     - register skew 0.568 ns, 0.463 ns with 327 leaf pads (estimates); 1,131 hold
-       buffers; setup -1.490 ns before repair, -0.045 ns after
+     - register skew 0.568 ns, 0.463 ns with 327 clock delay buffers on leaf nets
+       (estimates); 1,131 hold buffers; setup -1.490 ns before repair, -0.045 ns after
    * - Global route and repair
      - 11
      - 515
@@ -64,7 +64,8 @@ Stages
    * - Extraction
      - 11
      - 101
-     - setup -1.142 ns, hold +0.061 / -0.046 ns; 0 pins over a limit
+     - setup -1.142 ns, hold +0.061 / -0.046 ns; 0 pins over a limit by the ECO's
+       limit report, which was broken, so the zero is not a measurement
    * - ECO
      - 11
      - see below
@@ -82,8 +83,12 @@ east gap (``_152504_/X``, 0.416 pF into a gap buffer).
     Routed, corner fast: setup WNS 3.368 ns, TNS 0.000 ns, hold WNS -0.046 ns, TNS -0.046 ns
     Routed, corner slow: 0 pins over a slew, capacitance or fanout limit
 
-Own checks before the ECO
--------------------------
+The last line comes from the ECO's limit report, which was broken in runs r10 to r12 and
+listed no pin. On this routed design the corrected report of run r13 lists 54 pins over
+a slew or capacitance limit at the slow corner (``r13_eco_limits_and_long_wires.rst``).
+
+Project checks before the ECO
+-----------------------------
 
 * ``scripts/check_floorplan.py`` on the placement: all 1,463 checks pass, capture
   registers at most 26.0 um from their pins and the seven capture clock gates 12.5 to
@@ -152,10 +157,10 @@ Database after the first ECO round
 The first round wrote ``final.odb`` before its extraction, and the second round was
 stopped in its detailed route (below). That database was streamed to GDS in a
 separate folder (``make gds`` with ``VIEW_ODB`` set to a copy) and run through
-``signoff run signoff/hog.toml -j 12`` and the own checks. Because the ECO had not
+``signoff run signoff/hog.toml -j 12`` and the project's checks. Because the ECO had not
 ended, these are the figures of an intermediate database, not of a finished run.
 
-Own checks on it:
+Project checks on it:
 
 * ``scripts/clock_report.tcl`` on the ECO's extraction: pass at both corners. Slow
   corner register skew 0.430 ns (3.248 to 3.678 ns, mean 3.448 ns), SRAM advances 0.373
@@ -185,7 +190,7 @@ typical corner), equivalence, the gate-level simulations and mutants.
     FAIL  record       cell area, power, setup slack and wire length differ from runs/signoff.csv (run r10)
 
 Hold was met at every corner (worst +0.070 ns, fast corner), and the mean clock arrival
-at the registers in function mode was 3.284 ns slow and 1.392 ns fast. The ``record``
+at the registers in ``func`` mode was 3.284 ns slow and 1.392 ns fast. The ``record``
 check compares with ``runs/signoff.csv``, which still holds run r10, because this run
 was not recorded. The lock check had nothing to compare in that folder.
 

@@ -82,7 +82,9 @@ Rebuffer chains in the ECO
 --------------------------
 
 The second round of r11's ECO (six threads, in a copy of ``build/``) ended at setup
--0.649 ns and hold +0.153 / +0.091 ns, with 0 pins over a limit. Its worst path
+-0.649 ns and hold +0.153 / +0.091 ns, with 0 pins over a limit by the ECO's limit
+report, which was broken, so the zero is not a measurement (``r11_closure_run.rst``).
+Its worst path
 (``u_normalizer.u_isqrt.root[15]`` to ``u_normalizer.rf_write_data[17]``) ran through
 26 ``sg13g2_buf_1`` rebuffer cells in a row, each with one load, 2.9 ns in all. Setup
 repair had strung them on a side path that then became critical. Repair at global
