@@ -1,4 +1,4 @@
-.. Insertion delays: sign-off's mean clock arrival at the registers in function mode
+.. Insertion delays: sign-off's mean clock arrival at the registers in ``func`` mode
    (clock_arrival_clk_func_slow_1p08V_125C_ns and clock_arrival_clk_func_fast_1p32V_m40C_ns).
 
 .. |figure-insertion-slow| replace::
@@ -50,7 +50,7 @@ Each timing view is written in an OpenROAD session that loads only its own corne
 the fast view carries fast clock-to-output times. Its arcs are referred to the ``clk``
 pin with the block's clock tree propagated, so they include the insertion delay. The
 views are written without the board's driving cell on the inputs, because the timing
-model would otherwise count it into every input arc. The kit's extraction rules hold one
+model would otherwise count it into every input arc. The PDK's extraction rules hold one
 nominal corner, and the slow and fast parasitics take 1.12 and 0.88 times the extracted
 capacitance, with the technology LEF's via resistances.
 
@@ -83,13 +83,13 @@ The committed tables come from the abstract of run r14's final database (release
 Clock
 -----
 
-``clk`` is the only clock. It runs at 117.5 MHz (8.51 ns) in function and at 25 MHz (40
-ns) in scan shift. All three streams are synchronous to it, so the DMA and the vision
+``clk`` is the only clock. It runs at 117.5 MHz (8.51 ns) in ``func`` mode and at 25 MHz
+(40 ns) in scan shift. All three streams are synchronous to it, so the DMA and the vision
 interconnect must launch and capture on the same chip clock.
 
 The block's own tree carries ``clk`` from the pin to the registers (7,927 in run r14),
 the seven SRAM clock pins and the clock gates. Its insertion delay is taken as the mean
-clock arrival at the registers in function mode, because that is where the port
+clock arrival at the registers in ``func`` mode, because that is where the port
 budgets count from:
 
 .. list-table::
@@ -102,7 +102,7 @@ budgets count from:
    * - Fast (1.32 V, -40 C)
      - |figure-insertion-fast|
 
-The specification budgets about 3 ns at the slow corner. In function mode, sign-off
+The specification budgets about 3 ns at the slow corner. In ``func`` mode, sign-off
 holds every register on a port path within 0.5 ns of the mean at every corner. For the
 budgets to hold as the block was signed off, the chip's tree must deliver the edge to
 the block's ``clk`` pin earlier than to the chip registers that talk to the block, by
@@ -115,6 +115,10 @@ The Liberty views also give the earliest and latest clock sinks as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``. These include the SRAM
 clock pins and the clock gates, which are clocked ahead of the registers by design, so
 their midpoint is not the registers' mean.
+
+``scripts/clock_report.tcl`` gives a larger mean at the slow corner (3.790 ns in run
+r14, against sign-off's 3.609 ns) because it reads the late arrival with the 5% OCV
+derate of the clock path applied (3.609 x 1.05 = 3.789 ns).
 
 Port timing
 -----------
@@ -139,7 +143,7 @@ setup included.
    * - ``det_tdata``, ``det_tlast``, ``det_tvalid``, ``det_tready``
      - 4.3
      - 4.3
-   * - Memory test and scan, in function
+   * - Memory test and scan, in ``func`` mode
      - 3.4
      - 3.4
    * - ``rst_n``
@@ -149,7 +153,7 @@ setup included.
      - 10
      - 10
 
-The minimum delays are 0 ns on every port, and the block's own checks include 0.25 ns
+The minimum delays are 0 ns on every port, and the block's timing includes 0.25 ns
 of setup and 0.05 ns of hold uncertainty. Every input is taken as driven by
 ``sg13g2_buf_4`` and every output as loading 20 fF. Every port that switches has an
 ``sg13g2_buf_4`` between the pin and the logic, and the 17 record bits that the
@@ -202,7 +206,7 @@ so the chip's own budget is what is left after the block's 3%.
    * - Static IR drop at that power, ``VDD`` (estimate)
      - 0.084% (1.01 mV)
 
-The power comes from the typical corner (1.20 V, 25 C) in function mode at 8.51 ns, with
+The power comes from the typical corner (1.20 V, 25 C) in ``func`` mode at 8.51 ns, with
 extracted parasitics. The activity is that of the testbench's sustained workload
 (``+test=workload``: 260 rows of 960 pixels with a threshold that reports every window,
 900,469 clocks) simulated on the final netlist without cell delays. Glitch power is
@@ -243,7 +247,7 @@ Memory test
 -----------
 
 The SoC's memory-test controller reaches the BIST port of every macro through the
-``bist_`` bus, timed at 117.5 MHz in function mode. The select codes and data widths are
+``bist_`` bus, timed at 117.5 MHz in ``func`` mode. The select codes and data widths are
 in the interface document (Memory test). A session runs as follows:
 
 #. With the engine out of reset and idle, the controller raises ``bist_en``. The engine
@@ -274,9 +278,9 @@ from the final netlist, and ``scripts/scan_shift.sh`` traces and shifts every ch
 it.
 
 ``scan_en`` and ``test_mode`` are both 1 during shift, with ``clk`` at 25 MHz at most,
-and both 0 in function. ``scan_en`` is also the test enable of every clock gate, so the
+and both 0 in ``func`` mode. ``scan_en`` is also the test enable of every clock gate, so the
 gated registers shift too. ``test_mode`` bypasses the reset synchronizer, so ``rst_n``
 drives the register resets directly and the tester controls them. ``rst_n`` must be held
-low while ``test_mode`` changes. Capture with ``test_mode`` at 1 uses the function
+low while ``test_mode`` changes. Capture with ``test_mode`` at 1 uses the ``func``
 mode's paths, which are timed at 117.5 MHz, except the reset bypass, which is timed
 only in shift mode at 40 ns.

@@ -135,14 +135,16 @@ SRAM advance at the slow corner on the final extraction, against the capture reg
     u_mem_p0 0.476   u_mem_p1 0.403   u_mem_w  0.399
 
 L1's clock pin came to 3.497 ns where its capture registers sit at 3.636 ns. The ECO's
-later rounds pad early subtrees, and the net that feeds L1's clock buffer lay in one of
-them; ``restore_sram_advance`` takes back only an advance over its high mark, so nothing
-restored L1's. The register skew that those rounds balanced is within budget. Run r13,
-without the later-round balance, had every advance in the band and a skew of 0.683 ns.
-Both come from the ECO's clock-pin buffers for u_input's registers, whose leaf nets the
-tree spread across W (``crossing-nets`` lists nine of them in the gaps). A fix is for the
-balance to hold each SRAM's advance (padding a macro's capture subtree, not its clock),
-or for the tree to cluster its leaves by band.
+later rounds add clock delay buffers to early subtrees. Against the routed database, the
+half of the tree that feeds L1's clock buffer came out 0.511 ns later and L1's capture
+gate, on the other half, only 0.291 ns later. ``restore_sram_advance`` took back only an
+advance over its high mark, so nothing restored L1's. The register skew that those
+rounds balanced is within budget. Run r13, without the later-round balance, had every
+advance in the band and a skew of 0.683 ns. Both come from the ECO's clock-pin buffers
+for u_input's registers, whose leaf nets the tree spread across W (``crossing-nets``
+lists nine of them in the gaps). The fix made after this run restores every advance in
+each round in both directions, with delay buffers in front of the capture gate when the
+advance is too small, and starts another round while an advance lies outside the band.
 
 Class records
 -------------

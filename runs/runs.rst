@@ -124,7 +124,8 @@ Area is the standard-cell area placed in the core, macros excluded.
    * - r11
      - the commit that adds r11
      - Closure run: changed RTL, fixed capture registers, detailed route, incremental ECO
-       (first round); the register-file region attempt overflowed global route
+       (two rounds, in a copy of ``build/``); the register-file region attempt overflowed
+       global route
      - -2.388 after the detailed route, -0.649 after the ECO's second round (flow
        extraction)
      - -46.9 routed, -2.48 after the ECO

@@ -76,14 +76,14 @@ cell count.
 | `tests/` | model self-test; `tests/cases/` holds the generated vectors |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's SDC |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages |
-| `scripts/` | own checks: floorplan and scan targets, scan shift, read-port nets, clock report, four-state reset simulation; CI and sign-off drivers |
+| `scripts/` | project checks: floorplan and scan targets, scan shift, read-port nets, clock report, four-state reset simulation; CI and sign-off drivers |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
 
 The flow uses OpenROAD-flow-scripts and OpenROAD, Yosys, Verilator, Icarus Verilog and
-KLayout, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. Sign-off is the installed
+KLayout, with the IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`. Sign-off is the installed
 `signoff` command, which the project needs and configures in `signoff/hog.toml`; the
 project writes no check of its own that the command makes.
 
@@ -103,10 +103,10 @@ database in `build/flow/`.
     make views-check    # every view read back by OpenROAD, OpenSTA or KLayout
     make signoff        # all of the above, the project's checks and sign-off
                         # (run r12: 84 min at 11 threads to the routed extraction;
-                        # run r14: 2 h 47 min for the ECO, 7 min for the views and their check, 36 min for sign-off for the ECO, views, checks and sign-off)
+                        # run r14: 2 h 47 min for the ECO, 7 min for the views and their check, 36 min for sign-off)
     make frame          # full frame and its pyramid against the model, outside sign-off
 
-The own checks that `make signoff` runs after the flow are `make clock-report`
+The project checks that `make signoff` runs after the flow are `make clock-report`
 (insertion delay and skew of every clock sink at both corners, and the SRAM clock
 advance), `make check-rf-nets` (routed length of every register-file read-port net),
 `make scan-shift` (shift through all 16 chains of the final netlist on Verilator and
