@@ -78,8 +78,8 @@ First review
        than this finding's estimate too; run r07: cells and area at every stage
        (``make stage-counts``), 58,903 cells and 1.05 mm2 at global route; run r09:
        59,801 cells and 1.063 mm2 after the closing ECO; run r10: 60,736 cells and
-       1.078 mm2 after the closing ECO with its second repair round; run r14: 62,352
-       cells and 1.112 mm2 on the final database
+       1.078 mm2 after the closing ECO with its second repair round; run r15: 62,299
+       cells and 1.111 mm2 on the final database
    * - R8
      - The SRAM read time was taken at the smallest slew and load; at 0.19 ns and 5 fF
        it is 6.48 ns, leaving about 1.0 ns to the capture register.
@@ -92,9 +92,10 @@ First review
        keep 0.87 to 1.36 ns at the slow corner; run r09: 0.54 to 1.36 ns on
        sign-off's parasitics, and a clock advance of 0.41 to 0.64 ns, the W macro
        0.038 ns over the bound; run r10: 0.91 to 1.35 ns on the ECO's final extraction,
-       and the W macro still 0.637 ns ahead; run r14 on the final extraction: six
-       advances of 0.396 to 0.481 ns and L1's 0.138 ns, below the band (read-path slacks
-       not recorded)
+       and the W macro still 0.637 ns ahead; run r14 on the final extraction: L1's
+       0.138 ns, below the band; run r15 on the final extraction: every advance within
+       0.396 to 0.529 ns, and the SRAM read paths keep 1.40 to 1.57 ns at the slow
+       corner (``flow/eco.tcl``'s last report)
    * - R9
      - An asynchronous reset assertion clears ``pix_tready`` in mid-cycle, so the DMA
        counts a beat that the block dropped, and SRAM inputs move in their hold window.
@@ -166,15 +167,15 @@ Review after the first full layout
      - Covered by
    * - A1
      - At the first estimate of 0.72 mm2 of cells the starting utilization would be 62% to
-       72%, and a placed count of 55,000 to 58,000 is below the 62,352 cells of run r14's
-       final database, even with its 2,382 hold-repair cells and 1,129 cells on scan links
+       72%, and a placed count of 55,000 to 58,000 is below the 62,299 cells of run r15's
+       final database, even with its 2,346 hold-repair cells and 1,128 cells on scan links
        taken out (``scripts/stage_counts.py``).
      - serious
      - None needed in the design, whose outline already came from the frozen netlist's
        0.87 mm2 of cells (die 2,131.68 x 1,530.90 um at 56%). The specification's
        floorplan and size sections give these figures and about 60,000 placed cells
      - ``scripts/check_floorplan.py`` in CI (die outline and starting utilization); cell
-       counts at every stage by ``make stage-counts``; run r14: 62,352 placed cells on the
+       counts at every stage by ``make stage-counts``; run r15: 62,299 placed cells on the
        final database (run r10: 60,736)
    * - A2
      - A clock gate leads its own registers by its subtree, 0.5 to 1.8 ns under the
@@ -185,9 +186,10 @@ Review after the first full layout
      - Skew is taken over register clock pins only, gated or not. Gates are balanced
        through to their registers, and their lead is reported on its own line
      - ``scripts/clock_report.tcl`` on the extraction, with skew over register pins
-       only and the gate leads on their own lines. Run r14: 0.455 ns on the final
+       only and the gate leads on their own lines. Run r15: 0.455 ns on the final
        extraction at the slow corner, after the ECO's balance in each round, gate leads
-       0.476 to 1.668 ns (run r12: 0.430 ns after its first round; run r13: 0.683 ns).
+       0.476 to 1.534 ns (run r12: 0.430 ns after its first round; run r13: 0.683 ns;
+       run r14: 0.455 ns).
        Run r10 measured 1.34 ns
    * - A3
      - The 3 ns insertion delay was taken to come out of the detection output's 4.3 ns
@@ -207,10 +209,11 @@ Review after the first full layout
      - moderate
      - Each macro's input and capture registers are clocked from one branch of the tree
      - ``scripts/clock_report.tcl``: the advance of each macro against both its capture
-       and its launching registers, and the hold-buffer count. Run r14: 0.396 to 0.481 ns
-       against the capture registers for six macros and 0.138 ns for L1, which misses the
-       band (``sram-clock-advance`` in ``signoff/pending``); 0.205 to 0.542 ns against the
-       launching registers. The common branch itself is not built yet
+       and its launching registers, and the hold-buffer count. Run r15: 0.396 to 0.529 ns
+       against the capture registers (run r14: L1 at 0.138 ns, which the ECO now
+       restores); 0.283 to 0.547 ns against the launching registers, L1 under the band.
+       The common branch itself is not built yet (``sram-input-branch`` in
+       ``signoff/pending``)
    * - A5
      - A south band 1.7 times the north band puts the front end's growth at synthesis in
        a band that would run at 52% to 84% density.

@@ -3,28 +3,27 @@ Benue-HOG release 1.0
 
 Release 1.0 hands the ``hog`` block (top module ``hog_engine``) to chip integration: its
 layout, abstract, timing models, netlists, parasitics, constraints and the records of
-the runs that made them. The figures below come from run r14 (``runs/r14_release_run.rst``)
-at commit bc68810 for the flow, with the sign-off configuration of commit 7b60460,
-which changes no input of the flow.
+the runs that made them. The figures below come from run r15 (``runs/r15_release_run.rst``).
 
-Sign-off passes on run r14's database: ``SIGNOFF PASS hog: 28 passed``. One project
-check fails on the same database: ``scripts/clock_report.tcl`` finds L1's SRAM clock
-0.138 ns ahead of its capture registers at the slow corner, under the specification's
-0.3 to 0.6 ns (the register skew, 0.455 ns, is within its 0.5 ns). The block is
-therefore released with that item open, as listed below.
+Sign-off passes on run r15's database: ``SIGNOFF PASS hog: 28 passed``, and every project check
+passes on the same database, among them the clock report (register skew 0.455 ns,
+every SRAM clock 0.396 to 0.529 ns ahead of its capture registers), the read-port net
+lengths and the scan shift. Three items of the specification stay open and are listed
+below.
 
 How the release was built
 -------------------------
 
 ``make signoff NUM_CORES=11`` builds the block from RTL to GDS, writes the views, runs the
-project's checks and then ``signoff run signoff/hog.toml --record``. Run r14 ran it in a
-fresh clone whose build folder held run r12's stage databases up to the routed
-extraction. The Makefile reruns a stage only when the content of its inputs changes, and
-those inputs had not changed since run r12 built them in a clean clone of b383745 at 11
-threads, so make ran the closing ECO and everything after it. A rebuild of the whole
-flow from the release commit was not run; it takes about five hours at 11 threads.
-``signoff run signoff/hog.toml --release`` has not been run on it: the session that
-made run r14 ended first. It is the first step of the next release run.
+project checks and then ``signoff run signoff/hog.toml --record``. Run r15 started from
+a fresh clone of commit 8d99993 with an empty build folder and built every stage up to
+the routed extraction (``make build/flow/extract/slow.spef NUM_CORES=11``, 73 minutes).
+The clone was then moved forward to commit 1c1390a, which changes only the closing ECO
+and documents, and ``make signoff NUM_CORES=11`` found every earlier stage's inputs
+unchanged by their content hashes and ran the ECO, the views, the project checks and
+sign-off. A rebuild from an empty folder at 1c1390a itself was not run. Its stages
+before the ECO have the same inputs, and for those stages this rebuild gave exactly the
+figures of run r12, which built them in another clone at 11 threads.
 
 Delivered views
 ---------------
@@ -71,7 +70,7 @@ that reads them needs that file or its own equivalent (``doc/integration.rst``).
 Figures
 -------
 
-All from run r14; sign-off's figures are in ``runs/signoff.csv``.
+All from run r15; sign-off's figures are in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -80,37 +79,40 @@ All from run r14; sign-off's figures are in ``runs/signoff.csv``.
      - Value
      - Source
    * - Setup WNS, slow corner, func
-     - +0.035 ns
+     - +0.106 ns
      - sign-off
    * - Hold WNS, fast corner
-     - +0.078 ns
+     - +0.084 ns
      - sign-off
    * - Clock arrival at the registers (mean), slow and fast
-     - 3.609 ns, 1.533 ns
+     - 3.563 ns, 1.513 ns
      - sign-off
    * - Register skew, slow corner
      - 0.455 ns
      - ``make clock-report``
+   * - SRAM clock advance over the capture registers, slow corner
+     - 0.396 to 0.529 ns
+     - ``make clock-report``
    * - Clock slew, typical corner
-     - 96.6 ps, no pin over 150 ps
+     - 96.2 ps, no pin over 150 ps
      - sign-off
    * - Pins over a slew, capacitance or antenna limit
      - none
      - sign-off
    * - Power on the sustained workload, typical corner (estimate)
-     - 50.82 mW
+     - 50.85 mW
      - sign-off
    * - Static IR drop, worst rail (estimate)
      - 0.104% (1.24 mV, VSS)
      - sign-off
    * - DRC, LVS
-     - 0 markers (main rules); 364,353 instances, 62,524 nets, 449 ports compared
+     - 0 markers (main rules); 364,465 instances, 62,493 nets, 449 ports compared
      - sign-off
    * - Placed cells, cell area, wire
-     - 62,352; 1.112 mm2; 4.467 m
+     - 62,299; 1.111 mm2; 4.468 m
      - sign-off, ``make stage-counts``
    * - Read-port nets
-     - 6,588, longest 223.69 um
+     - 0 over 250 um, longest 223.69 um
      - ``make check-rf-nets``
    * - Scan
      - 16 chains, longest 497; shift passes on the final netlist
@@ -122,11 +124,11 @@ All from run r14; sign-off's figures are in ``runs/signoff.csv``.
 Checks skipped, waived or not met
 ---------------------------------
 
-* ``scripts/clock_report.tcl`` fails at the slow corner: L1's SRAM clock leads its
-  capture registers by 0.138 ns, against 0.3 to 0.6 ns. Sign-off's setup and hold on
-  L1's paths pass. The register skew is within its budget (0.455 ns).
-* The ECO's routed slack came within 37, 97 and 96 ps of its estimate in its three
-  rounds, against the specification's 50 ps.
+* The ECO's routed slack came within 37, 114 and 25 ps of its estimate in its three
+  rounds, against the specification's 50 ps. The second round missed it.
+* The SRAM clock advance is only reported against the registers that launch into each
+  macro (0.283 to 0.547 ns, L1's under 0.3 ns), since those registers are not on the
+  capture registers' branch.
 * DRC ran the PDK's main rules only; the extra rules are left out, as sign-off does at a
   release of over 10,000 cells, and density was not checked (no fill).
 * The SRAM macros are black boxes to DRC and LVS: their pins, spacing and shorts to
@@ -139,23 +141,16 @@ Checks skipped, waived or not met
   on it are estimates.
 * Sign-off's ``lock``, ``frozen``, ``rebuilt``, ``levels``, ``faults`` had nothing to
   judge in this configuration (N/A, each with its reason in the report).
-* A full rebuild from the release commit and ``signoff run --release`` were not run
-  (see How the release was built).
-* The run's project checks after the views were started by hand with the same commands
-  that ``make signoff`` runs, beside sign-off, so that the session could land: ``make
-  clock-report``, ``make check-rf-nets``, ``make scan-shift``, ``make stage-counts``,
-  ``make crossing-nets``, ``tests/views_check_bad.sh`` and ``tests/gds_check_bad.sh``.
-  The IR-drop feed-point comparison (``scripts/power_sources.py``) reads only the grid
-  database, which is run r12's, and passed in run r13.
+* A rebuild from an empty build folder at the release commit itself was not run (see
+  How the release was built).
 
 Open items
 ----------
 
 Every open item stands in ``signoff/pending`` with its best figure and cause:
 
-* ``sram-clock-advance``: L1's advance, 0.138 ns against 0.3 to 0.6 ns (above).
-* ``sram-input-branch``: each macro's input registers are not on the branch of its
-  capture registers; the advance against them is 0.205 to 0.542 ns.
+* ``sram-input-branch``: each macro's launching registers are not on the branch of its
+  capture registers; the advance against them is 0.283 to 0.547 ns.
 * ``eco-estimate``: the ECO's routed slack against its estimate (above).
-* ``placed-cells``: 62,352 placed cells against the specification's corrected size of
+* ``placed-cells``: 62,299 placed cells against the specification's corrected size of
   about 60,000 and its first figure of about 34,000.

@@ -407,10 +407,9 @@ Timing budget) needs fewer delay cells. The registers that drive a macro's input
 hang from the same branch of the tree as its capture registers, so that the advance also
 holds against the registers that launch into the macro. That common branch is not built
 yet, and the advance against the launching registers is only reported. On the final
-extraction of run r14 it was 0.205 to 0.542 ns (``sram-input-branch`` in
+extraction of run r15 it was 0.283 to 0.547 ns (``sram-input-branch`` in
 ``signoff/pending``). The advance is measured on the final extraction, after hold
-repair. In run r14 six macros led their capture registers by 0.396 to 0.481 ns, and L1
-by only 0.138 ns, which misses the band (``sram-clock-advance`` in ``signoff/pending``).
+repair. In run r15 every macro led its capture registers by 0.396 to 0.529 ns.
 
 The tree builder left three small gated trees with one buffer for 16 registers, so the
 flow splits any clock net with more than eight loads by position behind buffers of its
@@ -605,23 +604,24 @@ routed design, changes only the cells that its repair touches and reroutes only 
 nets. It first adds the clock-pin buffers and balances the register skew on the
 extraction. When the registers spread over more than 0.47 ns, early subtrees get buf_8
 cells after their driver until every register lies within 0.45 ns of the latest, and
-the SRAM clocks follow their capture registers (run r14: 11 buffers, skew from 0.647 to
-0.439 ns on the ECO's estimates). Each round then splits the long read-port nets,
+every macro's advance is brought back into 0.34 to 0.58 ns (run r15: 11 buffers, skew
+from 0.647 to 0.439 ns on the ECO's estimates). A macro that leads by too much gets
+buffers in front of its clock pin, and one that leads by too little gets them in front
+of its capture gate, as long as the registers below that gate stay ahead of the latest
+register. Each round then splits the long read-port nets,
 buffers the long wires of near-critical paths, repairs and reroutes. When setup, hold,
-the limit report or the antenna check still fails after a round's route, or the
-register skew is over 0.47 ns, the ECO balances the skew again and repairs on its own
-extraction, up to three rounds in all. Run r14 took three rounds and ended at a register
-skew of 0.455 ns. The ECO's slack must come within about 50 ps of its own estimate, and
-its slew, capacitance and fanout within a few percent. In run r14 the routed slack came
-within 37, 97 and 96 ps of the estimate in the three rounds (``eco-estimate`` in
+the limit report or the antenna check still fails after a round's route, the register
+skew is over 0.47 ns or an advance lies outside 0.3 to 0.6 ns, the ECO balances the
+skew and the advances again and repairs on its own extraction, up to three rounds in
+all. Run r15 took three rounds. Its second round brought L1 from 0.162 to 0.529 ns with
+four buffers in front of L1's capture gate, and it ended at a register skew of
+0.455 ns. The ECO's slack must come within about 50 ps of its own estimate, and its
+slew, capacitance and fanout within a few percent. In run r15 the routed slack came
+within 37, 114 and 25 ps of the estimate in the three rounds (``eco-estimate`` in
 ``signoff/pending``). The flow's last report of slew, capacitance and fanout, on the
 final extraction, must list the same pins as sign-off's electrical check, and it is
-read before sign-off is run. In runs r13 and r14 both listed no pin over a slew or
+read before sign-off is run. In runs r13 to r15 both listed no pin over a slew or
 capacitance limit.
-
-After run r14 the balance was extended to restore every macro's advance in each round,
-also when the advance falls below the band, and to start another round while an
-advance lies outside 0.3 to 0.6 ns. That change has not been run yet.
 
 Size
 ----
@@ -691,15 +691,15 @@ specification's figure kept beside it:
    * - Placed cells, fill excluded
      - About 34,000 (specification), 34,000 to 40,000
      - About 60,000
-     - 54,188 before the clock tree (run r03), 62,352 on the final database (run r14)
+     - 54,188 before the clock tree (run r03), 62,299 on the final database (run r15)
 
 The placed count adds the clock tree, tie cells for the reset pins of flip-flops without
 a reset (one for at most eight pins), the ``scan_en`` and read-select buffer trees under
 the PDK's fanout limit of 8, and the repair and hold buffers. No logic is added or
 removed to move the count toward 34,000. What can still be recovered lies in buffers
 that serve no function, above all the hold buffers and scan-link buffers that follow
-from clock skew. On run r14's final database ``scripts/stage_counts.py`` counts 62,352
-placed cells, with 2,382 hold-repair cells, 1,129 cells on scan links and 3,308 on clock
+from clock skew. On run r15's final database ``scripts/stage_counts.py`` counts 62,299
+placed cells, with 2,346 hold-repair cells, 1,128 cells on scan links and 3,312 on clock
 nets. Run r10 ended at 60,736 placed cells, with 2,056 hold-repair buffers and 974 on
 scan links by the same script.
 

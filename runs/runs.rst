@@ -6,7 +6,7 @@ and at the slow and fast corners (hold), with ideal clocks until the clock tree 
 Area is the standard-cell area placed in the core, macros excluded.
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run, as
-``signoff run signoff/hog.toml --record`` writes them (run r14). It is not edited by hand.
+``signoff run signoff/hog.toml --record`` writes them (run r15). It is not edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +158,7 @@ Area is the standard-cell area placed in the core, macros excluded.
      - ``r13_eco_limits_and_long_wires.rst``
    * - r14
      - bc68810 for the ECO, r12's stages before it; sign-off configuration of 7b60460
-     - ECO with the skew balanced in every round (three rounds), views, sign-off; release 1.0
+     - ECO with the skew balanced in every round (three rounds), views, sign-off; first release 1.0 documents
      - +0.035 sign-off
      - 0
      - +0.211 / +0.078 sign-off
@@ -166,3 +166,15 @@ Area is the standard-cell area placed in the core, macros excluded.
      - 0
      - 1.112 (62,352 cells)
      - ``r14_release_run.rst``
+   * - r15
+     - 8d99993 to the routed extraction from an empty build folder, 1c1390a for the ECO
+       and after
+     - Rebuild, ECO with every SRAM advance restored in each round (three rounds), views,
+       project checks, sign-off; release 1.0
+     - +0.106 sign-off
+     - 0
+     - +0.203 / +0.084 sign-off
+     - 0
+     - 0
+     - 1.111 (62,299 cells)
+     - ``r15_release_run.rst``

@@ -7,20 +7,20 @@ and scores every 64 x 128 window with a linear SVM, reporting the windows that c
 programmed threshold. The block `hog` (top module `hog_engine`) is hardened flat in
 IHP SG13G2 at 117.5 MHz with seven SRAM macros.
 
-![Final layout, run r14](runs/r14_final.png)
+![Final layout, run r15](runs/r15_final.png)
 
 Runs are listed in `runs/runs.rst`; each run record names the commit that was run.
 
-Release 1.0 (`doc/release_notes.rst`) comes from run r14 (`runs/r14_release_run.rst`):
-the closing ECO of commit bc68810 on run r12's routed database, the views, the project's
-checks and sign-off, with the sign-off configuration of commit 7b60460. Sign-off passes: `SIGNOFF PASS hog: 28 passed`.
-Setup is met at the slow corner (+0.035 ns in the flow, +0.035 ns in sign-off), and
-no pin is over a slew, capacitance, clock-slew or antenna limit. One project check
-fails on this database: `scripts/clock_report.tcl` finds L1's SRAM clock 0.138 ns ahead
-of its capture registers, against 0.3 to 0.6 ns, while the register skew (0.455 ns) is
-within its 0.5 ns. The run before it, r13, had every SRAM advance within the band but a
-register skew of 0.683 ns (`runs/r13_eco_limits_and_long_wires.rst`). `signoff/pending`
-lists every open item with its figure and cause.
+Release 1.0 (`doc/release_notes.rst`) comes from run r15 (`runs/r15_release_run.rst`):
+the whole flow from an empty build folder at 11 threads, up to the routed extraction at
+commit 8d99993 and from the closing ECO on at commit 1c1390a, which changes only the
+ECO and documents. `make signoff` ended with every project check passing and
+`SIGNOFF PASS hog: 28 passed`. Setup is met at the slow corner (+0.106 ns), hold at every corner
+(+0.084 ns at the fast corner), and no pin is over a slew, capacitance, clock-slew or
+antenna limit. The register skew is 0.455 ns and every SRAM clock leads its capture
+registers by 0.396 to 0.529 ns. `signoff/pending` lists the three items that stay open,
+each with its figure and cause: the common clock branch of each macro's launching and
+capture registers, the ECO's 50 ps between estimate and route, and the cell count.
 
 ## RTL freeze
 
@@ -38,32 +38,33 @@ starting utilization to 56.2%.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock, slow corner | 8.51 ns | met, setup WNS +0.035 ns (sign-off, func) | r14, bc68810 |
-| Hold, every corner | no violation | met, hold WNS +0.078 ns (sign-off, fast corner) | r14, bc68810 |
-| Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload` in r14's sign-off |
+| Clock, slow corner | 8.51 ns | met, setup WNS +0.106 ns (sign-off, func) | r15, 1c1390a |
+| Hold, every corner | no violation | met, hold WNS +0.084 ns (sign-off, fast corner) | r15, 1c1390a |
+| Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload` in r15's sign-off |
 | Frame and pyramid | within 33.3 ms | 30.85 ms, on RTL before the freeze | `make frame`, 8ffb5fd (r03); not run on the frozen RTL |
-| Placed standard cells | about 34,000, corrected to about 60,000 at `COLUMNS = 4` (specification, Size) | 62,352, fill excluded | r14 |
-| Starting utilization, outline | 56%, 1.4:1 | 56.2%, die 2,131.68 x 1,530.90 um | r12 (r14's floorplan) |
-| Scan | 16 chains of at most 500 | 16 chains of 495 to 497; shift passes on r14's final netlist | r14 |
-| Register skew, slow corner | at most 0.5 ns | 0.455 ns on the final extraction | r14 |
-| SRAM clock advance | 0.3 to 0.6 ns at the slow corner | missed at L1: 0.138 ns; the other six 0.396 to 0.481 ns | r14 |
-| Clock slew | 150 ps at the typical corner | 96.6 ps worst, no pin over (sign-off) | r14 |
-| Global-route overflow | none | 0 on every layer | r12 (r14's global route) |
-| Detailed route | no violation | 0 router violations; DRC and LVS pass (590 PDK rules, extra rules off; LVS on 364,353 instances); 0 antenna nets | r14 |
-| Power | | 50.82 mW on the sustained workload, typical corner (sign-off) | r14 |
-| Static IR drop | 3% per rail | 0.104% (VSS, 1.24 mV) (worst rail, sign-off) | r14 |
-| Register-file read-port nets | at most 250 um | 0 of 6,588 over, longest 223.69 um | r14 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; `scripts/clock_report.tcl` fails on L1's SRAM advance | r14 |
+| Placed standard cells | about 34,000, corrected to about 60,000 at `COLUMNS = 4` (specification, Size) | 62,299, fill excluded | r15 |
+| Starting utilization, outline | 56%, 1.4:1 | 56.2%, die 2,131.68 x 1,530.90 um | r15 |
+| Scan | 16 chains of at most 500 | 16 chains of 495 to 497; shift passes on r15's final netlist | r15 |
+| Register skew, slow corner | at most 0.5 ns | 0.455 ns on the final extraction | r15 |
+| SRAM clock advance | 0.3 to 0.6 ns at the slow corner | 0.396 to 0.529 ns against the capture registers; 0.283 to 0.547 ns against the launching registers (reported) | r15 |
+| Clock slew | 150 ps at the typical corner | 96.2 ps worst, no pin over (sign-off) | r15 |
+| Global-route overflow | none | 0 on every layer | r15 |
+| Detailed route | no violation | 0 router violations; DRC and LVS pass (590 PDK rules, extra rules off; LVS on 364,465 instances); 0 antenna nets | r15 |
+| Power | | 50.85 mW on the sustained workload, typical corner (sign-off) | r15 |
+| Static IR drop | 3% per rail | 0.104% (VSS, 1.24 mV) (worst rail, sign-off) | r15 |
+| Register-file read-port nets | at most 250 um | 0 over, longest 223.69 um | r15 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; every project check passes on the same database | r15 |
 
 Closed: the specification and interface, the reference model, the full RTL at
 `COLUMNS = 4`, the testbench (eleven runs that compare every output beat with the model,
 all passing, with 99% line and branch coverage and the mutation thresholds met), the
 constraints by mode, the flow from synthesis to GDS, the hand-off views and their
 read-back check, setup and hold, the slew, capacitance, clock-slew and antenna limits,
-the register skew, the read-port net lengths and the capture registers at their pins.
-Open: L1's SRAM clock advance, the common clock branch of each macro's input and
-capture registers, the ECO's 50 ps between estimate and route, and the specification's
-cell count.
+the register skew, every SRAM clock advance against its capture registers, the
+read-port net lengths and the capture registers at their pins.
+Open: the common clock branch of each macro's launching and capture registers, the
+ECO's 50 ps between estimate and route (missed in its second round), and the
+specification's cell count.
 
 ## Layout of the repository
 
@@ -102,8 +103,8 @@ database in `build/flow/`.
     make gds views      # GDS stream and the hand-off views in build/views
     make views-check    # every view read back by OpenROAD, OpenSTA or KLayout
     make signoff        # all of the above, the project's checks and sign-off
-                        # (run r12: 84 min at 11 threads to the routed extraction;
-                        # run r14: 2 h 47 min for the ECO, 7 min for the views and their check, 36 min for sign-off)
+                        # (run r15 at 11 threads: 73 min to the routed extraction,
+                        # 89 min for the ECO, 6 min for the views and their check, 41 min for sign-off)
     make frame          # full frame and its pyramid against the model, outside sign-off
 
 The project checks that `make signoff` runs after the flow are `make clock-report`
