@@ -35,8 +35,8 @@ First review
      - moderate
      - The sustained figure is measured on full rows over whole block rows after the
        first, on at least 16 block rows; the fill counts in the frame time
-     - ``+test=workload``; ``make frame`` (five levels in 30.85 ms on the RTL of commit
-       8ffb5fd, before the freeze, not run on the frozen RTL)
+     - ``+test=workload``; ``make frame`` (five levels in 30.85 ms, 3,624,901 clocks,
+       on the RTL of commit 1b7fc99 in run r15, as on 8ffb5fd before the freeze)
    * - R3
      - Two window updates in one step that share a P0 word (windows 4 and 6 at offset
        (1,0) of group 1) overwrite each other with read, read, write, write.

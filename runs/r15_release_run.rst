@@ -249,6 +249,20 @@ carries the macro's clock buffer, its capture gate, those gates and the ungated
 launching registers' leaves. That is a change to the clock-tree stage and a rebuild of
 every later stage, and it has not been made.
 
+Full frame
+----------
+
+``make frame NUM_CORES=3`` ran beside the release run on the RTL of commit 1b7fc99, the
+frozen RTL with the memory-test crossing registers (2 minutes)::
+
+    FIGURE frame_cycles 3624901
+    FIGURE frame_ms 30.85
+    SUMMARY test=frame case=frame cycles=3625408 pixel_beats=126019 level_beats=60715 records=1568 resets=1 memory_writes=0 memory_reads=0 errors=0
+    BENCH PASS
+
+The frame and its four pyramid levels take 30.85 ms at 8.51 ns, against 33.3 ms, as on
+the RTL of commit 8ffb5fd in run r03, and every beat matches the model.
+
 Cell counts
 -----------
 

@@ -41,7 +41,7 @@ starting utilization to 56.2%.
 | Clock, slow corner | 8.51 ns | met, setup WNS +0.106 ns (sign-off, func) | r15, 1c1390a |
 | Hold, every corner | no violation | met, hold WNS +0.084 ns (sign-off, fast corner) | r15, 1c1390a |
 | Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload` in r15's sign-off |
-| Frame and pyramid | within 33.3 ms | 30.85 ms, on RTL before the freeze | `make frame`, 8ffb5fd (r03); not run on the frozen RTL |
+| Frame and pyramid | within 33.3 ms | 30.85 ms (3,624,901 clocks at 8.51 ns), every beat as the model's | `make frame` in r15, RTL of 1b7fc99 |
 | Placed standard cells | about 34,000, corrected to about 60,000 at `COLUMNS = 4` (specification, Size) | 62,299, fill excluded | r15 |
 | Starting utilization, outline | 56%, 1.4:1 | 56.2%, die 2,131.68 x 1,530.90 um | r15 |
 | Scan | 16 chains of at most 500 | 16 chains of 495 to 497; shift passes on r15's final netlist | r15 |
