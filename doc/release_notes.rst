@@ -25,6 +25,14 @@ sign-off. A rebuild from an empty folder at 1c1390a itself was not run. Its stag
 before the ECO have the same inputs, and for those stages this rebuild gave exactly the
 figures of run r12, which built them in another clone at 11 threads.
 
+The clone was then moved forward again to commit 8afab16, which adds these documents,
+``runs/signoff.csv`` and the pending rows of run r15, and ``signoff run signoff/hog.toml
+--release -j 11`` ran on the same build folder: ``SIGNOFF PASS hog: 29 passed``, with
+the release bars applied. Its ``rtl`` check compares the final netlist with the RTL, and
+its ``record`` check compares the figures with ``runs/signoff.csv``. Its ``lock`` check
+had no locked limits to read in that clone; in the project's own checkout the lock check
+passes.
+
 Delivered views
 ---------------
 
@@ -143,6 +151,10 @@ Checks skipped, waived or not met
   judge in this configuration (N/A, each with its reason in the report).
 * A rebuild from an empty build folder at the release commit itself was not run (see
   How the release was built).
+* The release run's comparison of the final netlist with the RTL is not a full proof:
+  162 of 26,149 compare points (bits of the columns' products) rest on 64 random runs of
+  20,000 cycles, and 99 registers behind ``[[retimed]]`` never changed in those runs.
+  It compares with ``scan_en`` at 0 only and leaves the 16 scan outputs out.
 
 Open items
 ----------

@@ -149,6 +149,22 @@ Lines of its report (``build/signoff/hog/report.json``):
     mutants   all 30 of 30 caught; control 17 of 20 (the three survivors of run r14, doc/verification.rst)
     gatesim   22 of 22 items passed (synthesized and final netlists)
 
+The clone was then moved to commit 8afab16 (this record, ``runs/signoff.csv``, the
+pending rows and documents), and ``signoff run signoff/hog.toml --release -j 11 --out
+build/signoff_release`` ran on the same build folder in 40 minutes::
+
+    SIGNOFF PASS hog: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    rtl       ports         the same port bits as the RTL
+    rtl       outputs       197 of 197 outputs proved equal to the RTL
+    rtl       registers     8076 of 8238 registers' next states proved equal to the RTL
+    rtl       random        0 differences from the RTL in 64 random runs of 20000 cycles
+    record    18 of 18 items passed
+    note: not a full proof: 162 of 26149 compare points rest on 20000 random cycles
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+The lock check had no locked limits in the clone (N/A). ``signoff run signoff/hog.toml
+--only lock`` in the project's checkout passed (2 of 2 items).
+
 Worst setup path at the slow corner (flow and sign-off, +0.106 ns): the square-root unit to
 the register-file write data, as in run r14, with its last crossing buffer at the east
 gap::

@@ -15,7 +15,8 @@ Release 1.0 (`doc/release_notes.rst`) comes from run r15 (`runs/r15_release_run.
 the whole flow from an empty build folder at 11 threads, up to the routed extraction at
 commit 8d99993 and from the closing ECO on at commit 1c1390a, which changes only the
 ECO and documents. `make signoff` ended with every project check passing and
-`SIGNOFF PASS hog: 28 passed`. Setup is met at the slow corner (+0.106 ns), hold at every corner
+`SIGNOFF PASS hog: 28 passed`, and `signoff run signoff/hog.toml --release` on the same
+database with `SIGNOFF PASS hog: 29 passed`. Setup is met at the slow corner (+0.106 ns), hold at every corner
 (+0.084 ns at the fast corner), and no pin is over a slew, capacitance, clock-slew or
 antenna limit. The register skew is 0.455 ns and every SRAM clock leads its capture
 registers by 0.396 to 0.529 ns. `signoff/pending` lists the three items that stay open,
