@@ -265,6 +265,15 @@ carries the macro's clock buffer, its capture gate, those gates and the ungated
 launching registers' leaves. That is a change to the clock-tree stage and a rebuild of
 every later stage, and it has not been made.
 
+A smaller step would make the advance hold against both sets of registers without the
+common branch. Traced on this run's final database (``make tcl`` with the views'
+parasitics, not run in the flow), every macro has an ungated tree net within 400 um of
+its clock buffer whose arrival would put the macro 0.32 to 0.58 ns ahead of both its
+capture and its launching registers, if the clock buffer were fed from there. For L1
+that is ``delaybuf_56_clk`` at 137 um (0.578 and 0.331 ns, counting 0.6 ps per um of new
+wire). Feeding each macro's clock buffer from such a net in the ECO, ahead of the
+capture-gate buffers, has not been run.
+
 Full frame
 ----------
 
