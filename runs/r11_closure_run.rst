@@ -2,7 +2,7 @@ r11: closure run to the routed database
 =======================================
 
 Run r11 takes the block from synthesis of the changed RTL to the routed database and
-through the first round of the new closing ECO, with every change of this milestone
+through the first round of the new closing ECO, with every change since run r10
 that was ready: the memory-test crossing register (``r11_memory_test_crossing.rst``),
 capture registers fixed at their pins (``r11_capture_registers.rst``), port buffers and
 read-port net splits in placement (``r11_register_file_region.rst``), the tree's own
