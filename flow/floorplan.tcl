@@ -46,7 +46,7 @@ puts [format "Cells %.0f um2, scan penalty %.0f um2, macros %.0f um2" $cell_area
 # Outline
 # The core was sized at RTL freeze for the starting utilization in the CORE_UTILIZATION sense, at 1.4:1,
 # on the row grid, and is kept at that size (CORE_WIDTH, CORE_HEIGHT). The memory-test crossing
-# registers added since take it from 56.0% to 56.3%.
+# registers added since take it from 56.0% to 56.2% (floorplan log of run r15).
 foreach library [$db getLibs] {
   if {[$library findSite CoreSite] ne "NULL"} {
     set site [$library findSite CoreSite]
