@@ -142,17 +142,23 @@ proc registers_below {inst} {
 }
 
 # SRAM advance
-# Each macro's clock leads its capture registers by LOW to HIGH. Padding can move the capture
-# registers later than the macro's clock pin: a macro that leads by more than HIGH gets buffers in
-# front of its clock pin. Padding can also move the macro's clock later than its capture registers,
-# whose clock gate sits on another branch (run r14: L1 0.138 ns on the final extraction, its clock
-# behind clkbuf_leaf_7_clk 0.511 ns later than on the routed database, its capture gate behind
-# clkbuf_leaf_5_clk 0.291 ns later): a macro that leads by
-# less than LOW gets buffers in front of its capture gate, while the registers below that gate stay
-# ahead of the latest register. Buffers go in one at a time, each measured, until the advance is
-# within 0.03 ns of MIDDLE: stacked at one pin a buf_8 gave 0.065 ns where a padded subtree gives
-# about 0.11 ns (r14's final database, on estimates). Returns the number of buffers.
-proc sram_advance {memory} {
+# Each macro's clock leads its capture registers by LOW to HIGH, and the registers that launch into
+# the macro by about as much. Padding can move the capture registers later than the macro's clock
+# pin, and the macro's clock later than its capture registers, whose clock gate sits on another
+# branch (run r14: L1 0.138 ns on the final extraction, its clock behind clkbuf_leaf_7_clk 0.511 ns
+# later than on the routed database, its capture gate behind clkbuf_leaf_5_clk 0.291 ns later).
+# The launching registers cannot share one branch with each macro: the memory test's registers
+# launch into all seven macros, and 172 registers launch into more than one (run r15's final
+# database). So a macro whose advance over either set lies outside LOW to HIGH first has its clock
+# buffer fed from another ungated tree net, one whose arrival puts the macro's clock inside the band
+# against both sets (run r15: L1 0.529 ns against its capture registers, whose gate had 4 buffers in
+# front of it, and 0.283 ns against its launching registers). Where no such net lies near, a macro
+# that leads by more than HIGH gets buffers in front of its clock pin, and one that leads by less
+# than LOW gets buffers in front of its capture gate, while the registers below that gate stay ahead
+# of the latest register. Buffers go in one at a time, each measured, until the advance is within
+# 0.03 ns of MIDDLE: stacked at one pin a buf_8 gave 0.065 ns where a padded subtree gives about
+# 0.11 ns (r14's final database, on estimates). Returns the number of buffers.
+proc capture_mean {memory} {
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
   set arrivals {}
@@ -164,62 +170,284 @@ proc sram_advance {memory} {
   if {![llength $arrivals]} {
     error "no capture registers found for $memory"
   }
-  set capture [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+proc sram_advance {memory} {
+  set capture [capture_mean $memory]
   return [expr {$capture - [late_arrival [sta::find_pin "$memory.u_sram/A_CLK"]]}]
+}
+
+# Registers whose outputs reach a signal input of the macro (A_CLK and A_BIST_CLK left out), found
+# as scripts/clock_report.tcl finds them. The set is structural, so it is kept for the session.
+set launching {}
+proc launching_registers {memory} {
+  if {[dict exists $::launching $memory]} {
+    return [dict get $::launching $memory]
+  }
+  set inputs [lmap pin [get_pins -of_objects [get_cells $memory.u_sram] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in {A_CLK A_BIST_CLK}} continue
+    set pin
+  }]
+  set names {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[$start is_top_level_port] || ![sta::is_clock $start]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$start instance]]
+    if {[is_register $inst]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {![llength $names]} {
+    error "no launching registers found for $memory"
+  }
+  dict set ::launching $memory [lsort -unique $names]
+  return [dict get $::launching $memory]
+}
+proc launch_mean {memory} {
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  set arrivals [lmap name [launching_registers $memory] {
+    late_arrival [sta::find_pin "$name/CLK"]
+  }]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Whether a buffer's input comes from the clock port through buffers only, none of them an SRAM's
+# clock buffer
+proc ungated_buffer {inst} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[string match u_mem_*_clock_buffer [$inst getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set inst [$driver getInst]
+  }
+  return 0
+}
+
+# Ungated tree nets that can take one more load: driven by a buf_8 or buf_16, with at most seven
+# loads, none of them a macro's clock pin or an SRAM clock buffer's input. {net x y driver_pin}
+proc tap_nets {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set taps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16}} {
+      continue
+    }
+    set loads 0
+    set usable 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set load [$iterm getInst]
+      if {[[$load getMaster] isBlock] || [string match u_mem_*_clock_buffer [$load getName]]} {
+        set usable 0
+      }
+    }
+    set pin [sta::find_pin "[$inst getName]/X"]
+    if {!$usable || $loads > 7 || $pin eq "NULL" || ![sta::is_clock $pin] || ![ungated_buffer $inst]} {
+      continue
+    }
+    lassign [$driver getAvgXY] - x y
+    lappend taps [list [$net getName] [expr {double($x) / $units}] [expr {double($y) / $units}] $pin]
+  }
+  return $taps
+}
+
+# Feeds MEMORY's clock buffer from another tree net whose arrival puts the macro's clock LOW to HIGH
+# ahead of both its capture and its launching registers, the nearest first. The wire to the buffer
+# is estimated at 0.6 ps/um at first and then corrected from each measurement. Returns the new net's
+# name, or {} with the old feed restored.
+proc retap_sram_clock {memory low high} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set buffer [$block findInst ${memory}_clock_buffer]
+  if {$buffer eq "NULL"} {
+    error "no clock buffer ${memory}_clock_buffer"
+  }
+  set input [$buffer findITerm A]
+  set old_net [[$input getNet] getName]
+  lassign [$input getAvgXY] - bx by
+  set bx [expr {double($bx) / $units}]
+  set by [expr {double($by) / $units}]
+  set capture [capture_mean $memory]
+  set launch [launch_mean $memory]
+  sta::worst_slack_cmd max
+  set clock [late_arrival [sta::find_pin "$memory.u_sram/A_CLK"]]
+  set behind [expr {$clock - [late_arrival [sta::find_pin "${memory}_clock_buffer/A"]]}]
+  set earliest [expr {max($capture, $launch) - $high}]
+  set latest [expr {min($capture, $launch) - $low}]
+  if {$earliest > $latest} {
+    puts [format "Clock balance: %s capture registers %.3f ns and launching registers %.3f ns too far apart for one clock" \
+      $memory $capture $launch]
+    return {}
+  }
+  set target [expr {($earliest + $latest) / 2}]
+  set per_um 0.0006
+  set tried {}
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    set best {}
+    foreach tap $::taps {
+      lassign $tap net x y pin
+      if {$net eq $old_net || $net in $tried} {
+        continue
+      }
+      set distance [expr {abs($x - $bx) + abs($y - $by)}]
+      if {$distance > 300} {
+        continue
+      }
+      set predicted [expr {[late_arrival $pin] + $distance * $per_um + $behind}]
+      if {abs($predicted - $target) > ($latest - $earliest) / 2} {
+        continue
+      }
+      if {$best eq {} || $distance < [lindex $best 1]} {
+        set best [list $net $distance $pin]
+      }
+    }
+    if {$best eq {}} {
+      break
+    }
+    lassign $best net distance pin
+    lappend tried $net
+    $input disconnect
+    $input connect [$block findNet $net]
+    est::estimate_parasitic_net [get_nets $old_net]
+    est::estimate_parasitic_net [get_nets $net]
+    sta::worst_slack_cmd max
+    set clock [late_arrival [sta::find_pin "$memory.u_sram/A_CLK"]]
+    set capture [capture_mean $memory]
+    set launch [launch_mean $memory]
+    puts [format "Clock balance: %s clock buffer fed from %s at %.0f um, clock %.3f ns, %.3f ns ahead of its capture and %.3f ns of its launching registers" \
+      $memory $net $distance $clock [expr {$capture - $clock}] [expr {$launch - $clock}]]
+    if {$capture - $clock >= $low && $capture - $clock <= $high && $launch - $clock >= $low && $launch - $clock <= $high} {
+      lappend ::retapped_nets $old_net $net
+      return $net
+    }
+    set per_um [expr {max(0.0, ($clock - $behind - [late_arrival $pin]) / max($distance, 1.0))}]
+    $input disconnect
+    $input connect [$block findNet $old_net]
+    est::estimate_parasitic_net [get_nets $net]
+    est::estimate_parasitic_net [get_nets $old_net]
+  }
+  puts "Clock balance: no tree net near ${memory}_clock_buffer puts its clock in the band against both sets"
+  return {}
+}
+set retapped_nets {}
+
+# Buffers in front of MEMORY's capture gate, one at a time, until its capture registers arrive at
+# GOAL or later, as long as the registers below the gate stay ahead of LATEST. Returns the number.
+proc pad_capture_gate {memory goal latest} {
+  set block [ord::get_db_block]
+  set gate [$block findInst "$memory.u_capture_gate.u_cell"]
+  if {$gate eq "NULL"} {
+    error "no capture clock gate found for $memory"
+  }
+  set below [registers_below $gate]
+  foreach register [$block getInsts] {
+    if {[is_register $register] && [string match "$memory.read_data*" [$register getName]]
+        && ![dict exists $below [$register getName]]} {
+      error "capture register [$register getName] is not below [$gate getName]"
+    }
+  }
+  set pin [sta::find_pin "[$gate getName]/CLK"]
+  lassign [pin_location $pin] x y
+  set capture [capture_mean $memory]
+  set step 0
+  set count 0
+  while {$count < 8 && $capture < $goal - 0.03} {
+    if {[tcl::mathfunc::max {*}[dict values [registers_below $gate]]] + $step > $latest + 0.02} {
+      puts [format "Clock balance: no room below the latest register (%.3f ns) for another buffer at %s" $latest \
+        [$gate getName]]
+      break
+    }
+    incr ::clock_pad
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name clock_pad_$::clock_pad -net_name clock_pad_net_$::clock_pad
+    incr count
+    set next [capture_mean $memory]
+    set step [expr {$next - $capture}]
+    set capture $next
+  }
+  return $count
 }
 
 proc restore_sram_advance {low high middle} {
   set block [ord::get_db_block]
   lassign [register_skew] earliest latest
+  set ::taps [tap_nets]
   set added 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || ![regexp {^(u_mem_\w+)\.u_sram$} [$inst getName] -> memory]} {
       continue
     }
-    set advance [sram_advance $memory]
-    set before $advance
-    set count 0
-    if {$advance > $high} {
-      set pins [list [sta::find_pin "[$inst getName]/A_CLK"]]
-      set where "its clock"
-      set limit {}
-    } elseif {$advance < $low} {
-      set gate [$block findInst "$memory.u_capture_gate.u_cell"]
-      if {$gate eq "NULL"} {
-        error "no capture clock gate found for [$inst getName]"
-      }
-      set below [registers_below $gate]
-      foreach register [$block getInsts] {
-        if {[is_register $register] && [string match "$memory.read_data*" [$register getName]]
-            && ![dict exists $below [$register getName]]} {
-          error "capture register [$register getName] is not below [$gate getName]"
-        }
-      }
-      set pins [list [sta::find_pin "[$gate getName]/CLK"]]
-      set where "its capture gate"
-      set limit $latest
-    } else {
+    set clock_pin [sta::find_pin "[$inst getName]/A_CLK"]
+    sta::worst_slack_cmd max
+    set capture [capture_mean $memory]
+    set launch [launch_mean $memory]
+    set clock [late_arrival $clock_pin]
+    set before [expr {$capture - $clock}]
+    set launched [expr {$launch - $clock}]
+    if {$before >= $low && $before <= $high && $launched >= $low && $launched <= $high} {
       continue
     }
-    lassign [pin_location [lindex $pins 0]] x y
-    set step 0
-    while {$count < 8 && abs($advance - $middle) > 0.03} {
-      if {$limit ne {} && [tcl::mathfunc::max {*}[dict values [registers_below $gate]]] + $step > $limit + 0.02} {
-        puts [format "Clock balance: no room below the latest register (%.3f ns) for another buffer at %s" $limit \
-          [$gate getName]]
-        break
+
+    # Capture registers too early for one clock to lead both sets inside the band: their gate is
+    # delayed towards the launching registers first
+    set count 0
+    if {$launch - $capture > $high - $low} {
+      set count [pad_capture_gate $memory $launch $latest]
+      incr added $count
+      set capture [capture_mean $memory]
+      puts [format "Clock balance: %s capture registers %.3f ns after %d buffers in front of their gate, launching registers %.3f ns" \
+        $memory $capture $count $launch]
+    }
+    if {[retap_sram_clock $memory $low $high] ne {}} {
+      continue
+    }
+
+    # No tree net serves: the advance over the capture registers alone is restored
+    set advance [sram_advance $memory]
+    if {$advance > $high} {
+      lassign [pin_location $clock_pin] x y
+      while {$count < 8 && $advance > $middle + 0.03} {
+        incr ::clock_pad
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $clock_pin] -location [list $x $y] \
+          -buffer_name clock_pad_$::clock_pad -net_name clock_pad_net_$::clock_pad
+        incr count
+        incr added
+        set advance [sram_advance $memory]
       }
-      incr ::clock_pad
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
-        -buffer_name clock_pad_$::clock_pad -net_name clock_pad_net_$::clock_pad
-      incr count
-      incr added
-      set next [sram_advance $memory]
-      set step [expr {abs($next - $advance)}]
-      set advance $next
-      if {($where eq "its clock" && $advance < $middle) || ($where ne "its clock" && $advance > $middle)} {
-        break
-      }
+      set where "its clock"
+    } elseif {$advance < $low} {
+      set padded [pad_capture_gate $memory [expr {[late_arrival $clock_pin] + $middle}] $latest]
+      incr count $padded
+      incr added $padded
+      set advance [sram_advance $memory]
+      set where "its capture gate"
+    } else {
+      set where "its capture gate"
     }
     puts [format "Clock balance: %s %.3f ns ahead of its capture registers, %d buffers in front of %s, %.3f ns on estimates" \
       [$inst getName] $before $count $where $advance]

@@ -210,8 +210,8 @@ source flow/clock_balance.tcl
 puts "ECO: [split_slow_clock_loads 0.16] clock buffers for register clock pins over 0.16 ns at the slow corner"
 
 # balance_register_skew STAGE: early subtrees get buffers when the register skew is over 0.47 ns, and
-# the SRAM clocks follow their capture registers (into 0.34 to 0.58 ns, inside the specification's
-# 0.3 to 0.6 ns). Returns the number of buffers.
+# the SRAM clocks follow their capture and launching registers (into 0.34 to 0.58 ns, inside the
+# specification's 0.3 to 0.6 ns). Returns the number of buffers.
 # The buffers for slow clock pins above make their registers later, by more than their placement
 # estimate shows: their input wire runs round a macro (run r13: 3.931 ns against 3.694 ns before,
 # register skew 0.683 ns on the first round's extraction). So each later round balances again, on
@@ -511,6 +511,17 @@ proc repair_round {round odb} {
       }
     }
   }
+  # Nets that an SRAM clock buffer was moved between keep their cells, so they are named here
+  foreach name $::retapped_nets {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && ![dict exists $cleared $name]} {
+      dict set cleared $name [expr {[$net getWire] ne "NULL"}]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  set ::retapped_nets {}
   set stored [llength [lsearch -all [dict values $cleared] 1]]
   puts "ECO, round $round: $changed cells added, resized or moved; [dict size $cleared] nets to route again, $stored of them with wires cleared here"
   global_route -end_incremental
