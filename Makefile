@@ -22,7 +22,7 @@ CONSTRAINTS = constraints/hog_flow.sdc constraints/hog_func.sdc constraints/hog_
 OPEN_FILES = flow/libraries.tcl flow/constraints.tcl flow/wire_rc.tcl flow/config.mk $(CONSTRAINTS)
 
 .PHONY: all ci frame tcl synth floorplan scan grid global place congestion cts groute route final clock-report \
-  check-floorplan early check-rf-nets scan-shift crossing-nets stage-counts power-sources signoff FORCE
+  check-floorplan early check-rf-nets scan-shift crossing-nets stage-counts launch-report power-sources signoff FORCE
 
 all: place check-floorplan early
 
@@ -197,6 +197,14 @@ crossing-nets: $(FLOW)/groute.odb
 
 stage-counts: $(FLOW)/final.odb
 	openroad -python -no_init scripts/stage_counts.py $(addprefix $(FLOW)/,floorplan.odb placed.odb cts.odb groute.odb routed.odb final.odb)
+
+# Registers that launch into each SRAM, by unit and by the number of macros they reach (a report)
+launch-report: $(FLOW)/final.odb
+	@mkdir -p $(FLOW)/reports
+	LAUNCH_ODB=$< $(OPENROAD) scripts/launching_registers.tcl > $(LOGS)/launch_report.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/launch_report.log; exit 1; }
+	grep -E "launching registers|registers launching|registers, into" $(LOGS)/launch_report.log \
+	  | tee $(FLOW)/reports/launching_registers.txt
 
 power-sources: $(FLOW)/grid.odb
 	openroad -python -no_init scripts/power_sources.py --odb $(FLOW)/grid.odb --out signoff/hog.power.toml
