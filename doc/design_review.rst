@@ -78,8 +78,8 @@ First review
        than this finding's estimate too; run r07: cells and area at every stage
        (``make stage-counts``), 58,903 cells and 1.05 mm2 at global route; run r09:
        59,801 cells and 1.063 mm2 after the closing ECO; run r10: 60,736 cells and
-       1.078 mm2 after the closing ECO with its second repair round; run r15: 62,299
-       cells and 1.111 mm2 on the final database
+       1.078 mm2 after the closing ECO with its second repair round; run r16: 62,190
+       cells and 1.109 mm2 on the final database
    * - R8
      - The SRAM read time was taken at the smallest slew and load; at 0.19 ns and 5 fF
        it is 6.48 ns, leaving about 1.0 ns to the capture register.
@@ -93,8 +93,8 @@ First review
        sign-off's parasitics, and a clock advance of 0.41 to 0.64 ns, the W macro
        0.038 ns over the bound; run r10: 0.91 to 1.35 ns on the ECO's final extraction,
        and the W macro still 0.637 ns ahead; run r14 on the final extraction: L1's
-       0.138 ns, below the band; run r15 on the final extraction: every advance within
-       0.396 to 0.529 ns, and the SRAM read paths keep 1.40 to 1.57 ns at the slow
+       0.138 ns, below the band; run r16 on the final extraction: every advance within
+       0.398 to 0.483 ns, and the SRAM read paths keep 1.34 to 1.56 ns at the slow
        corner (``flow/eco.tcl``'s last report)
    * - R9
      - An asynchronous reset assertion clears ``pix_tready`` in mid-cycle, so the DMA
@@ -167,15 +167,15 @@ Review after the first full layout
      - Covered by
    * - A1
      - At the first estimate of 0.72 mm2 of cells the starting utilization would be 62% to
-       72%, and a placed count of 55,000 to 58,000 is below the 62,299 cells of run r15's
-       final database, even with its 2,346 hold-repair cells and 1,128 cells on scan links
+       72%, and a placed count of 55,000 to 58,000 is below the 62,190 cells of run r16's
+       final database, even with its 2,241 hold-repair cells and 1,060 cells on scan links
        taken out (``scripts/stage_counts.py``).
      - serious
      - None needed in the design, whose outline already came from the frozen netlist's
        0.87 mm2 of cells (die 2,131.68 x 1,530.90 um at 56%). The specification's
        floorplan and size sections give these figures and about 60,000 placed cells
      - ``scripts/check_floorplan.py`` in CI (die outline and starting utilization); cell
-       counts at every stage by ``make stage-counts``; run r15: 62,299 placed cells on the
+       counts at every stage by ``make stage-counts``; run r16: 62,190 placed cells on the
        final database (run r10: 60,736)
    * - A2
      - A clock gate leads its own registers by its subtree, 0.5 to 1.8 ns under the
@@ -186,10 +186,10 @@ Review after the first full layout
      - Skew is taken over register clock pins only, gated or not. Gates are balanced
        through to their registers, and their lead is reported on its own line
      - ``scripts/clock_report.tcl`` on the extraction, with skew over register pins
-       only and the gate leads on their own lines. Run r15: 0.455 ns on the final
+       only and the gate leads on their own lines. Run r16: 0.439 ns on the final
        extraction at the slow corner, after the ECO's balance in each round, gate leads
-       0.476 to 1.534 ns (run r12: 0.430 ns after its first round; run r13: 0.683 ns;
-       run r14: 0.455 ns).
+       0.476 to 1.538 ns (run r12: 0.430 ns after its first round; run r13: 0.683 ns;
+       runs r14 and r15: 0.455 ns).
        Run r10 measured 1.34 ns
    * - A3
      - The 3 ns insertion delay was taken to come out of the detection output's 4.3 ns
@@ -207,13 +207,17 @@ Review after the first full layout
        ahead of the capture registers, with an advance of 0.3 ns, clocks 0.2 ns before the
        macro, and the hold need rises to 1.31 ns.
      - moderate
-     - Each macro's input and capture registers are clocked from one branch of the tree
+     - Each macro's input and capture registers are clocked from one branch of the tree.
+       Not built: the memory test's registers launch into up to all seven macros and the
+       H and P pairs share 31 functional ones (``make launch-report``), so a branch per
+       macro cannot hold them. The closing ECO instead feeds a macro's clock buffer from
+       another ungated tree net when its advance over either set leaves 0.34 to 0.58 ns
      - ``scripts/clock_report.tcl``: the advance of each macro against both its capture
-       and its launching registers, and the hold-buffer count. Run r15: 0.396 to 0.529 ns
-       against the capture registers (run r14: L1 at 0.138 ns, which the ECO now
-       restores); 0.283 to 0.547 ns against the launching registers, L1 under the band.
-       The common branch itself is not built yet (``sram-input-branch`` in
-       ``signoff/pending``)
+       and its launching registers, and the hold-buffer count. Run r16: 0.398 to 0.483 ns
+       against the capture registers and 0.384 to 0.535 ns against the mean of the
+       launching registers (run r15: 0.283 ns for L1, whose clock buffer run r16's ECO
+       fed from an earlier net); 2,241 hold-repair cells against 2,346 in run r15. The
+       branch itself stays in ``signoff/pending`` (``sram-input-branch``)
    * - A5
      - A south band 1.7 times the north band puts the front end's growth at synthesis in
        a band that would run at 52% to 84% density.

@@ -2,9 +2,9 @@
    (clock_arrival_clk_func_slow_1p08V_125C_ns and clock_arrival_clk_func_fast_1p32V_m40C_ns).
 
 .. |figure-insertion-slow| replace::
-   3.563 ns (run r15, release 1.0)
+   3.576 ns (run r16, release 1.0)
 .. |figure-insertion-fast| replace::
-   1.513 ns (run r15, release 1.0)
+   1.518 ns (run r16, release 1.0)
 
 Benue-HOG integration notes
 ===========================
@@ -18,7 +18,7 @@ straps, and TopMetal2 over the block belongs to the chip. The ports, packet form
 registers are specified in the interface document, and the budgets are derived in the
 specification.
 
-Release 1.0 comes from run r15 (``doc/release_notes.rst``). Sign-off passes on its
+Release 1.0 comes from run r16 (``doc/release_notes.rst``). Sign-off passes on its
 database (SIGNOFF PASS, 28 checks), and so does every project check. Every open item is
 in ``signoff/pending``. Its figures are given here where they exist, and each
 names its run.
@@ -77,8 +77,8 @@ floorplan and the power grid:
 
     python3 scripts/pin_table.py --lef build/views/hog_engine.lef --out doc/pins.rst
 
-The committed tables come from the abstract of run r14's final database, which run r15
-(release 1.0) wrote again byte for byte.
+The committed tables come from the abstract of run r14's final database, which runs r15
+and r16 (release 1.0) wrote again byte for byte.
 
 .. include:: pins.rst
 
@@ -89,7 +89,7 @@ Clock
 (40 ns) in scan shift. All three streams are synchronous to it, so the DMA and the vision
 interconnect must launch and capture on the same chip clock.
 
-The block's own tree carries ``clk`` from the pin to the registers (7,927 in run r15),
+The block's own tree carries ``clk`` from the pin to the registers (7,927 in run r16),
 the seven SRAM clock pins and the clock gates. Its insertion delay is taken as the mean
 clock arrival at the registers in ``func`` mode, because that is where the port
 budgets count from:
@@ -118,9 +118,9 @@ The Liberty views also give the earliest and latest clock sinks as
 clock pins and the clock gates, which are clocked ahead of the registers by design, so
 their midpoint is not the registers' mean.
 
-``scripts/clock_report.tcl`` gives a larger mean at the slow corner (3.741 ns in run
-r15, against sign-off's 3.563 ns) because it reads the late arrival with the 5% OCV
-derate of the clock path applied (3.563 x 1.05 = 3.741 ns).
+``scripts/clock_report.tcl`` gives a larger mean at the slow corner (3.755 ns in run
+r16, against sign-off's 3.576 ns) because it reads the late arrival with the 5% OCV
+derate of the clock path applied (3.576 x 1.05 = 3.755 ns).
 
 Port timing
 -----------
@@ -189,24 +189,24 @@ so the chip's own budget is what is left after the block's 3%.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run r15 sign-off
+   * - Figure, run r16 sign-off
      - Value
    * - Power on the sustained workload (estimate)
-     - 50.85 mW
+     - 50.65 mW
    * - Clock network
-     - 17.08 mW
+     - 16.90 mW
    * - Registers
      - 13.45 mW
    * - Logic
-     - 8.19 mW
+     - 8.18 mW
    * - SRAM macros
      - 12.11 mW
    * - Leakage, part of the total
      - 0.02 mW
    * - Static IR drop at that power, ``VSS`` (estimate)
-     - 0.104% (1.24 mV)
+     - 0.104% (1.25 mV)
    * - Static IR drop at that power, ``VDD`` (estimate)
-     - 0.084% (1.01 mV)
+     - 0.081% (0.97 mV)
 
 The power comes from the typical corner (1.20 V, 25 C) in ``func`` mode at 8.51 ns, with
 extracted parasitics. The activity is that of the testbench's sustained workload
@@ -274,7 +274,7 @@ Scan
 ----
 
 Scan is full, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are
-stitched at global placement, and run r15's placement (the same as run r12's) gave 495 to 497 scan flip-flops
+stitched at global placement, and run r16's placement (the same as runs r12's and r15's) gave 495 to 497 scan flip-flops
 a chain (7,927 in all). Their order follows the placement, so test patterns are built
 from the final netlist, and ``scripts/scan_shift.sh`` traces and shifts every chain of
 it.

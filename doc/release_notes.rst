@@ -3,35 +3,31 @@ Benue-HOG release 1.0
 
 Release 1.0 hands the ``hog`` block (top module ``hog_engine``) to chip integration: its
 layout, abstract, timing models, netlists, parasitics, constraints and the records of
-the runs that made them. The figures below come from run r15 (``runs/r15_release_run.rst``).
+the runs that made them. The figures below come from run r16 (``runs/r16_release_run.rst``).
 
-Sign-off passes on run r15's database: ``SIGNOFF PASS hog: 28 passed``, and every project check
-passes on the same database, among them the clock report (register skew 0.455 ns,
-every SRAM clock 0.396 to 0.529 ns ahead of its capture registers), the read-port net
-lengths and the scan shift. Three items of the specification stay open and are listed
-below.
+Sign-off passes on run r16's database: ``SIGNOFF PASS hog: 28 passed``, and every project check
+passes on the same database, among them the clock report (register skew 0.439 ns,
+every SRAM clock 0.398 to 0.483 ns ahead of its capture registers and 0.384 to 0.535 ns
+ahead of the mean of its launching registers), the read-port net lengths and the scan
+shift. Three items of the specification stay open and are listed below.
 
 How the release was built
 -------------------------
 
 ``make signoff NUM_CORES=11`` builds the block from RTL to GDS, writes the views, runs the
-project checks and then ``signoff run signoff/hog.toml --record``. Run r15 started from
-a fresh clone of commit 8d99993 with an empty build folder and built every stage up to
-the routed extraction (``make build/flow/extract/slow.spef NUM_CORES=11``, 73 minutes).
-The clone was then moved forward to commit 1c1390a, which changes only the closing ECO
-and documents, and ``make signoff NUM_CORES=11`` found every earlier stage's inputs
-unchanged by their content hashes and ran the ECO, the views, the project checks and
-sign-off. A rebuild from an empty folder at 1c1390a itself was not run. Its stages
-before the ECO have the same inputs, and for those stages this rebuild gave exactly the
-figures of run r12, which built them in another clone at 11 threads.
+project checks and then ``signoff run signoff/hog.toml --record``. Run r16 ran it once
+in a fresh clone of commit 8e3e5d5 with an empty build folder, from synthesis to
+sign-off, without a stop (3 h 11 min; ``12 passed, 0 failed``). Up to the routed
+extraction its stages gave exactly the figures of runs r12 and r15, which built them in
+other clones at 11 threads.
 
-The clone was then moved forward again to commit 8afab16, which adds these documents,
-``runs/signoff.csv`` and the pending rows of run r15, and ``signoff run signoff/hog.toml
---release -j 11`` ran on the same build folder: ``SIGNOFF PASS hog: 29 passed``, with
-the release bars applied. Its ``rtl`` check compares the final netlist with the RTL, and
-its ``record`` check compares the figures with ``runs/signoff.csv``. Its ``lock`` check
-had no locked limits to read in that clone; in the project's own checkout the lock check
-passes.
+The clone was then moved forward to the commit that adds these documents, the launch
+report (``make launch-report``), ``runs/signoff.csv`` and the pending rows of run r16,
+and changes no stage's inputs. ``signoff run signoff/hog.toml --release -j 11`` ran on
+the same build folder, with the release bars applied. Its ``rtl`` check compares the
+final netlist with the RTL, and its ``record`` check compares the figures with
+``runs/signoff.csv``. Its ``lock`` check had no locked limits to read in that clone; in
+the project's own checkout the lock check passes.
 
 Delivered views
 ---------------
@@ -78,7 +74,7 @@ that reads them needs that file or its own equivalent (``doc/integration.rst``).
 Figures
 -------
 
-All from run r15; sign-off's figures are in ``runs/signoff.csv``.
+All from run r16; sign-off's figures are in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -87,40 +83,41 @@ All from run r15; sign-off's figures are in ``runs/signoff.csv``.
      - Value
      - Source
    * - Setup WNS, slow corner, func
-     - +0.106 ns
+     - +0.094 ns
      - sign-off
    * - Hold WNS, fast corner
-     - +0.084 ns
+     - +0.076 ns
      - sign-off
    * - Clock arrival at the registers (mean), slow and fast
-     - 3.563 ns, 1.513 ns
+     - 3.576 ns, 1.518 ns
      - sign-off
    * - Register skew, slow corner
-     - 0.455 ns
+     - 0.439 ns
      - ``make clock-report``
-   * - SRAM clock advance over the capture registers, slow corner
-     - 0.396 to 0.529 ns
+   * - SRAM clock advance, slow corner, over the capture registers and over the mean of
+       the launching registers
+     - 0.398 to 0.483 ns; 0.384 to 0.535 ns
      - ``make clock-report``
    * - Clock slew, typical corner
-     - 96.2 ps, no pin over 150 ps
+     - 98.5 ps, no pin over 150 ps
      - sign-off
    * - Pins over a slew, capacitance or antenna limit
      - none
      - sign-off
    * - Power on the sustained workload, typical corner (estimate)
-     - 50.85 mW
+     - 50.65 mW
      - sign-off
    * - Static IR drop, worst rail (estimate)
-     - 0.104% (1.24 mV, VSS)
+     - 0.104% (1.25 mV, VSS)
      - sign-off
    * - DRC, LVS
-     - 0 markers (main rules); 364,465 instances, 62,493 nets, 449 ports compared
+     - 0 markers (main rules); 364,972 instances, 62,352 nets, 449 ports compared
      - sign-off
    * - Placed cells, cell area, wire
-     - 62,299; 1.111 mm2; 4.468 m
+     - 62,190; 1.109 mm2; 4.466 m
      - sign-off, ``make stage-counts``
    * - Read-port nets
-     - 0 over 250 um, longest 223.69 um
+     - 0 over 250 um, longest 229.39 um
      - ``make check-rf-nets``
    * - Scan
      - 16 chains, longest 497; shift passes on the final netlist
@@ -132,11 +129,13 @@ All from run r15; sign-off's figures are in ``runs/signoff.csv``.
 Checks skipped, waived or not met
 ---------------------------------
 
-* The ECO's routed slack came within 37, 114 and 25 ps of its estimate in its three
-  rounds, against the specification's 50 ps. The second round missed it.
-* The SRAM clock advance is only reported against the registers that launch into each
-  macro (0.283 to 0.547 ns, L1's under 0.3 ns), since those registers are not on the
-  capture registers' branch.
+* The ECO's routed slack came within 92 and 61 ps of its estimate in its two rounds,
+  against the specification's 50 ps.
+* The plan's common clock branch for each macro's launching and capture registers is not
+  built: 172 registers launch into more than one macro. The ECO holds the advance in
+  the band against both sets instead (0.398 to 0.483 ns against the capture registers,
+  0.384 to 0.535 ns against the mean of the launching registers), and the clock report
+  judges only the capture registers.
 * DRC ran the PDK's main rules only; the extra rules are left out, as sign-off does at a
   release of over 10,000 cells, and density was not checked (no fill).
 * The SRAM macros are black boxes to DRC and LVS: their pins, spacing and shorts to
@@ -149,8 +148,6 @@ Checks skipped, waived or not met
   on it are estimates.
 * Sign-off's ``lock``, ``frozen``, ``rebuilt``, ``levels``, ``faults`` had nothing to
   judge in this configuration (N/A, each with its reason in the report).
-* A rebuild from an empty build folder at the release commit itself was not run (see
-  How the release was built).
 * The release run's comparison of the final netlist with the RTL is not a full proof:
   162 of 26,149 compare points (bits of the columns' products) rest on 64 random runs of
   20,000 cycles, and 99 registers behind ``[[retimed]]`` never changed in those runs.
@@ -162,7 +159,8 @@ Open items
 Every open item stands in ``signoff/pending`` with its best figure and cause:
 
 * ``sram-input-branch``: each macro's launching registers are not on the branch of its
-  capture registers; the advance against them is 0.283 to 0.547 ns.
+  capture registers, since the memory test's registers launch into up to all seven
+  macros; the advance against them is held by the ECO instead, 0.384 to 0.535 ns.
 * ``eco-estimate``: the ECO's routed slack against its estimate (above).
-* ``placed-cells``: 62,299 placed cells against the specification's corrected size of
+* ``placed-cells``: 62,190 placed cells against the specification's corrected size of
   about 60,000 and its first figure of about 34,000.

@@ -404,13 +404,20 @@ ports close to that mean.
 The SRAM clock pins are taken from the tree ahead of the register leaves, so that each
 macro sees its edge 0.3 to 0.6 ns before its capture registers at the slow corner. The
 read data then has more time to reach its register, and hold at the macro inputs (see
-Timing budget) needs fewer delay cells. The registers that drive a macro's inputs are to
-hang from the same branch of the tree as its capture registers, so that the advance also
-holds against the registers that launch into the macro. That common branch is not built
-yet, and the advance against the launching registers is only reported. On the final
-extraction of run r15 it was 0.283 to 0.547 ns (``sram-input-branch`` in
-``signoff/pending``). The advance is measured on the final extraction, after hold
-repair. In run r15 every macro led its capture registers by 0.396 to 0.529 ns.
+Timing budget) needs fewer delay cells. The plan puts the registers that drive a macro's
+inputs on the same branch of the tree as its capture registers, so that the advance also
+holds against the registers that launch into the macro. A branch for each macro cannot
+hold them: the memory test's registers launch into several macros at once (77 of them
+into all seven and 64 into five), and the H and P pairs share 31 functional launching
+registers (``make launch-report`` on run r16's final database). Each macro's branch
+would have to carry registers of the others. The closing ECO therefore holds the
+advance against both sets by measurement. A macro whose advance over its capture or its
+launching registers lies outside 0.34 to 0.58 ns has its clock buffer fed from another
+ungated tree net (see Closing the layout). The common branch of the plan is not built
+(``sram-input-branch`` in ``signoff/pending``). The advance is measured on the final
+extraction, after hold repair. In run r16 every macro led its capture registers by
+0.398 to 0.483 ns and its launching registers by 0.384 to 0.535 ns on their mean (its
+earliest launching register by at least 0.294 ns).
 
 The tree builder left three small gated trees with one buffer for 16 registers, so the
 flow splits any clock net with more than eight loads by position behind buffers of its
@@ -604,25 +611,30 @@ The design is detailed-routed once. The closing ECO works on the extraction of t
 routed design, changes only the cells that its repair touches and reroutes only their
 nets. It first adds the clock-pin buffers and balances the register skew on the
 extraction. When the registers spread over more than 0.47 ns, early subtrees get buf_8
-cells after their driver until every register lies within 0.45 ns of the latest, and
-every macro's advance is brought back into 0.34 to 0.58 ns (run r15: 11 buffers, skew
-from 0.647 to 0.439 ns on the ECO's estimates). A macro that leads by too much gets
-buffers in front of its clock pin, and one that leads by too little gets them in front
-of its capture gate, as long as the registers below that gate stay ahead of the latest
-register. Each round then splits the long read-port nets,
+cells after their driver until every register lies within 0.45 ns of the latest (run
+r16: 11 buffers, skew from 0.647 to 0.439 ns on the ECO's estimates). Every macro's
+advance over its capture registers and over its launching registers is then brought
+into 0.34 to 0.58 ns. Capture registers that arrive more than 0.24 ns ahead of the
+launching registers get buffers in front of their clock gate, and the macro's clock
+buffer is fed from the nearest ungated tree net whose arrival puts the clock inside
+the band against both sets. Where no such net lies within 300 um, a macro that leads
+by too much gets buffers in front of its clock pin, and one that leads by too little
+gets them in front of its capture gate, as long as the registers below that gate stay
+ahead of the latest register. In run r16 the first round fed L1's clock buffer from
+``delaynet_116_clk`` (66 um away) and P1's from ``delaynet_67_clk`` (46 um away), and no
+macro needed capture-gate buffers. Each round then splits the long read-port nets,
 buffers the long wires of near-critical paths, repairs and reroutes. When setup, hold,
 the limit report or the antenna check still fails after a round's route, the register
-skew is over 0.47 ns or an advance lies outside 0.3 to 0.6 ns, the ECO balances the
-skew and the advances again and repairs on its own extraction, up to three rounds in
-all. Run r15 took three rounds. Its second round brought L1 from 0.162 to 0.529 ns with
-four buffers in front of L1's capture gate, and it ended at a register skew of
-0.455 ns. The ECO's slack must come within about 50 ps of its own estimate, and its
-slew, capacitance and fanout within a few percent. In run r15 the routed slack came
-within 37, 114 and 25 ps of the estimate in the three rounds (``eco-estimate`` in
-``signoff/pending``). The flow's last report of slew, capacitance and fanout, on the
-final extraction, must list the same pins as sign-off's electrical check, and it is
-read before sign-off is run. In runs r13 to r15 both listed no pin over a slew or
-capacitance limit.
+skew is over 0.47 ns or an advance over the capture registers lies outside 0.3 to
+0.6 ns, the ECO balances the skew and the advances again and repairs on its own
+extraction, up to three rounds in all. Run r16 took two rounds. The ECO's slack must
+come within about 50 ps of its own estimate, and its slew, capacitance and fanout
+within a few percent. In run r16 the routed slack came within 92 and 61 ps of the
+estimate in the two rounds, and in run r15 within 37, 114 and 25 ps in three
+(``eco-estimate`` in ``signoff/pending``). The flow's last report of slew, capacitance
+and fanout, on the final extraction, must list the same pins as sign-off's electrical
+check, and it is read before sign-off is run. In runs r13 to r16 both listed no pin over
+a slew or capacitance limit.
 
 Size
 ----
@@ -692,15 +704,15 @@ specification's figure kept beside it:
    * - Placed cells, fill excluded
      - About 34,000 (specification), 34,000 to 40,000
      - About 60,000
-     - 54,188 before the clock tree (run r03), 62,299 on the final database (run r15)
+     - 54,188 before the clock tree (run r03), 62,190 on the final database (run r16)
 
 The placed count adds the clock tree, tie cells for the reset pins of flip-flops without
 a reset (one for at most eight pins), the ``scan_en`` and read-select buffer trees under
 the PDK's fanout limit of 8, and the repair and hold buffers. No logic is added or
 removed to move the count toward 34,000. What can still be recovered lies in buffers
 that serve no function, above all the hold buffers and scan-link buffers that follow
-from clock skew. On run r15's final database ``scripts/stage_counts.py`` counts 62,299
-placed cells, with 2,346 hold-repair cells, 1,128 cells on scan links and 3,312 on clock
+from clock skew. On run r16's final database ``scripts/stage_counts.py`` counts 62,190
+placed cells, with 2,241 hold-repair cells, 1,060 cells on scan links and 3,292 on clock
 nets. Run r10 ended at 60,736 placed cells, with 2,056 hold-repair buffers and 974 on
 scan links by the same script.
 

@@ -6,7 +6,7 @@ and at the slow and fast corners (hold), with ideal clocks until the clock tree 
 Area is the standard-cell area placed in the core, macros excluded.
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run, as
-``signoff run signoff/hog.toml --record`` writes them (run r15). It is not edited by hand.
+``signoff run signoff/hog.toml --record`` writes them (run r16). It is not edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +178,15 @@ Area is the standard-cell area placed in the core, macros excluded.
      - 0
      - 1.111 (62,299 cells)
      - ``r15_release_run.rst``
+   * - r16
+     - 8e3e5d5, one ``make signoff`` from an empty build folder
+     - Rebuild, ECO that feeds SRAM clock buffers from other tree nets for the advance
+       against both register sets (two rounds), views, project checks, sign-off; release
+       1.0
+     - +0.094 sign-off
+     - 0
+     - +0.256 / +0.076 sign-off
+     - 0
+     - 0
+     - 1.109 (62,190 cells)
+     - ``r16_release_run.rst``

@@ -7,21 +7,22 @@ and scores every 64 x 128 window with a linear SVM, reporting the windows that c
 programmed threshold. The block `hog` (top module `hog_engine`) is hardened flat in
 IHP SG13G2 at 117.5 MHz with seven SRAM macros.
 
-![Final layout, run r15](runs/r15_final.png)
+![Final layout, run r16](runs/r16_final.png)
 
 Runs are listed in `runs/runs.rst`; each run record names the commit that was run.
 
-Release 1.0 (`doc/release_notes.rst`) comes from run r15 (`runs/r15_release_run.rst`):
-the whole flow from an empty build folder at 11 threads, up to the routed extraction at
-commit 8d99993 and from the closing ECO on at commit 1c1390a, which changes only the
-ECO and documents. `make signoff` ended with every project check passing and
-`SIGNOFF PASS hog: 28 passed`, and `signoff run signoff/hog.toml --release` on the same
-database with `SIGNOFF PASS hog: 29 passed`. Setup is met at the slow corner (+0.106 ns), hold at every corner
-(+0.084 ns at the fast corner), and no pin is over a slew, capacitance, clock-slew or
-antenna limit. The register skew is 0.455 ns and every SRAM clock leads its capture
-registers by 0.396 to 0.529 ns. `signoff/pending` lists the three items that stay open,
-each with its figure and cause: the common clock branch of each macro's launching and
-capture registers, the ECO's 50 ps between estimate and route, and the cell count.
+Release 1.0 (`doc/release_notes.rst`) comes from run r16 (`runs/r16_release_run.rst`):
+one `make signoff NUM_CORES=11` in a fresh clone of commit 8e3e5d5 with an empty build
+folder, from synthesis to sign-off without a stop (3 h 11 min). It ended with every
+project check passing and `SIGNOFF PASS hog: 28 passed`, and `signoff run
+signoff/hog.toml --release` ran on the same database (see the run record). Setup is met
+at the slow corner (+0.094 ns), hold at every corner (+0.076 ns at the fast corner), and
+no pin is over a slew, capacitance, clock-slew or antenna limit. The register skew is
+0.439 ns, and every SRAM clock leads its capture registers by 0.398 to 0.483 ns and the
+mean of the registers that launch into it by 0.384 to 0.535 ns. `signoff/pending` lists
+the three items that stay open, each with its figure and cause: the plan's common clock
+branch of each macro's launching and capture registers, which the shared memory-test
+registers rule out, the ECO's 50 ps between estimate and route, and the cell count.
 
 ## RTL freeze
 
@@ -39,22 +40,22 @@ starting utilization to 56.2%.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock, slow corner | 8.51 ns | met, setup WNS +0.106 ns (sign-off, func) | r15, 1c1390a |
-| Hold, every corner | no violation | met, hold WNS +0.084 ns (sign-off, fast corner) | r15, 1c1390a |
-| Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload` in r15's sign-off |
+| Clock, slow corner | 8.51 ns | met, setup WNS +0.094 ns (sign-off, func) | r16, 8e3e5d5 |
+| Hold, every corner | no violation | met, hold WNS +0.076 ns (sign-off, fast corner) | r16, 8e3e5d5 |
+| Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload` in r16's sign-off |
 | Frame and pyramid | within 33.3 ms | 30.85 ms (3,624,901 clocks at 8.51 ns), every beat as the model's | `make frame` in r15, RTL of 1b7fc99 |
-| Placed standard cells | about 34,000, corrected to about 60,000 at `COLUMNS = 4` (specification, Size) | 62,299, fill excluded | r15 |
-| Starting utilization, outline | 56%, 1.4:1 | 56.2%, die 2,131.68 x 1,530.90 um | r15 |
-| Scan | 16 chains of at most 500 | 16 chains of 495 to 497; shift passes on r15's final netlist | r15 |
-| Register skew, slow corner | at most 0.5 ns | 0.455 ns on the final extraction | r15 |
-| SRAM clock advance | 0.3 to 0.6 ns at the slow corner | 0.396 to 0.529 ns against the capture registers; 0.283 to 0.547 ns against the launching registers (reported) | r15 |
-| Clock slew | 150 ps at the typical corner | 96.2 ps worst, no pin over (sign-off) | r15 |
-| Global-route overflow | none | 0 on every layer | r15 |
-| Detailed route | no violation | 0 router violations; DRC and LVS pass (590 PDK rules, extra rules off; LVS on 364,465 instances); 0 antenna nets | r15 |
-| Power | | 50.85 mW on the sustained workload, typical corner (sign-off) | r15 |
-| Static IR drop | 3% per rail | 0.104% (VSS, 1.24 mV) (worst rail, sign-off) | r15 |
-| Register-file read-port nets | at most 250 um | 0 over, longest 223.69 um | r15 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; every project check passes on the same database | r15 |
+| Placed standard cells | about 34,000, corrected to about 60,000 at `COLUMNS = 4` (specification, Size) | 62,190, fill excluded | r16 |
+| Starting utilization, outline | 56%, 1.4:1 | 56.2%, die 2,131.68 x 1,530.90 um | r16 |
+| Scan | 16 chains of at most 500 | 16 chains of 495 to 497; shift passes on r16's final netlist | r16 |
+| Register skew, slow corner | at most 0.5 ns | 0.439 ns on the final extraction | r16 |
+| SRAM clock advance | 0.3 to 0.6 ns at the slow corner | 0.398 to 0.483 ns against the capture registers; 0.384 to 0.535 ns against the mean of the launching registers | r16 |
+| Clock slew | 150 ps at the typical corner | 98.5 ps worst, no pin over (sign-off) | r16 |
+| Global-route overflow | none | 0 on every layer | r16 |
+| Detailed route | no violation | 0 router violations; DRC and LVS pass (590 PDK rules, extra rules off; LVS on 364,972 instances); 0 antenna nets | r16 |
+| Power | | 50.65 mW on the sustained workload, typical corner (sign-off) | r16 |
+| Static IR drop | 3% per rail | 0.104% (VSS, 1.25 mV) (worst rail, sign-off) | r16 |
+| Register-file read-port nets | at most 250 um | 0 over, longest 229.39 um | r16 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; every project check passes on the same database | r16, 8e3e5d5 |
 
 Closed: the specification and interface, the reference model, the full RTL at
 `COLUMNS = 4`, the testbench (eleven runs that compare every output beat with the model,
@@ -62,9 +63,10 @@ all passing, with 99% line and branch coverage and the mutation thresholds met),
 constraints by mode, the flow from synthesis to GDS, the hand-off views and their
 read-back check, setup and hold, the slew, capacitance, clock-slew and antenna limits,
 the register skew, every SRAM clock advance against its capture registers, the
-read-port net lengths and the capture registers at their pins.
-Open: the common clock branch of each macro's launching and capture registers, the
-ECO's 50 ps between estimate and route (missed in its second round), and the
+read-port net lengths, the capture registers at their pins and every SRAM clock advance
+against the registers that launch into the macro.
+Open: the plan's common clock branch of each macro's launching and capture registers,
+the ECO's 50 ps between estimate and route (missed in both rounds of run r16), and the
 specification's cell count.
 
 ## Layout of the repository
@@ -104,8 +106,9 @@ database in `build/flow/`.
     make gds views      # GDS stream and the hand-off views in build/views
     make views-check    # every view read back by OpenROAD, OpenSTA or KLayout
     make signoff        # all of the above, the project's checks and sign-off
-                        # (run r15 at 11 threads: 73 min to the routed extraction,
-                        # 89 min for the ECO, 6 min for the views and their check, 41 min for sign-off)
+                        # (run r16 at 11 threads: 64 min to the routed extraction,
+                        # 81 min for the ECO, 8 min for the views and their checks,
+                        # 5 min for the project checks, 33 min for sign-off)
     make frame          # full frame and its pyramid against the model, outside sign-off
 
 The project checks that `make signoff` runs after the flow are `make clock-report`
@@ -119,7 +122,9 @@ grid, `make views-check` (every hand-off view read back by the tool that a chip 
 would use, with each Liberty view's arcs compared with the block at its corner),
 `tests/views_check_bad.sh`, which shows that check rejecting eight broken views, and
 `tests/gds_check_bad.sh`, which shows the GDS stream check rejecting a DEF with a missing
-via and a stream log with a missing LEF.
+via and a stream log with a missing LEF. `make launch-report`, outside `make signoff`,
+lists the registers that launch into each SRAM, by unit and by the number of macros
+each one reaches.
 
 The test command, which `.ci/run` calls, is:
 
