@@ -26,8 +26,8 @@ First review
      - serious if five columns are chosen
      - Five columns only with a normalizer of at most 189 clocks a block and a two-block
        buffer; otherwise four
-     - ``+test=workload``: 238.24 clocks per block position at ``COLUMNS = 4`` (run r14's
-       sign-off); the register file has two halves of ``COLUMNS`` entries, so five
+     - ``+test=workload``: 238.24 clocks per block position at ``COLUMNS = 4`` (sign-off
+       of runs r14 to r16); the register file has two halves of ``COLUMNS`` entries, so five
        columns would get ten entries
    * - R2
      - The first block row needs 21 pixel rows, so a short workload counted from the
@@ -198,8 +198,8 @@ Review after the first full layout
      - No change. The port budgets count from the mean clock arrival at the registers
        (``at_mean_arrival`` in ``constraints/hog_func.sdc`` and ``hog_shift.sdc``), so
        the insertion delay cancels
-     - Sign-off's ``clocks`` check holds the port registers near that mean. Run r14: every
-       port register within 0.20057 ns of the mean arrival of 3.609 ns (slow corner,
+     - Sign-off's ``clocks`` check holds the port registers near that mean. Run r16: every
+       port register within 0.21592 ns of the mean arrival of 3.576 ns (slow corner,
        ``func``), against 0.5 ns
    * - A4
      - The SRAM advance is stated against the capture registers, but hold at the macro

@@ -23,8 +23,9 @@ other clones at 11 threads.
 
 The clone was then moved forward to the commit that adds these documents, the launch
 report (``make launch-report``), ``runs/signoff.csv`` and the pending rows of run r16,
-and changes no stage's inputs. ``signoff run signoff/hog.toml --release -j 11`` ran on
-the same build folder, with the release bars applied. Its ``rtl`` check compares the
+and changes no stage's inputs (4faa4dc). ``signoff run signoff/hog.toml --release -j 11``
+ran on the same build folder with the release bars applied and ended in ``SIGNOFF PASS
+hog: 29 passed``. Its ``rtl`` check compares the
 final netlist with the RTL, and its ``record`` check compares the figures with
 ``runs/signoff.csv``. Its ``lock`` check had no locked limits to read in that clone; in
 the project's own checkout the lock check passes.
@@ -129,12 +130,12 @@ All from run r16; sign-off's figures are in ``runs/signoff.csv``.
 Checks skipped, waived or not met
 ---------------------------------
 
-* The ECO's routed slack came within 92 and 61 ps of its estimate in its two rounds,
-  against the specification's 50 ps.
+* The ECO's routed setup slack came 92 and 61 ps below its estimate in its two rounds,
+  against the specification's 50 ps, and fast-corner hold 94 ps below in the first.
 * The plan's common clock branch for each macro's launching and capture registers is not
   built: 172 registers launch into more than one macro. The ECO holds the advance in
   the band against both sets instead (0.398 to 0.483 ns against the capture registers,
-  0.384 to 0.535 ns against the mean of the launching registers), and the clock report
+  0.384 to 0.535 ns against the mean of the launching registers). The clock report
   judges only the capture registers.
 * DRC ran the PDK's main rules only; the extra rules are left out, as sign-off does at a
   release of over 10,000 cells, and density was not checked (no fill).
@@ -149,7 +150,7 @@ Checks skipped, waived or not met
 * Sign-off's ``lock``, ``frozen``, ``rebuilt``, ``levels``, ``faults`` had nothing to
   judge in this configuration (N/A, each with its reason in the report).
 * The release run's comparison of the final netlist with the RTL is not a full proof:
-  162 of 26,149 compare points (bits of the columns' products) rest on 64 random runs of
+  160 of 26,149 compare points (bits of the columns' products) rest on 64 random runs of
   20,000 cycles, and 99 registers behind ``[[retimed]]`` never changed in those runs.
   It compares with ``scan_en`` at 0 only and leaves the 16 scan outputs out.
 

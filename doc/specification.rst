@@ -392,8 +392,8 @@ slew, and a buffer that goes onto a clock net after the tree is built counts aga
 same budget. The tree alone did not meet it. After the first ECO round of run r12, 43 of
 7,927 register clock pins were over 150 ps at the typical corner, on a leaf net whose
 wire runs round W. The closing ECO therefore gives every register clock pin over
-0.16 ns at the slow corner a buf_8 beside it (20 buffers in run r14). On run r14's final
-database sign-off finds no pin over the limit, and the worst is 96.58 ps. Skew above the
+0.16 ns at the slow corner a buf_8 beside it (20 buffers in runs r14 to r16). On run
+r16's final database sign-off finds no pin over the limit, and the worst is 98.51 ps. Skew above the
 budget is paid for in hold buffers on the functional and scan paths, which cost area
 and power and serve no function.
 
@@ -564,8 +564,8 @@ configuration bus to W (about 75 nets), and the east gap the normalizer's writes
 the register file (about 45 nets) and the memory-test bus to the four northern macros
 (about 210 nets). On the global route of run r07, ``scripts/crossing_nets.py`` counted
 303 nets through the channel, 156 through the east gap (333.8 um wide) and 16 between
-L0 and L1, with no overflow. On the global route of run r12, which run r14 kept, it
-counted 300, 210 and 18. The 10 um gaps between paired macros get hard placement
+L0 and L1, with no overflow. On the global route of run r12, which runs r14 to r16
+repeated, it counted 300, 210 and 18. The 10 um gaps between paired macros get hard placement
 blockages, and the channel a soft one that leaves room for repair buffers.
 
 The power grid uses Metal1 followpins, horizontal Metal5 straps that also cross the
@@ -590,9 +590,9 @@ read-port nets are split instead. In placement, repair buffers them at a wire le
 than 125 um is cut in two with a buffer for its far loads. Each round of the closing ECO
 then splits every read-port net that routes over 225 um on the database that it starts
 from. Run r12's ECO split the long nets once, on the routed database, and left 1 of
-6,582 read-port nets over 250 um (251.46 um). In run r14 the ECO split 6 nets in its
-first round and 1 in each of the other two, and on the final database every one of the
-6,588 read-port nets was within 250 um, the longest 223.69 um.
+6,582 read-port nets over 250 um (251.46 um). In run r16 the ECO split 6 nets in its
+first round and 1 in its second, and on the final database every one of the 6,586
+read-port nets was within 250 um, the longest 229.39 um.
 
 Every net that crosses the middle macro row is to be driven by a register or a sized
 buffer at one edge of its gap and run to the other edge, so that the global and detailed
@@ -603,9 +603,10 @@ nets whose loads lie across the row from their driver a buffer in the gap (240 g
 buffers in run r12). The normalizer's write data into the register file does not meet
 the rule. In run r12 a ``sg13g2_mux2_2`` drove 0.41 pF of wire to its gap buffer, and
 that path missed setup. The closing ECO now gives every driver of more than 0.12 pF of
-wire on a path within 0.15 ns of failing a buf_8 beside it (35 drivers in run r14's
-first round). In run r14 this path, from the square-root unit to the register-file
-write data, is the worst in sign-off and meets setup by 0.035 ns.
+wire on a path within 0.15 ns of failing a buf_8 beside it (35 drivers in run r16's
+first round). In runs r14 to r16 this path, from the square-root unit to the
+register-file write data, is the worst in sign-off, and in run r16 it meets setup by
+0.094 ns.
 
 The design is detailed-routed once. The closing ECO works on the extraction of the
 routed design, changes only the cells that its repair touches and reroutes only their
@@ -629,8 +630,8 @@ skew is over 0.47 ns or an advance over the capture registers lies outside 0.3 t
 0.6 ns, the ECO balances the skew and the advances again and repairs on its own
 extraction, up to three rounds in all. Run r16 took two rounds. The ECO's slack must
 come within about 50 ps of its own estimate, and its slew, capacitance and fanout
-within a few percent. In run r16 the routed slack came within 92 and 61 ps of the
-estimate in the two rounds, and in run r15 within 37, 114 and 25 ps in three
+within a few percent. In run r16 the routed slack came 92 and 61 ps below the
+estimate in the two rounds, and in run r15 37, 114 and 25 ps below it in three
 (``eco-estimate`` in ``signoff/pending``). The flow's last report of slew, capacitance
 and fanout, on the final extraction, must list the same pins as sign-off's electrical
 check, and it is read before sign-off is run. In runs r13 to r16 both listed no pin over
@@ -696,7 +697,7 @@ specification's figure kept beside it:
    * - Cells after synthesis, as the size check counts them
      - About 28,000
      - About 46,500
-     - 46,571 (run r03), 47,083 (run r14)
+     - 46,571 (run r03), 47,083 (runs r14 to r16)
    * - Cell area with scan flip-flops
      - 0.72 mm2
      - 0.87 mm2

@@ -117,8 +117,8 @@ the bad input that each one failed on, or says that it has not been seen to fail
        obstruction and a missing pin in the LEF, a west pin on Metal2, an unknown cell
        in the netlist, a Liberty view without a pin, a TopMetal2 shape in the GDS, an
        unknown SPEF net and an SDC name that matches nothing) and requires each to be
-       rejected for its own reason. ``make signoff`` runs it after the views, and in run
-       r14 it rejected all eight
+       rejected for its own reason. ``make signoff`` runs it after the views, and in runs
+       r14 to r16 it rejected all eight
    * - ``scripts/pin_table.py``
      - ``tests/pin_table_bad.sh`` writes a small abstract and ten broken copies of it (a
        port without a layer, a pin without a port, a layer without a rectangle, an

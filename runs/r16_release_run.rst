@@ -22,8 +22,9 @@ L1's capture gate, so L1's capture registers ended 0.246 ns after its launching
 registers. No single clock could then lead both sets by 0.3 to 0.6 ns.
 
 A branch of the tree for each macro, which the plan asks for, cannot hold the launching
-registers. ``make launch-report`` (``scripts/launching_registers.tcl``) on this run's
-final database finds the registers whose outputs reach a macro's signal inputs::
+registers. ``scripts/launching_registers.tcl``, the script of ``make launch-report``, run with
+``make tcl`` on this run's final database, finds the registers whose outputs reach a
+macro's signal inputs::
 
     u_mem_h0.u_sram     227 launching registers: u_bist 142, u_cell_accumulator 75, u_normalizer 10
     u_mem_h1.u_sram     225 launching registers: u_bist 142, u_cell_accumulator 73, u_normalizer 10
@@ -139,13 +140,16 @@ Stages and rounds
      - 1,982
      - SIGNOFF PASS, 28 checks passed
 
-The routed slack of each round against its own estimate was -92 and -61 ps at the slow
-corner, against the specification's 50 ps (``eco-estimate`` in ``signoff/pending``). Run
-r15's rounds came within 37, 114 and 25 ps. Round 1 here starts from the same database
+The routed setup slack of each round came 92 and 61 ps below its own estimate at the
+slow corner, against the specification's 50 ps (``eco-estimate`` in
+``signoff/pending``). Hold at the fast corner came 94 and 24 ps below the estimate of
++0.100 ns. Run r15's rounds were 37, 114 and 25 ps below in setup and 78, 82 and 16 ps
+in hold. Round 1 here starts from the same database
 as run r15's round 1 and differs in the two clock buffers' new feeds and in what repair
 did after them (1,135 cells changed against 1,171). Its gap grew from 37 to 92 ps, and
 where the extra 55 ps come from has not been traced. The ECO took 81 minutes, against 89 in run
-r15, because the advance held after the first round and no third round was needed.
+r15. Its second round was started by the first round's register skew (0.758 ns), one
+capacitance pin and one antenna net, and left nothing for a third.
 
 Sign-off
 --------
@@ -176,13 +180,44 @@ Lines of its report (``build/signoff/hog/report.json``):
     mutants   all 30 of 30 caught; control 17 of 20 (the three survivors of runs r14 and r15, doc/verification.rst)
     gatesim   22 of 22 items passed (synthesized and final netlists)
 
-Worst setup path at the slow corner (sign-off, +0.094 ns): the square-root unit to the
-register-file write data, as in runs r14 and r15. Worst hold path at the slow corner:
-``u_bist.sram_bist_mask[21]`` to ``u_mem_p1.u_sram`` (``A_BIST_BM``), +0.256 ns; at the
-fast corner ``u_bist.sram_bist_data[38]`` to ``u_mem_p0.u_sram`` (``A_BIST_DIN``),
-+0.076 ns. Both hold paths end at a macro's memory-test inputs.
+Worst setup path at the slow corner (the ECO's last report and sign-off, +0.094 ns): the
+square-root unit to the register-file write data, as in runs r14 and r15, through a
+placement buffer and the crossing buffer at the east gap::
 
-The release run on this database is added to this record once it has run.
+     1    0.081    0.224    0.437   10.888 v place11039/X (sg13g2_buf_2)
+     1    0.067    0.113    0.285   11.173 v crossing_buffer_4416612/X (sg13g2_buf_4)
+                   0.114    0.012   11.185 v u_normalizer.rf_write_data[8]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                   0.043    0.001   11.801 ^ u_normalizer.rf_write_data[8]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                     0.094   slack (MET)
+
+Worst hold path at the slow corner (the same in both): ``u_bist.sram_bist_mask[21]`` to
+P1's memory-test mask input::
+
+                   0.302    0.058    4.920 ^ u_mem_p1.u_sram/A_BIST_BM[21] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+                            0.799    4.664   library hold time
+                                     0.256   slack (MET)
+
+At the fast corner the worst hold path is ``u_bist.sram_bist_data[38]`` to
+``u_mem_p0.u_sram`` (``A_BIST_DIN``), +0.076 ns in sign-off.
+
+The clone was then moved to commit 4faa4dc (the first version of this record,
+``runs/signoff.csv``, the pending rows, the launch report and documents, with no stage
+input changed), and ``signoff run signoff/hog.toml --release -j 11 --out
+build/signoff_release`` ran on the same build folder in 34 minutes::
+
+    SIGNOFF PASS hog: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    rtl       ports         the same port bits as the RTL
+    rtl       outputs       197 of 197 outputs proved equal to the RTL
+    rtl       registers     8078 of 8238 registers' next states proved equal to the RTL
+    rtl       random        0 differences from the RTL in 64 random runs of 20000 cycles
+    record    18 of 18 items passed
+    note: not a full proof: 160 of 26149 compare points rest on 20000 random cycles
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+The 160 compare points are bits of the columns' products, and 99 registers behind
+``[[retimed]]`` never changed in the random runs. The lock check had no locked limits
+in the clone (N/A). ``signoff run signoff/hog.toml --only lock`` in the project's
+checkout at that commit passed (2 of 2 items).
 
 The project checks on the same database
 ---------------------------------------
@@ -275,12 +310,25 @@ against the launching registers (reported only).
 Cell counts
 -----------
 
-Run r10 had 823 + 190 hold buffers and 1,004 buffers on the scan links. Run r16 has
-2,241 hold-repair cells (1,131 from the clock-tree stage, 221 from global route and 889
+By ``scripts/stage_counts.py`` run r10 had 2,056 hold-repair cells and 974 cells on scan
+links (its ECO log counted 823 + 190 hold buffers and its scan-shift check 1,004 link
+buffers). Run r16 has 2,241 hold-repair cells (1,131 from the clock-tree stage, 221 from global route and 889
 from the ECO) and 1,060 cells on scan links, by ``scripts/stage_counts.py``, against
 2,346 and 1,128 in run r15. The scan-shift check, which traces the chains itself, counts
 1,087 buffers on the links (run r15: 1,155). Why its count differs from the stage count
 has not been traced.
+
+Not run or not judged
+---------------------
+
+* ``make frame`` was not run again. The RTL has not changed since run r15's full-frame
+  run on the RTL of commit 1b7fc99 (30.85 ms).
+* The clock report judges the advance over the capture registers only. The advance over
+  the launching registers is reported, and the ECO starts no further round for it.
+* The trial of the clock-buffer feed on run r15's final database ran on estimates only.
+* The comment above the skew balance in ``flow/eco.tcl`` still says that the SRAM clocks
+  follow their capture registers. It is a stage input, so it is left as it is until the
+  next rebuild.
 
 Class records
 -------------

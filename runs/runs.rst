@@ -170,7 +170,7 @@ Area is the standard-cell area placed in the core, macros excluded.
      - 8d99993 to the routed extraction from an empty build folder, 1c1390a for the ECO
        and after
      - Rebuild, ECO with every SRAM advance restored in each round (three rounds), views,
-       project checks, sign-off; release 1.0
+       project checks, sign-off; first release 1.0 run, replaced by r16
      - +0.106 sign-off
      - 0
      - +0.203 / +0.084 sign-off

@@ -15,7 +15,7 @@ Release 1.0 (`doc/release_notes.rst`) comes from run r16 (`runs/r16_release_run.
 one `make signoff NUM_CORES=11` in a fresh clone of commit 8e3e5d5 with an empty build
 folder, from synthesis to sign-off without a stop (3 h 11 min). It ended with every
 project check passing and `SIGNOFF PASS hog: 28 passed`, and `signoff run
-signoff/hog.toml --release` ran on the same database (see the run record). Setup is met
+signoff/hog.toml --release` on the same database with `SIGNOFF PASS hog: 29 passed`. Setup is met
 at the slow corner (+0.094 ns), hold at every corner (+0.076 ns at the fast corner), and
 no pin is over a slew, capacitance, clock-slew or antenna limit. The register skew is
 0.439 ns, and every SRAM clock leads its capture registers by 0.398 to 0.483 ns and the
@@ -63,8 +63,9 @@ all passing, with 99% line and branch coverage and the mutation thresholds met),
 constraints by mode, the flow from synthesis to GDS, the hand-off views and their
 read-back check, setup and hold, the slew, capacitance, clock-slew and antenna limits,
 the register skew, every SRAM clock advance against its capture registers, the
-read-port net lengths, the capture registers at their pins and every SRAM clock advance
-against the registers that launch into the macro.
+read-port net lengths and the capture registers at their pins. Every SRAM clock advance
+against the registers that launch into the macro is in the band, as measured and
+reported (the clock report judges the capture registers only).
 Open: the plan's common clock branch of each macro's launching and capture registers,
 the ECO's 50 ps between estimate and route (missed in both rounds of run r16), and the
 specification's cell count.
