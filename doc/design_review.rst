@@ -86,16 +86,12 @@ First review
      - minor
      - Corrected budget; capture registers at the macro pins and the macro clock
        advance
-     - Run r03: 0.63 to 1.07 ns of slack on the SRAM read paths at placement; run r07:
-       clock advance of 0.40 to 0.51 ns measured by ``scripts/clock_report.tcl``;
-       run r08: the SRAM read paths in the routed timing report of ``flow/eco.tcl``
-       keep 0.87 to 1.36 ns at the slow corner; run r09: 0.54 to 1.36 ns on
-       sign-off's parasitics, and a clock advance of 0.41 to 0.64 ns, the W macro
-       0.038 ns over the bound; run r10: 0.91 to 1.35 ns on the ECO's final extraction,
-       and the W macro still 0.637 ns ahead; run r14 on the final extraction: L1's
-       0.138 ns, below the band; run r16 on the final extraction: every advance within
-       0.398 to 0.483 ns, and the SRAM read paths keep 1.34 to 1.56 ns at the slow
-       corner (``flow/eco.tcl``'s last report)
+     - The SRAM read paths in ``flow/eco.tcl``'s last report and the advance in
+       ``scripts/clock_report.tcl``. In run r16 every advance lies within 0.398 to
+       0.483 ns on the final extraction, and the read paths keep 1.34 to 1.56 ns at the
+       slow corner. Earlier runs kept 0.63 to 1.07 ns at placement (r03) and 0.91 to
+       1.35 ns after the ECO (r10), where W led by 0.637 ns. In run r14 L1 led by only
+       0.138 ns
    * - R9
      - An asynchronous reset assertion clears ``pix_tready`` in mid-cycle, so the DMA
        counts a beat that the block dropped, and SRAM inputs move in their hold window.
@@ -186,11 +182,10 @@ Review after the first full layout
      - Skew is taken over register clock pins only, gated or not. Gates are balanced
        through to their registers, and their lead is reported on its own line
      - ``scripts/clock_report.tcl`` on the extraction, with skew over register pins
-       only and the gate leads on their own lines. Run r16: 0.439 ns on the final
-       extraction at the slow corner, after the ECO's balance in each round, gate leads
-       0.476 to 1.538 ns (run r12: 0.430 ns after its first round; run r13: 0.683 ns;
-       runs r14 and r15: 0.455 ns).
-       Run r10 measured 1.34 ns
+       only and the gate leads on their own lines. In run r16 the skew is 0.439 ns on the
+       final extraction at the slow corner, after the ECO's balance in each round, and
+       the gate leads are 0.476 to 1.538 ns. Runs r14 and r15 ended at 0.455 ns, and run
+       r10 at 1.34 ns
    * - A3
      - The 3 ns insertion delay was taken to come out of the detection output's 4.3 ns
        budget.

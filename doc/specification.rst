@@ -613,29 +613,33 @@ routed design, changes only the cells that its repair touches and reroutes only 
 nets. It first adds the clock-pin buffers and balances the register skew on the
 extraction. When the registers spread over more than 0.47 ns, early subtrees get buf_8
 cells after their driver until every register lies within 0.45 ns of the latest (run
-r16: 11 buffers, skew from 0.647 to 0.439 ns on the ECO's estimates). Every macro's
-advance over its capture registers and over its launching registers is then brought
-into 0.34 to 0.58 ns. Capture registers that arrive more than 0.24 ns ahead of the
-launching registers get buffers in front of their clock gate, and the macro's clock
-buffer is fed from the nearest ungated tree net whose arrival puts the clock inside
-the band against both sets. Where no such net lies within 300 um, a macro that leads
-by too much gets buffers in front of its clock pin, and one that leads by too little
-gets them in front of its capture gate, as long as the registers below that gate stay
-ahead of the latest register. In run r16 the first round fed L1's clock buffer from
-``delaynet_116_clk`` (66 um away) and P1's from ``delaynet_67_clk`` (46 um away), and no
-macro needed capture-gate buffers. Each round then splits the long read-port nets,
-buffers the long wires of near-critical paths, repairs and reroutes. When setup, hold,
-the limit report or the antenna check still fails after a round's route, the register
-skew is over 0.47 ns or an advance over the capture registers lies outside 0.3 to
-0.6 ns, the ECO balances the skew and the advances again and repairs on its own
-extraction, up to three rounds in all. Run r16 took two rounds. The ECO's slack must
-come within about 50 ps of its own estimate, and its slew, capacitance and fanout
-within a few percent. In run r16 the routed slack came 92 and 61 ps below the
-estimate in the two rounds, and in run r15 37, 114 and 25 ps below it in three
-(``eco-estimate`` in ``signoff/pending``). The flow's last report of slew, capacitance
-and fanout, on the final extraction, must list the same pins as sign-off's electrical
-check, and it is read before sign-off is run. In runs r13 to r16 both listed no pin over
-a slew or capacitance limit.
+r16: 11 buffers, skew from 0.647 to 0.439 ns on the ECO's estimates).
+
+Every macro's advance over its capture registers and over its launching registers is
+then brought into 0.34 to 0.58 ns. Capture registers that arrive more than 0.24 ns
+ahead of the launching registers get buffers in front of their clock gate, and the
+macro's clock buffer is fed from the nearest ungated tree net whose arrival puts the
+clock inside the band against both sets. Where no such net lies within 300 um, a macro
+that leads by too much gets buffers in front of its clock pin, and one that leads by
+too little gets them in front of its capture gate, as long as the registers below that
+gate stay ahead of the latest register. In run r16 the first round fed L1's clock
+buffer from ``delaynet_116_clk`` (66 um away) and P1's from ``delaynet_67_clk`` (46 um
+away), and no macro needed capture-gate buffers.
+
+Each round then splits the long read-port nets, buffers the long wires of near-critical
+paths, repairs and reroutes. Another round follows, up to three in all, when setup,
+hold, the limit report or the antenna check still fails after a round's route, when the
+register skew is over 0.47 ns, or when an advance over the capture registers lies
+outside 0.3 to 0.6 ns. It balances the skew and the advances again and repairs on the
+round's own extraction. Run r16 took two rounds.
+
+The ECO's slack must come within about 50 ps of its own estimate, and its slew,
+capacitance and fanout within a few percent. In run r16 the routed slack came 92 and
+61 ps below the estimate in the two rounds, and in run r15 37, 114 and 25 ps below it in
+three (``eco-estimate`` in ``signoff/pending``). The flow's last report of slew,
+capacitance and fanout, on the final extraction, must list the same pins as sign-off's
+electrical check, and it is read before sign-off is run. In runs r13 to r16 both listed
+no pin over a slew or capacitance limit.
 
 Size
 ----
