@@ -385,21 +385,24 @@ at the typical corner:
      - At most 150 ps
 
 The clock reaches a clock gate earlier than the gate's registers, by the delay of the
-gate's own subtree (at least one leaf level). The gates are therefore balanced through to
-their registers and not against them, and the gate lead is reported on a line of its own
-instead of counting as skew. The aim is that the tree's own leaf buffers meet the clock
-slew, and a buffer that goes onto a clock net after the tree is built counts against the
-same budget. The tree alone did not meet it. After the first ECO round of run r12, 43 of
-7,927 register clock pins were over 150 ps at the typical corner, on a leaf net whose
-wire runs round W. The closing ECO therefore gives every register clock pin over
-0.16 ns at the slow corner a buf_8 beside it (20 buffers in runs r14 to r16 and r18). On
-run r18's final database sign-off finds no pin over the limit, and the worst is 110.16 ps. Skew above the
-budget is paid for in hold buffers on the functional and scan paths, which cost area
-and power and serve no function.
+gate's own subtree (at least one leaf level). The gates are therefore balanced through
+to their registers and not against them, and the gate lead is reported on a line of its
+own instead of counting as skew. The aim is that the tree's own leaf buffers meet the
+clock slew, and a buffer that goes onto a clock net after the tree is built counts
+against the same budget. The tree alone did not meet it. After the first ECO round of
+run r12, 43 of 7,927 register clock pins were over 150 ps at the typical corner, on a
+leaf net whose wire runs round W. The closing ECO therefore gives every register clock
+pin over 0.16 ns at the slow corner a buf_8 beside it (20 buffers in runs r14 to r16,
+r18 and r19). On run r19's final database sign-off finds no pin over the limit, and the
+worst is 110.16 ps. The aim of the tree's own leaves is therefore not met
+(``clock-slew-leaves`` in ``signoff/pending``). Skew above the budget is paid for in
+hold buffers on the functional and scan paths, which cost area and power and serve no
+function.
 
 The port budgets in the table below count from the mean clock arrival at the registers,
 so the insertion delay does not come out of them. Sign-off holds the registers at the
-ports close to that mean.
+ports close to that mean. In run r19 that mean is 3.889 ns at the slow corner, above the
+budget of about 3 ns (``insertion-delay`` in ``signoff/pending``).
 
 The SRAM clock pins are taken from the tree ahead of the register leaves, so that each
 macro sees its edge 0.3 to 0.6 ns before its capture registers at the slow corner. The
@@ -449,7 +452,7 @@ gates, one leaf buffer for every eight ungated registers and the macros' clock b
 Its input comes from the tree net that brings its earliest load to the arrival the tree
 gave it, and every other load gets buf_8 cells in front of it, about 0.1 ns each, up to
 its own arrival. The macro's clock buffer hangs on the branch behind as many buf_8
-cells as bring its advance to 0.45 ns (3 to 9 per macro in runs r17 and r18).
+cells as bring its advance to 0.45 ns (3 to 9 per macro in runs r17 to r19).
 
 The memory test's registers stay on the main tree. They launch into several macros at
 once (77 into all seven and 64 into five), so no macro's branch can carry them, and
@@ -457,7 +460,7 @@ their paths are timed like any other. The clock report names each macro's branch
 fails a macro whose clock shares no buffer with its capture and functional launching
 registers, or whose branch also clocks a register that is neither of those nor behind
 one of their gates. The advance against the launching registers is reported, not
-judged. On run r18's final extraction every macro leads its capture registers by 0.351
+judged. On run r19's final extraction every macro leads its capture registers by 0.351
 to 0.560 ns and the mean of its launching registers by 0.363 to 0.495 ns.
 
 The tree builder left three small gated trees with one buffer for 16 registers, so the
@@ -468,7 +471,7 @@ clock slew limit with its own buffers where it can. The sizing works on Steiner
 estimates, so it misses a leaf net whose wire runs round a macro, and the ECO's
 clock-pin buffers above cover those. Leaf nets whose registers see the clock more than
 0.38 ns ahead of the latest register get a buf_8 after their driver, in up to three
-rounds (runs r17 and r18: from 0.667 ns after the tree to 0.379 ns, on estimates).
+rounds (runs r17 to r19: from 0.667 ns after the tree to 0.379 ns, on estimates).
 Each SRAM's clock pin is then driven by its own buffer beside the pin, on its branch as
 above. The flow measures the advance after the buf_8 cells go in and adds more until it
 lies between 0.35 and 0.55 ns. ``scripts/clock_report.tcl`` reports the insertion delay
@@ -631,9 +634,9 @@ read-port nets are split instead. In placement, repair buffers them at a wire le
 than 125 um is cut in two with a buffer for its far loads. Each round of the closing ECO
 then splits every read-port net that routes over 225 um on the database that it starts
 from. Run r12's ECO split the long nets once, on the routed database, and left 1 of
-6,582 read-port nets over 250 um (251.46 um). In run r16 the ECO split 6 nets in its
+6,582 read-port nets over 250 um (251.46 um). In run r19 the ECO split 5 nets in its
 first round and 1 in its second, and on the final database every one of the 6,586
-read-port nets was within 250 um, the longest 229.39 um.
+read-port nets was within 250 um, the longest 219.69 um.
 
 Every net that crosses the middle macro row is to be driven by a register or a sized
 buffer at one edge of its gap and run to the other edge, so that the global and detailed
@@ -644,17 +647,17 @@ nets whose loads lie across the row from their driver a buffer in the gap (240 g
 buffers in run r12). The normalizer's write data into the register file does not meet
 the rule. In run r12 a ``sg13g2_mux2_2`` drove 0.41 pF of wire to its gap buffer, and
 that path missed setup. The closing ECO now gives every driver of more than 0.12 pF of
-wire on a path within 0.15 ns of failing a buf_8 beside it (35 drivers in run r16's
-first round). In runs r14 to r16 this path, from the square-root unit to the
-register-file write data, is the worst in sign-off, and in run r16 it meets setup by
-0.094 ns.
+wire on a path within 0.15 ns of failing a buf_8 beside it (23 drivers in run r19's
+first round). In runs r14 to r19 this path, from the square-root unit to the
+register-file write data, is the worst in sign-off, and in run r19 it meets setup by
+0.217 ns.
 
 The design is detailed-routed once. The closing ECO works on the extraction of the
 routed design, changes only the cells that its repair touches and reroutes only their
 nets. It first adds the clock-pin buffers and balances the register skew on the
 extraction. When the registers spread over more than 0.47 ns, early subtrees get buf_8
 cells after their driver until every register lies within 0.45 ns of the latest (run
-r18: 39 buffers, skew from 0.846 to 0.460 ns on the ECO's estimates).
+r19: 39 buffers, skew from 0.846 to 0.460 ns on the ECO's estimates).
 
 Every macro's advance over its capture registers and over its launching registers is
 then brought into 0.34 to 0.58 ns. Capture registers that arrive more than 0.24 ns
@@ -663,23 +666,24 @@ macro's clock buffer is fed from the nearest ungated net of its own branch whose
 arrival puts the clock inside the band against both sets. Where no such net lies within 300 um, a macro
 that leads by too much gets buffers in front of its clock pin, and one that leads by
 too little gets them in front of its capture gate, as long as the registers below that
-gate stay ahead of the latest register. In run r18 the second round fed W's clock
-buffer from a net of its own branch 94 um away (``clock_branch_w_delay_net_12916953``).
+gate stay ahead of the latest register. In run r19 the second round fed W's clock
+buffer from a net of its own branch 94 um away (``clock_branch_w_delay_net_12916953``),
+and the third fed L1's from its own delay chain 21 um away.
 
 Each round then splits the long read-port nets, buffers the long wires of near-critical
 paths, repairs and reroutes. Another round follows, up to three in all, when setup,
 hold, the limit report or the antenna check still fails after a round's route, when the
 register skew is over 0.47 ns, or when an advance over the capture registers lies
 outside 0.3 to 0.6 ns. It balances the skew and the advances again and repairs on the
-round's own extraction. Run r18 took three rounds.
+round's own extraction. Runs r18 and r19 took three rounds.
 
 The ECO's slack must come within about 50 ps of its own estimate, and its slew,
-capacitance and fanout within a few percent. In run r18 the routed setup slack came 49,
+capacitance and fanout within a few percent. In run r19, as in run r18, the routed setup slack came 49,
 173 and 11 ps below the estimate in its three rounds, and fast-corner hold 104, 35 and
 24 ps below; in run r16 setup came 92 and 61 ps below in two (``eco-estimate`` in
 ``signoff/pending``). The flow's last report of slew,
 capacitance and fanout, on the final extraction, must list the same pins as sign-off's
-electrical check, and it is read before sign-off is run. In runs r13 to r16 and r18 both
+electrical check, and it is read before sign-off is run. In runs r13 to r16, r18 and r19 both
 listed no pin over a slew or capacitance limit. In run r17 sign-off found one pin at 300.3 fF
 against 300 fF that the timer's violator list leaves out, since it takes a difference
 under about a femtofarad for none. The report therefore also counts the worst slew and
@@ -754,17 +758,18 @@ specification's figure kept beside it:
    * - Placed cells, fill excluded
      - About 34,000 (specification), 34,000 to 40,000
      - About 60,000
-     - 54,188 before the clock tree (run r03), 62,190 on the final database (run r16)
+     - 54,188 before the clock tree (run r03), 62,788 on the final database (run r19)
 
 The placed count adds the clock tree, tie cells for the reset pins of flip-flops without
 a reset (one for at most eight pins), the ``scan_en`` and read-select buffer trees under
 the PDK's fanout limit of 8, and the repair and hold buffers. No logic is added or
 removed to move the count toward 34,000. What can still be recovered lies in buffers
 that serve no function, above all the hold buffers and scan-link buffers that follow
-from clock skew. On run r16's final database ``scripts/stage_counts.py`` counts 62,190
-placed cells, with 2,241 hold-repair cells, 1,060 cells on scan links and 3,292 on clock
-nets. Run r10 ended at 60,736 placed cells, with 2,056 hold-repair buffers and 974 on
-scan links by the same script.
+from clock skew. On run r19's final database ``scripts/stage_counts.py`` counts 62,788
+placed cells, with 2,441 hold-repair cells, 1,209 cells on scan links and 3,726 on clock
+nets (run r16, before the clock branches: 62,190, 2,241, 1,060 and 3,292). Run r10
+ended at 60,736 placed cells, with 2,056 hold-repair buffers and 974 on scan links by the
+same script.
 
 The register file always has two halves of ``COLUMNS`` entries, so at five columns it
 would have ten entries and the normalizer would have to deliver a block in at most 189

@@ -6,7 +6,7 @@ and at the slow and fast corners (hold), with ideal clocks until the clock tree 
 Area is the standard-cell area placed in the core, macros excluded.
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run, as
-``signoff run signoff/hog.toml --record`` writes them (run r18). It is not edited by hand.
+``signoff run signoff/hog.toml --record`` writes them (run r19). It is not edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +214,14 @@ Area is the standard-cell area placed in the core, macros excluded.
      - 0
      - 1.122 (62,788 cells)
      - ``r18_branch_signoff.rst``
+   * - r19
+     - 33c7efd, one ``make signoff`` from an empty build folder
+     - Rebuild with the clock branches, ECO (three rounds), views, project checks,
+       sign-off, unbroken; release 1.1
+     - +0.217 sign-off
+     - 0
+     - +0.162 / +0.076 sign-off
+     - 0
+     - 0
+     - 1.122 (62,788 cells)
+     - ``r19_release_run.rst``
