@@ -2,9 +2,9 @@
    (clock_arrival_clk_func_slow_1p08V_125C_ns and clock_arrival_clk_func_fast_1p32V_m40C_ns).
 
 .. |figure-insertion-slow| replace::
-   3.576 ns (run r16, release 1.0)
+   3.889 ns (run r19, release 1.1)
 .. |figure-insertion-fast| replace::
-   1.518 ns (run r16, release 1.0)
+   1.654 ns (run r19, release 1.1)
 
 Benue-HOG integration notes
 ===========================
@@ -18,7 +18,7 @@ straps, and TopMetal2 over the block belongs to the chip. The ports, packet form
 registers are specified in the interface document, and the budgets are derived in the
 specification.
 
-Release 1.0 comes from run r16 (``doc/release_notes.rst``). Sign-off passes on its
+Release 1.1 comes from run r19 (``doc/release_notes.rst``). Sign-off passes on its
 database (SIGNOFF PASS, 28 checks), and so does every project check. Every open item is
 in ``signoff/pending``. Its figures are given here where they exist, and each
 names its run.
@@ -59,6 +59,15 @@ The mode SDC files source ``/opt/signoff/sdc.tcl``, which sets the port budgets 
 the mean clock arrival at the registers (``at_mean_arrival``). A chip flow that reads
 them needs that file or its own equivalent.
 
+The abstract carries no antenna areas, because OpenROAD's abstract writer leaves them
+out. A chip's antenna check therefore sees no gate behind the block's input pins and
+passes any wire to them. Each input drives one cell near its pin, in run r19 an
+``sg13g2_buf_4`` (221 inputs, 0.3146 um2 of gate) or an ``sg13g2_dlygate4sd3_1`` (11
+inputs, 0.1092 um2), and one input an ``sg13g2_buf_1`` that already has seven antenna
+diodes. Each output is driven by an ``sg13g2_buf_4``. The chip should
+put an ``sg13g2_antennanp`` beside each of the block's input pins before its global
+route, to avoid an antenna break in the GDS that its router does not report.
+
 Pins
 ----
 
@@ -77,8 +86,8 @@ floorplan and the power grid:
 
     python3 scripts/pin_table.py --lef build/views/hog_engine.lef --out doc/pins.rst
 
-The committed tables come from the abstract of run r14's final database, which runs r15
-and r16 (release 1.0) wrote again byte for byte.
+The committed tables come from the abstract of run r14's final database, which runs r15,
+r16 (release 1.0), r18 and r19 (release 1.1) wrote again byte for byte.
 
 .. include:: pins.rst
 
@@ -89,7 +98,7 @@ Clock
 (40 ns) in scan shift. All three streams are synchronous to it, so the DMA and the vision
 interconnect must launch and capture on the same chip clock.
 
-The block's own tree carries ``clk`` from the pin to the registers (7,927 in run r16),
+The block's own tree carries ``clk`` from the pin to the registers (7,927 in run r19),
 the seven SRAM clock pins and the clock gates. Its insertion delay is taken as the mean
 clock arrival at the registers in ``func`` mode, because that is where the port
 budgets count from:
@@ -104,7 +113,8 @@ budgets count from:
    * - Fast (1.32 V, -40 C)
      - |figure-insertion-fast|
 
-The specification budgets about 3 ns at the slow corner. In ``func`` mode, sign-off
+The specification budgets about 3 ns at the slow corner, so run r19's tree is later than
+planned (``insertion-delay`` in ``signoff/pending``). In ``func`` mode, sign-off
 holds every register on a port path within 0.5 ns of the mean at every corner. For the
 budgets to hold as the block was signed off, the chip's tree must deliver the edge to
 the block's ``clk`` pin earlier than to the chip registers that talk to the block, by
@@ -118,9 +128,9 @@ The Liberty views also give the earliest and latest clock sinks as
 clock pins and the clock gates, which are clocked ahead of the registers by design, so
 their midpoint is not the registers' mean.
 
-``scripts/clock_report.tcl`` gives a larger mean at the slow corner (3.755 ns in run
-r16, against sign-off's 3.576 ns) because it reads the late arrival with the 5% OCV
-derate of the clock path applied (3.576 x 1.05 = 3.755 ns).
+``scripts/clock_report.tcl`` gives a larger mean at the slow corner (4.084 ns in run
+r19, against sign-off's 3.889 ns) because it reads the late arrival with the 5% OCV
+derate of the clock path applied (3.889 x 1.05 = 4.084 ns).
 
 Port timing
 -----------
@@ -189,14 +199,14 @@ so the chip's own budget is what is left after the block's 3%.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run r16 sign-off
+   * - Figure, run r19 sign-off
      - Value
    * - Power on the sustained workload (estimate)
-     - 50.65 mW
+     - 53.86 mW
    * - Clock network
-     - 16.90 mW
+     - 20.11 mW
    * - Registers
-     - 13.45 mW
+     - 13.46 mW
    * - Logic
      - 8.18 mW
    * - SRAM macros
@@ -204,9 +214,9 @@ so the chip's own budget is what is left after the block's 3%.
    * - Leakage, part of the total
      - 0.02 mW
    * - Static IR drop at that power, ``VSS`` (estimate)
-     - 0.104% (1.25 mV)
+     - 0.103% (1.24 mV)
    * - Static IR drop at that power, ``VDD`` (estimate)
-     - 0.081% (0.97 mV)
+     - 0.095% (1.14 mV)
 
 The power comes from the typical corner (1.20 V, 25 C) in ``func`` mode at 8.51 ns, with
 extracted parasitics. The activity is that of the testbench's sustained workload
@@ -274,7 +284,7 @@ Scan
 ----
 
 Scan is full, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are
-stitched at global placement, and run r16's placement (the same as runs r12's and r15's) gave 495 to 497 scan flip-flops
+stitched at global placement, and run r19's placement (the same as run r12's) gave 495 to 497 scan flip-flops
 a chain (7,927 in all). Their order follows the placement, so test patterns are built
 from the final netlist, and ``scripts/scan_shift.sh`` traces and shifts every chain of
 it.

@@ -1,34 +1,73 @@
-Benue-HOG release 1.0
+Benue-HOG release 1.1
 =====================
 
-Release 1.0 hands the ``hog`` block (top module ``hog_engine``) to chip integration: its
+Release 1.1 hands the ``hog`` block (top module ``hog_engine``) to chip integration: its
 layout, abstract, timing models, netlists, parasitics, constraints and the records of
-the runs that made them. The figures below come from run r16 (``runs/r16_release_run.rst``).
+the runs that made them. The figures below come from run r19 (``runs/r19_release_run.rst``).
 
-Sign-off passes on run r16's database: ``SIGNOFF PASS hog: 28 passed``, and every project check
-passes on the same database, among them the clock report (register skew 0.439 ns,
-every SRAM clock 0.398 to 0.483 ns ahead of its capture registers and 0.384 to 0.535 ns
-ahead of the mean of its launching registers), the read-port net lengths and the scan
-shift. Three items of the specification stay open and are listed below.
+Sign-off passes on run r19's database: ``SIGNOFF PASS hog: 28 passed``, and every project
+check passes on the same database, among them the clock report (register skew 0.447 ns,
+every macro on a clock branch of its own, every SRAM clock 0.351 to 0.560 ns ahead of
+its capture registers and 0.363 to 0.495 ns ahead of the mean of its launching
+registers), the read-port net lengths and the scan shift. Four items of the
+specification stay open and are listed below.
+
+Changes from release 1.0
+------------------------
+
+Release 1.0 came from run r16. Since then each group of SRAMs gets a branch of the clock
+tree of its own (``flow/branches.tcl``): one for each of L0, L1 and W, and one for each of
+the H and P pairs, which share 31 launching registers. A branch carries the macros'
+clocks, their capture registers and their functional launching registers, and the
+closing ECO re-feeds a macro's clock only from inside its branch. The memory test's
+registers launch into up to all seven macros, so they stay on the main tree.
+
+The RTL, the floorplan, the pins and the abstract are those of release 1.0 (the abstract
+is byte-identical). The timing models, the netlists and the parasitics change with the
+tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (r16)
+     - Release 1.1 (r19)
+   * - Setup WNS, slow corner
+     - +0.094 ns
+     - +0.217 ns
+   * - Hold WNS, fast corner
+     - +0.076 ns
+     - +0.076 ns
+   * - Mean clock arrival at the registers, slow and fast
+     - 3.576 ns, 1.518 ns
+     - 3.889 ns, 1.654 ns
+   * - Power on the sustained workload
+     - 50.65 mW
+     - 53.86 mW
+   * - Placed cells
+     - 62,190
+     - 62,788
+
+A chip that was balanced to release 1.0 must take the later clock arrival into its
+tree, because the port budgets count from the mean arrival (``doc/integration.rst``).
 
 How the release was built
 -------------------------
 
 ``make signoff NUM_CORES=11`` builds the block from RTL to GDS, writes the views, runs the
-project checks and then ``signoff run signoff/hog.toml --record``. Run r16 ran it once
-in a fresh clone of commit 8e3e5d5 with an empty build folder, from synthesis to
-sign-off, without a stop (3 h 11 min; ``12 passed, 0 failed``). Up to the routed
-extraction its stages gave exactly the figures of runs r12 and r15, which built them in
-other clones at 11 threads.
+project checks and then ``signoff run signoff/hog.toml --record``. Run r19 ran it once
+in a fresh clone of commit 33c7efd with an empty build folder, from synthesis to
+sign-off, without a stop and without a change of commit (4 h 12 min; ``12 passed, 0
+failed``). Up to the routed extraction its stages are those of run r18 (the same
+extraction, byte for byte apart from its date line).
 
-The clone was then moved forward to the commit that adds these documents, the launch
-report (``make launch-report``), ``runs/signoff.csv`` and the pending rows of run r16,
-and changes no stage's inputs (4faa4dc). ``signoff run signoff/hog.toml --release -j 11``
-ran on the same build folder with the release bars applied and ended in ``SIGNOFF PASS
-hog: 29 passed``. Its ``rtl`` check compares the
-final netlist with the RTL, and its ``record`` check compares the figures with
-``runs/signoff.csv``. Its ``lock`` check had no locked limits to read in that clone; in
-the project's own checkout the lock check passes.
+The clone was then moved forward to commit 4c24201, which adds the first version of run
+r19's record, the pending rows and documents, and changes no stage's inputs.
+``signoff run signoff/hog.toml --release -j 11`` ran on the same build folder with the
+release bars applied and ended in ``SIGNOFF PASS hog: 29 passed``. Its ``rtl`` check
+compares the final netlist with the RTL, and its ``record`` check compares the figures
+with ``runs/signoff.csv``. Its ``lock`` check had no locked limits to read in that clone;
+in the project's own checkout the lock check passes.
 
 Delivered views
 ---------------
@@ -70,12 +109,14 @@ Delivered views
      - OpenSTA, with the netlist and parasitics
 
 The mode SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``; a chip flow
-that reads them needs that file or its own equivalent (``doc/integration.rst``).
+that reads them needs that file or its own equivalent. The abstract carries no antenna
+areas, so the chip must protect the nets to the block's pins itself
+(``doc/integration.rst``).
 
 Figures
 -------
 
-All from run r16; sign-off's figures are in ``runs/signoff.csv``.
+All from run r19; sign-off's figures are in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -84,41 +125,41 @@ All from run r16; sign-off's figures are in ``runs/signoff.csv``.
      - Value
      - Source
    * - Setup WNS, slow corner, func
-     - +0.094 ns
+     - +0.217 ns
      - sign-off
-   * - Hold WNS, fast corner
-     - +0.076 ns
+   * - Hold WNS, slow and fast corner
+     - +0.162 ns, +0.076 ns
      - sign-off
    * - Clock arrival at the registers (mean), slow and fast
-     - 3.576 ns, 1.518 ns
+     - 3.889 ns, 1.654 ns
      - sign-off
    * - Register skew, slow corner
-     - 0.439 ns
+     - 0.447 ns
      - ``make clock-report``
    * - SRAM clock advance, slow corner, over the capture registers and over the mean of
        the launching registers
-     - 0.398 to 0.483 ns; 0.384 to 0.535 ns
+     - 0.351 to 0.560 ns; 0.363 to 0.495 ns
      - ``make clock-report``
    * - Clock slew, typical corner
-     - 98.5 ps, no pin over 150 ps
+     - 110.2 ps, no pin over 150 ps
      - sign-off
    * - Pins over a slew, capacitance or antenna limit
      - none
      - sign-off
    * - Power on the sustained workload, typical corner (estimate)
-     - 50.65 mW
+     - 53.86 mW
      - sign-off
    * - Static IR drop, worst rail (estimate)
-     - 0.104% (1.25 mV, VSS)
+     - 0.103% (1.24 mV, VSS)
      - sign-off
    * - DRC, LVS
-     - 0 markers (main rules); 364,972 instances, 62,352 nets, 449 ports compared
+     - 0 markers (main rules); 361,868 instances, 62,978 nets, 449 ports compared
      - sign-off
    * - Placed cells, cell area, wire
-     - 62,190; 1.109 mm2; 4.466 m
+     - 62,788; 1.122 mm2; 4.490 m
      - sign-off, ``make stage-counts``
    * - Read-port nets
-     - 0 over 250 um, longest 229.39 um
+     - 0 over 250 um, longest 219.69 um
      - ``make check-rf-nets``
    * - Scan
      - 16 chains, longest 497; shift passes on the final netlist
@@ -130,13 +171,14 @@ All from run r16; sign-off's figures are in ``runs/signoff.csv``.
 Checks skipped, waived or not met
 ---------------------------------
 
-* The ECO's routed setup slack came 92 and 61 ps below its estimate in its two rounds,
-  against the specification's 50 ps, and fast-corner hold 94 ps below in the first.
-* The plan's common clock branch for each macro's launching and capture registers is not
-  built: 172 registers launch into more than one macro. The ECO holds the advance in
-  the band against both sets instead (0.398 to 0.483 ns against the capture registers,
-  0.384 to 0.535 ns against the mean of the launching registers). The clock report
-  judges only the capture registers.
+* The ECO's routed setup slack came 49, 173 and 11 ps below its estimate in its three
+  rounds, against the specification's 50 ps, and fast-corner hold 104, 35 and 24 ps
+  below.
+* The mean clock arrival at the registers is 3.889 ns at the slow corner, against the
+  specification's budget of about 3 ns. The port budgets count from that mean, so it
+  costs the ports nothing, but the chip's tree must lead the block's ``clk`` pin by it.
+* The clock slew is met with 20 buf_8 cells that the ECO puts beside register clock
+  pins, and not by the tree's own leaf buffers.
 * DRC ran the PDK's main rules only; the extra rules are left out, as sign-off does at a
   release of over 10,000 cells, and density was not checked (no fill).
 * The SRAM macros are black boxes to DRC and LVS: their pins, spacing and shorts to
@@ -153,15 +195,19 @@ Checks skipped, waived or not met
   160 of 26,149 compare points (bits of the columns' products) rest on 64 random runs of
   20,000 cycles, and 99 registers behind ``[[retimed]]`` never changed in those runs.
   It compares with ``scan_en`` at 0 only and leaves the 16 scan outputs out.
+* ``make frame`` last ran on the RTL in run r15 (30.85 ms a frame); the RTL has not
+  changed since.
 
 Open items
 ----------
 
 Every open item stands in ``signoff/pending`` with its best figure and cause:
 
-* ``sram-input-branch``: each macro's launching registers are not on the branch of its
-  capture registers, since the memory test's registers launch into up to all seven
-  macros; the advance against them is held by the ECO instead, 0.384 to 0.535 ns.
 * ``eco-estimate``: the ECO's routed slack against its estimate (above).
-* ``placed-cells``: 62,190 placed cells against the specification's corrected size of
+* ``insertion-delay``: 3.889 ns against about 3 ns (above). A trial tree with buf_16
+  and a buffer every 200 um gave 2.460 to 2.874 ns after the tree, against 3.140 to
+  3.807 ns, and has not yet been run to sign-off.
+* ``clock-slew-leaves``: the ECO's 20 clock-slew buffers (above), on leaf nets whose
+  registers lie on both sides of a macro row.
+* ``placed-cells``: 62,788 placed cells against the specification's corrected size of
   about 60,000 and its first figure of about 34,000.

@@ -25,10 +25,10 @@ Stages
      - Result
    * - Synthesis, floorplan, scan, grid
      - 160, 14, 5, 8
-     - as run r12
+     - as runs r16 to r18
    * - Global placement and placement repair
      - 548 and 125
-     - as run r12
+     - as runs r16 to r18
    * - Clock tree
      - 651
      - skew 0.667 ns after the tree, 0.379 ns after padding; setup +0.028 ns and hold
@@ -212,7 +212,22 @@ Worst hold path at the slow corner (sign-off, +0.162 ns): a weight register of
 Release run
 -----------
 
-The release run on this database is recorded in the next version of this record.
+The clone was then moved to commit 4c24201 (the first version of this record, the
+pending rows and documents, with no stage input changed), and ``signoff run
+signoff/hog.toml --release -j 11 --out build/signoff_release`` ran on the same build
+folder in 56 minutes (14:27 to 15:23 UTC)::
+
+    SIGNOFF PASS hog: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    rtl       ports         the same port bits as the RTL
+    rtl       outputs       197 of 197 outputs proved equal to the RTL
+    rtl       registers     8078 of 8238 registers' next states proved equal to the RTL
+    rtl       random        0 differences from the RTL in 64 random runs of 20000 cycles
+    record    18 of 18 items passed
+    note: not a full proof: 160 of 26149 compare points rest on 20000 random cycles
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+The ``lock`` check had no locked limits in the clone. ``signoff run signoff/hog.toml
+--only lock`` in the project's checkout passes (2 of 2 items).
 
 Trial: a tree with buf_16 and a buffer every 200 um
 ---------------------------------------------------
@@ -226,7 +241,8 @@ four or five levels of their own, behind a tree of buf_8 cells placed every 100 
 
 A trial ran ``flow/cts.tcl`` with ``sg13g2_buf_16`` added to the buffer list and a buffer
 every 200 um, on run r19's placement at 4 threads in a scratch clone, then the global
-route and reroute, all with ``make tcl``. It is not in the flow.
+route, reroute, detailed route and extraction, all with ``make tcl``. The routed figures
+are read as the ECO reads them first, without the derate. It is not in the flow.
 
 .. list-table::
    :header-rows: 1
@@ -255,6 +271,16 @@ route and reroute, all with ``make tcl``. It is not in the flow.
    * - Global-route wire (um)
      - 5,619,254
      - 5,586,746
+   * - Detailed route (trial at 4 threads, 99 min)
+     - 0 violations, 4,442,110 um
+     - 0 violations, 4,433,342 um
+   * - Setup, slow-corner hold and fast-corner hold on the routed extraction (ns)
+     - -0.871, -0.180, -0.127
+     - -0.478, +0.089, -0.151
+   * - Registers on the routed extraction, slow corner (ns)
+     - 3.169 to 4.015, mean 3.463
+     - 2.281 to 3.077, mean 2.582
+
 The SRAM clocks needed 2 or 3 buf_8 cells each to come to about 0.45 ns (run r19: 3 to
 9). The trial leaves the same 228 leaf nets that spread over more than 150 um as run
 r19's tree, so it does not touch ``clock-slew-leaves``.
@@ -265,4 +291,6 @@ Not run or not judged
 * ``make frame`` was not run; the RTL is unchanged since run r15.
 * The ECO's round-by-round databases are not kept, because each round overwrites
   ``final.odb``.
-* The trial above ran at 4 threads and did not go through the ECO or sign-off.
+* The trial above ran at 4 threads and did not go through the ECO or sign-off. Its
+  register skew on the routed extraction, 0.796 ns before the ECO's balance, and its
+  clock slew were not taken further.

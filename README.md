@@ -7,31 +7,27 @@ and scores every 64 x 128 window with a linear SVM, reporting the windows that c
 programmed threshold. The block `hog` (top module `hog_engine`) is hardened flat in
 IHP SG13G2 at 117.5 MHz with seven SRAM macros.
 
-![Final layout, run r18](runs/r18_final.png)
+![Final layout, run r19](runs/r19_final.png)
 
 Runs are listed in `runs/runs.rst`; each run record names the commit that was run.
 
-Release 1.0 (`doc/release_notes.rst`) comes from run r16 (`runs/r16_release_run.rst`):
-one `make signoff NUM_CORES=11` in a fresh clone of commit 8e3e5d5 with an empty build
-folder, from synthesis to sign-off without a stop (3 h 11 min). It ended with every
-project check passing and `SIGNOFF PASS hog: 28 passed`, and `signoff run
-signoff/hog.toml --release` on the same database with `SIGNOFF PASS hog: 29 passed`. Setup is met
-at the slow corner (+0.094 ns), hold at every corner (+0.076 ns at the fast corner), and
-no pin is over a slew, capacitance, clock-slew or antenna limit. The register skew is
-0.439 ns, and every SRAM clock leads its capture registers by 0.398 to 0.483 ns and the
-mean of the registers that launch into it by 0.384 to 0.535 ns. `signoff/pending` lists
+Release 1.1 (`doc/release_notes.rst`) comes from run r19 (`runs/r19_release_run.rst`):
+one `make signoff NUM_CORES=11` in a fresh clone of commit 33c7efd with an empty build
+folder, from synthesis to sign-off without a stop (4 h 12 min). It ended with every project
+check passing and `SIGNOFF PASS hog: 28 passed`, and `signoff run signoff/hog.toml
+--release` on the same database with `SIGNOFF PASS hog: 29 passed`. Setup is met at the
+slow corner (+0.217 ns), hold at every corner (+0.076 ns at the fast corner), and no pin
+is over a slew, capacitance, clock-slew or antenna limit. Each group of SRAMs has a
+clock branch of its own, which carries the macros' clocks, their capture registers and
+their functional launching registers (`flow/branches.tcl`). The register skew is
+0.447 ns, and every SRAM clock leads its capture registers by 0.351 to 0.560 ns and the
+mean of the registers that launch into it by 0.363 to 0.495 ns. `signoff/pending` lists
 the items that stay open, each with its figure and cause.
 
-Since release 1.0 the flow gives each group of SRAMs a clock branch of its own, which
-carries the macros' clocks, their capture registers and their functional launching
-registers (`flow/branches.tcl`). Its first build, run r17 (`runs/r17_clock_branches.rst`),
-failed sign-off on a net and a cell of one name and on one capacitance pin 0.3 fF over
-its limit. Run r18 (`runs/r18_branch_signoff.rst`) built it with both fixed, in a fresh
-clone at 11 threads, and ended with every project check passing and `SIGNOFF PASS hog:
-28 passed`. That run was not unbroken: its clone moved from c2c9eb0 to dfbb083 during the
-clock-tree stage (a change to the ECO only), and a second start of the ECO that this
-caused was stopped. The targets below are run r18's. No release run has been made on
-it, so release 1.0 stays with run r16.
+Release 1.0 came from run r16, before the branches. Run r17 built them first and failed
+sign-off on a net and a cell of one name and on one capacitance pin, and run r18 passed
+with both fixed but was not unbroken (`runs/r17_clock_branches.rst`,
+`runs/r18_branch_signoff.rst`).
 
 ## RTL freeze
 
@@ -49,22 +45,23 @@ starting utilization to 56.2%.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock, slow corner | 8.51 ns | met, setup WNS +0.217 ns (sign-off, func) | r18, dfbb083 |
-| Hold, every corner | no violation | met, hold WNS +0.076 ns (sign-off, fast corner) | r18, dfbb083 |
-| Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload` in r18's sign-off |
+| Clock, slow corner | 8.51 ns | met, setup WNS +0.217 ns (sign-off, func) | r19, 33c7efd |
+| Hold, every corner | no violation | met, hold WNS +0.076 ns (sign-off, fast corner) | r19, 33c7efd |
+| Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload` in r19's sign-off |
 | Frame and pyramid | within 33.3 ms | 30.85 ms (3,624,901 clocks at 8.51 ns), every beat as the model's | `make frame` in r15, RTL of 1b7fc99 |
-| Placed standard cells | about 34,000, corrected to about 60,000 at `COLUMNS = 4` (specification, Size) | 62,788, fill excluded | r18 |
-| Starting utilization, outline | 56%, 1.4:1 | 56.2%, die 2,131.68 x 1,530.90 um | r18 |
-| Scan | 16 chains of at most 500 | 16 chains of 495 to 497; shift passes on r18's final netlist | r18 |
-| Register skew, slow corner | at most 0.5 ns | 0.447 ns on the final extraction | r18 |
-| SRAM clock advance | 0.3 to 0.6 ns at the slow corner, each macro on one branch with its input and capture registers | 0.351 to 0.560 ns against the capture registers; 0.363 to 0.495 ns against the mean of the launching registers; every macro on a branch of its own | r18 |
-| Clock slew | 150 ps at the typical corner | 110.2 ps worst, no pin over (sign-off) | r18 |
-| Global-route overflow | none | 0 on every layer | r18 |
-| Detailed route | no violation | 0 router violations; DRC and LVS pass (590 PDK rules, extra rules off; LVS on 361,868 instances); 0 antenna nets | r18 |
-| Power | | 53.86 mW on the sustained workload, typical corner (sign-off) | r18 |
-| Static IR drop | 3% per rail | 0.103% (VSS, 1.24 mV) (worst rail, sign-off) | r18 |
-| Register-file read-port nets | at most 250 um | 0 over, longest 219.69 um | r18 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; every project check passes on the same database | r18, dfbb083 |
+| Placed standard cells | about 34,000, corrected to about 60,000 at `COLUMNS = 4` (specification, Size) | 62,788, fill excluded | r19 |
+| Starting utilization, outline | 56%, 1.4:1 | 56.2%, die 2,131.68 x 1,530.90 um | r19 |
+| Scan | 16 chains of at most 500 | 16 chains of 495 to 497; shift passes on r19's final netlist | r19 |
+| Register skew, slow corner | at most 0.5 ns | 0.447 ns on the final extraction | r19 |
+| Insertion delay, slow corner | about 3 ns | not met: 3.889 ns mean arrival at the port registers (sign-off), 4.084 ns over every register with the 5% derate (clock report) | r19 |
+| SRAM clock advance | 0.3 to 0.6 ns at the slow corner, each macro on one branch with its input and capture registers | 0.351 to 0.560 ns against the capture registers; 0.363 to 0.495 ns against the mean of the launching registers; every macro on a branch of its own | r19 |
+| Clock slew | 150 ps at the typical corner, met by the tree's own leaf buffers | 110.2 ps worst, no pin over (sign-off); the tree's leaves alone miss it, and the ECO puts a buf_8 beside 20 register clock pins | r19 |
+| Global-route overflow | none | 0 on every layer | r19 |
+| Detailed route | no violation | 0 router violations; DRC and LVS pass (590 PDK rules, extra rules off; LVS on 361,868 instances); 0 antenna nets | r19 |
+| Power | | 53.86 mW on the sustained workload, typical corner (sign-off) | r19 |
+| Static IR drop | 3% per rail | 0.103% (VSS, 1.24 mV) (worst rail, sign-off) | r19 |
+| Register-file read-port nets | at most 250 um | 0 over, longest 219.69 um | r19 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; every project check passes on the same database | r19, 33c7efd |
 
 Closed: the specification and interface, the reference model, the full RTL at
 `COLUMNS = 4`, the testbench (eleven runs that compare every output beat with the model,
@@ -75,8 +72,9 @@ the register skew, every SRAM clock advance against its capture registers, each 
 clock branch, the read-port net lengths and the capture registers at their pins. Every
 SRAM clock advance against the registers that launch into the macro is in the band, as
 measured and reported (the clock report judges the capture registers only).
-Open: the ECO's 50 ps between estimate and route (missed in the first two of run r18's
-three rounds), the specification's cell count, and an unbroken repeat of run r18.
+Open: the ECO's 50 ps between estimate and route (missed in the first two of run r19's
+three rounds), the specification's cell count, the insertion delay of about 3 ns, and a
+clock slew met by the tree's own leaf buffers.
 
 ## Layout of the repository
 
@@ -115,9 +113,9 @@ database in `build/flow/`.
     make gds views      # GDS stream and the hand-off views in build/views
     make views-check    # every view read back by OpenROAD, OpenSTA or KLayout
     make signoff        # all of the above, the project's checks and sign-off
-                        # (run r16 at 11 threads: 64 min to the routed extraction,
-                        # 81 min for the ECO, 8 min for the views and their checks,
-                        # 5 min for the project checks, 33 min for sign-off)
+                        # (run r19 at 11 threads: 65 min to the routed extraction,
+                        # 124 min for the ECO, 10 min for the views and their checks,
+                        # 6 min for the project checks, 47 min for sign-off)
     make frame          # full frame and its pyramid against the model, outside sign-off
 
 The project checks that `make signoff` runs after the flow are `make clock-report`
