@@ -30,9 +30,12 @@ foreach inst [$block getInsts] {
 # The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold at most eight sinks. The tree's
 # nets get no wider spacing rule, because the incremental global route during repair stops on them
 # with an edge usage underflow (GRT-0229).
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+# buf_16 among the tree's buffers and a buffer every 200 um take the insertion delay towards the planned
+# 3 ns: on run r19's placement the registers' arrivals after the tree fell from 3.140 to 3.807 ns to
+# 2.460 to 2.874 ns, with 32 padded leaves in place of 515.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
+  -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # Clock nets over the fanout limit
@@ -169,6 +172,219 @@ foreach group $branches {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Wide leaf nets
+# Below the clock gates the tree builder leaves leaf nets whose registers spread far wider than the
+# cluster diameter (228 of 1,744 register leaf nets over 150 um, x + y, after run r19's tree stage,
+# up to 393 um across the middle macro row); after routing their clock pins need slew buffers. Each such
+# net is cut in two by position along its wider side. The far half gets a copy of the driving buffer
+# on the same input net, so that no level is added; where that input net already carries eight loads,
+# each half gets a buf_8 of its own below the driver, and the skew pads below balance the level.
+proc leaf_spread {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return {0 0}
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}] \
+    [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]]
+}
+proc wide_leaves {limit} {
+  set wide {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    lassign [leaf_spread $net] dx dy
+    if {$registers > 0 && $dx + $dy > $limit} {
+      lappend wide $net
+    }
+  }
+  return $wide
+}
+set wide_limit 150
+set wide_split 0
+set wide_kept 0
+for {set round 1} {$round <= 3} {incr round} {
+  set wide [wide_leaves $wide_limit]
+  puts "Wide leaf nets, round $round: [llength $wide] over $wide_limit um"
+  set cut 0
+  foreach net $wide {
+    set driver [[$net getFirstOutput] getInst]
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} {
+      error "wide leaf net [$net getName]: driver [$driver getName] has no input net"
+    }
+    set fanout 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr fanout
+      }
+    }
+    lassign [leaf_spread $net] dx dy
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set name [$net getName]
+    if {$fanout < 8} {
+      # A copy of the driver on its own input net drives the far half
+      incr wide_split
+      set copy [odb::dbInst_create [ord::get_db_block] [$driver getMaster] "${name}_w${round}_far_buffer"]
+      set output [odb::dbNet_create [ord::get_db_block] "${name}_w${round}_far"]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $output
+      if {$copy eq "NULL" || $output eq "NULL"} {
+        error "wide leaf net $name: name of its copy already taken"
+      }
+      set halves [list [lrange $loads 0 [expr {$half - 1}]] $driver {} [lrange $loads $half end] $copy $output]
+    } else {
+      # The driver's input net is full: a buf_8 for each half, one level more
+      incr wide_kept
+      set halves {}
+      foreach side {near far} members [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+        set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_8] "${name}_w${round}_${side}_buffer"]
+        set output [odb::dbNet_create [ord::get_db_block] "${name}_w${round}_${side}"]
+        if {$buffer eq "NULL" || $output eq "NULL"} {
+          error "wide leaf net $name: name of its $side buffer already taken"
+        }
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        lappend halves $members $buffer $output
+      }
+    }
+    foreach {members inst output} $halves {
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign $member x y iterm
+        if {$output ne {}} {
+          $iterm disconnect
+          $iterm connect $output
+        }
+        incr sum_x $x
+        incr sum_y $y
+      }
+      # At the load nearest the half's centre, which lies in a row and not inside a macro
+      set centre_x [expr {$sum_x / [llength $members]}]
+      set centre_y [expr {$sum_y / [llength $members]}]
+      set nearest {}
+      foreach member $members {
+        lassign $member x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $x $y]
+        }
+      }
+      $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
+      $inst setPlacementStatus PLACED
+    }
+    incr cut
+  }
+  puts "Wide leaf nets, round $round: $cut cut in two, $wide_split by a copy of the driver and $wide_kept by a level of buf_8 so far"
+  if {$cut == 0} {
+    break
+  }
+  global_connect
+  detailed_placement
+}
+puts "Wide leaf nets: $wide_split cut by a copy of the driver, $wide_kept by a level of buf_8, [llength [wide_leaves $wide_limit]] over $wide_limit um remain"
+
+# Far leaf drivers
+# Some leaf buffers stand far from their registers (up to 363 um on the trial tree, below u_input's
+# weight gate). Where the farthest register is more than 150 um from its driver, the driver moves to the
+# load nearest the loads' centre, so that the long wire lies ahead of the buffer and not at the clock pins.
+proc far_leaves {limit} {
+  set far {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set registers 0
+    set reach 0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y]
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$registers > 0 && $reach > $limit * [[ord::get_db_block] getDbUnitsPerMicron]} {
+      lappend far [list [$driver getInst] $loads]
+    }
+  }
+  return $far
+}
+set moved 0
+for {set round 1} {$round <= 2} {incr round} {
+  set far [far_leaves $wide_limit]
+  puts "Far leaf drivers, round $round: [llength $far] over $wide_limit um from a register"
+  foreach entry $far {
+    lassign $entry driver loads
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign $load x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    set nearest {}
+    foreach load $loads {
+      lassign $load x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $x $y]
+      }
+    }
+    $driver setLocation [lindex $nearest 1] [lindex $nearest 2]
+    $driver setPlacementStatus PLACED
+    incr moved
+  }
+  if {[llength $far] == 0} {
+    break
+  }
+  detailed_placement
+}
+estimate_parasitics -placement
+puts "Far leaf drivers: $moved moves, [llength [far_leaves $wide_limit]] over $wide_limit um from a register remain"
 
 # Clock pin slew
 # Sign-off allows 150 ps of clock slew at the typical corner, about 0.19 ns at the slow one. A tree
