@@ -26,9 +26,11 @@ proc split_net {net limit name} {
   set first [lrange $loads 0 [expr {$half - 1}]]
   set second [lrange $loads $half end]
   set driver_position [expr {$axis == 0 ? $driver_x : $driver_y}]
-  set far [expr {abs([lindex $first 0 $axis] - $driver_position) > abs([lindex $second end $axis] - $driver_position) ? $first : $second}]
   if {[llength $loads] == 1} {
+    # A single load has no first half to compare (run r20 stopped here on one)
     set far $loads
+  } else {
+    set far [expr {abs([lindex $first 0 $axis] - $driver_position) > abs([lindex $second end $axis] - $driver_position) ? $first : $second}]
   }
   set pins {}
   set sum_x 0
