@@ -175,11 +175,56 @@ estimate_parasitics -placement
 
 # Wide leaf nets
 # Below the clock gates the tree builder leaves leaf nets whose registers spread far wider than the
-# cluster diameter (228 of 1,744 register leaf nets over 150 um, x + y, after run r19's tree stage,
-# up to 393 um across the middle macro row); after routing their clock pins need slew buffers. Each such
-# net is cut in two by position along its wider side. The far half gets a copy of the driving buffer
-# on the same input net, so that no level is added; where that input net already carries eight loads,
-# each half gets a buf_8 of its own below the driver, and the skew pads below balance the level.
+# cluster diameter, and after routing the clock pins of those that reach across a macro row need slew
+# buffers (20 in runs r14 to r19, on u_input's weight and configuration gates and on the ungated tree).
+# After run r19's tree 249 register leaf nets spread over 150 um (x + y), 172 of them in the register
+# file, and 10 of them overlap an SRAM. Each leaf net that spreads over 150 um and overlaps an SRAM is
+# cut in two by position along its wider side. A net that runs through a channel between SRAMs without
+# overlapping one (clknet_6_30_0_clk_regs, 393 um, between L1 and W) is not cut: with every net over
+# 300 um cut as well, copies for the register file's bank gates found no free site near their
+# registers and stood up to 292 um from them. The far half gets a copy of the driving buffer on the
+# same input net, so that no level is added; where that input net already carries eight loads, each
+# half gets a buf_8 of its own below the driver, and the skew pads below balance the level.
+
+# legalize_only NAMES: detailed placement that moves only the named cells. Every other placed cell is
+# locked around it. Run r20 cut all 249 wide leaf nets and legalized the 400 or so new buffers among
+# the rest: register-file logic moved up to 138 um, and 19 read-port nets came out over 250 um after
+# routing.
+proc legalize_only {names} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+# Whether a box (database units) overlaps an SRAM's outline
+proc crosses_macro {x0 y0 x1 y1} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+proc leaf_box {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
 proc leaf_spread {net} {
   set xs {}
   set ys {}
@@ -214,18 +259,19 @@ proc wide_leaves {limit} {
       }
     }
     lassign [leaf_spread $net] dx dy
-    if {$registers > 0 && $dx + $dy > $limit} {
+    if {$registers > 0 && $dx + $dy > $limit && [crosses_macro {*}[leaf_box $net]]} {
       lappend wide $net
     }
   }
   return $wide
 }
 set wide_limit 150
+set leaf_buffers {}
 set wide_split 0
 set wide_kept 0
 for {set round 1} {$round <= 3} {incr round} {
   set wide [wide_leaves $wide_limit]
-  puts "Wide leaf nets, round $round: [llength $wide] over $wide_limit um"
+  puts "Wide leaf nets, round $round: [llength $wide] over $wide_limit um across an SRAM"
   set cut 0
   foreach net $wide {
     set driver [[$net getFirstOutput] getInst]
@@ -304,6 +350,7 @@ for {set round 1} {$round <= 3} {incr round} {
       }
       $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
       $inst setPlacementStatus PLACED
+      dict set leaf_buffers [$inst getName] 1
     }
     incr cut
   }
@@ -312,14 +359,15 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   global_connect
-  detailed_placement
+  legalize_only $leaf_buffers
 }
-puts "Wide leaf nets: $wide_split cut by a copy of the driver, $wide_kept by a level of buf_8, [llength [wide_leaves $wide_limit]] over $wide_limit um remain"
+puts "Wide leaf nets: $wide_split cut by a copy of the driver, $wide_kept by a level of buf_8, [llength [wide_leaves $wide_limit]] remain"
 
 # Far leaf drivers
-# Some leaf buffers stand far from their registers (up to 363 um on the trial tree, below u_input's
-# weight gate). Where the farthest register is more than 150 um from its driver, the driver moves to the
-# load nearest the loads' centre, so that the long wire lies ahead of the buffer and not at the clock pins.
+# Some leaf buffers stand far from their registers, across an SRAM (up to 459 um after run r19's tree,
+# 15 such nets, most below u_input's weight and configuration gates). Where the farthest register is
+# more than 150 um from its driver and the net overlaps an SRAM, the driver moves to the load nearest
+# the loads' centre, so that the long wire lies ahead of the buffer and not at the clock pins.
 proc far_leaves {limit} {
   set far {}
   foreach net [[ord::get_db_block] getNets] {
@@ -345,7 +393,8 @@ proc far_leaves {limit} {
       lappend loads [list $x $y]
       set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
     }
-    if {$registers > 0 && $reach > $limit * [[ord::get_db_block] getDbUnitsPerMicron]} {
+    set reach [expr {double($reach) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    if {$registers > 0 && $reach > $limit && [crosses_macro {*}[leaf_box $net]]} {
       lappend far [list [$driver getInst] $loads]
     }
   }
@@ -354,7 +403,7 @@ proc far_leaves {limit} {
 set moved 0
 for {set round 1} {$round <= 2} {incr round} {
   set far [far_leaves $wide_limit]
-  puts "Far leaf drivers, round $round: [llength $far] over $wide_limit um from a register"
+  puts "Far leaf drivers, round $round: [llength $far] over $wide_limit um from a register across an SRAM"
   foreach entry $far {
     lassign $entry driver loads
     set sum_x 0
@@ -376,15 +425,16 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     $driver setLocation [lindex $nearest 1] [lindex $nearest 2]
     $driver setPlacementStatus PLACED
+    dict set leaf_buffers [$driver getName] 1
     incr moved
   }
   if {[llength $far] == 0} {
     break
   }
-  detailed_placement
+  legalize_only $leaf_buffers
 }
 estimate_parasitics -placement
-puts "Far leaf drivers: $moved moves, [llength [far_leaves $wide_limit]] over $wide_limit um from a register remain"
+puts "Far leaf drivers: $moved moves, [llength [far_leaves $wide_limit]] remain"
 
 # Clock pin slew
 # Sign-off allows 150 ps of clock slew at the typical corner, about 0.19 ns at the slow one. A tree
