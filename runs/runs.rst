@@ -225,3 +225,15 @@ Area is the standard-cell area placed in the core, macros excluded.
      - 0
      - 1.122 (62,788 cells)
      - ``r19_release_run.rst``
+   * - r20
+     - 0a99af2, one ``make signoff`` from an empty build folder; ECO started again at
+       a0ee617
+     - Rebuild with buf_16 in the tree and every wide leaf net cut, to the routed
+       extraction; ECO stopped (a fault, then by hand)
+     - -0.193 routed
+     - -0.193
+     - +0.131 / -0.255 routed
+     - 0
+     - 0
+     - 1.116 (60,855 cells, routed)
+     - ``r20_wide_leaves.rst``
