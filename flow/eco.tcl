@@ -586,9 +586,15 @@ proc met {stage} {
 }
 repair_round 1 build/flow/routed.odb
 set rounds 1
+# A read-port net that a round's route leaves over the specification's 250 um also calls for another
+# round, whose split starts from that route: run r21's last round rerouted net13727 to 319.60 um after
+# splitting it at 287.61 um, and nothing looked at it again before the project check failed.
+proc read_nets_over {round limit} {
+  return [llength [long_read_nets build/flow/final.odb build/flow/reports/rf_net_length_after_round$round.txt $limit]]
+}
 while {$rounds < 3 && ([report_limits "Routed, round $rounds" build/flow/reports/eco_round${rounds}_limits.rpt] > 0
     || ![met "Routed, round $rounds"] || $::antenna_left > 0 || [skew_over 0.47]
-    || [sram_advance_outside 0.3 0.6] > 0)} {
+    || [sram_advance_outside 0.3 0.6] > 0 || [read_nets_over $rounds 250] > 0)} {
   record_placement
   load_parasitics build/flow/eco
   incr rounds
