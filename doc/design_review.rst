@@ -186,7 +186,8 @@ Review after the first full layout
        only and the gate leads on their own lines. In run r19 the skew is 0.447 ns on the
        final extraction at the slow corner, after the ECO's balance in each round, and
        the gate leads are 0.475 to 1.437 ns. Run r16 ended at 0.439 ns, runs r14 and r15
-       at 0.455 ns, and run r10 at 1.34 ns
+       at 0.455 ns, and run r10 at 1.34 ns. Run r21 (buf_16 tree, not a release): 0.442 ns,
+       gate leads 0.475 to 1.127 ns
    * - A3
      - The 3 ns insertion delay was taken to come out of the detection output's 4.3 ns
        budget.
@@ -215,7 +216,9 @@ Review after the first full layout
        registers. Run r19: every macro on a branch that clocks only its own registers,
        0.351 to 0.560 ns against the capture registers and 0.363 to 0.495 ns against the
        mean of the launching registers (run r16, without branches: 0.398 to 0.483 ns and
-       0.384 to 0.535 ns); 2,441 hold-repair cells against 2,241 in run r16
+       0.384 to 0.535 ns); 2,441 hold-repair cells against 2,241 in run r16. Run r21
+       (buf_16 tree, not a release): 0.433 to 0.512 ns and 0.487 to 0.565 ns, every macro
+       on its own branch with 0 foreign registers, 1,955 hold-repair cells
    * - A5
      - A south band 1.7 times the north band puts the front end's growth at synthesis in
        a band that would run at 52% to 84% density.

@@ -394,15 +394,18 @@ run r12, 43 of 7,927 register clock pins were over 150 ps at the typical corner,
 leaf net whose wire runs round W. The closing ECO therefore gives every register clock
 pin over 0.16 ns at the slow corner a buf_8 beside it (20 buffers in runs r14 to r16,
 r18 and r19). On run r19's final database sign-off finds no pin over the limit, and the
-worst is 110.16 ps. The aim of the tree's own leaves is therefore not met
-(``clock-slew-leaves`` in ``signoff/pending``). Skew above the budget is paid for in
+worst is 110.16 ps, so in release 1.1 the aim of the tree's own leaves is not met
+(``clock-slew-leaves`` in ``signoff/pending``). Since the tree stage cuts the leaf nets
+that reach across an SRAM (below), run r21's ECO found no clock pin over 0.16 ns and
+added no such buffer, and sign-off read 90.434 ps. Skew above the budget is paid for in
 hold buffers on the functional and scan paths, which cost area and power and serve no
 function.
 
 The port budgets in the table below count from the mean clock arrival at the registers,
 so the insertion delay does not come out of them. Sign-off holds the registers at the
-ports close to that mean. In run r19 that mean is 3.889 ns at the slow corner, above the
-budget of about 3 ns (``insertion-delay`` in ``signoff/pending``).
+ports close to that mean. In run r19 (release 1.1) that mean is 3.889 ns at the slow
+corner, above the budget of about 3 ns (``insertion-delay`` in ``signoff/pending``); in
+run r21, with the tree described below, it is 2.992 ns.
 
 The SRAM clock pins are taken from the tree ahead of the register leaves, so that each
 macro sees its edge 0.3 to 0.6 ns before its capture registers at the slow corner. The
@@ -463,15 +466,32 @@ one of their gates. The advance against the launching registers is reported, not
 judged. On run r19's final extraction every macro leads its capture registers by 0.351
 to 0.560 ns and the mean of its launching registers by 0.363 to 0.495 ns.
 
-The tree builder left three small gated trees with one buffer for 16 registers, so the
-flow splits any clock net with more than eight loads by position behind buffers of its
-own. A tree buffer whose sinks see more than 0.17 ns of slew at the slow corner (about
-the 150 ps of the typical corner) is made one size larger, so that the tree meets the
+The tree builder works with buf_2 to buf_16 and a buffer at least every 200 um
+(``flow/cts.tcl``). With buf_8 at most and a buffer every 100 um, as up to run r19, the
+registers arrived 3.140 to 3.807 ns after the tree; with the present settings they
+arrive 2.460 to 2.874 ns after it (run r21). The tree builder left three small gated
+trees with one buffer for 16 registers, so the flow splits any clock net with more than
+eight loads by position behind buffers of its own. Below the clock gates the tree
+builder also leaves leaf nets whose registers spread far wider than the 60 um cluster
+diameter. Where such a net also overlaps an SRAM, its wire runs round the macro and its
+clock pins came out over the slew limit after routing. The flow cuts every register leaf
+net that spreads over 150 um (x plus y) and overlaps an SRAM in two by position. The far
+half gets a copy of the driving buffer on the same input net, or, where that net already
+carries eight loads, each half gets a buf_8 of its own below the driver. A leaf buffer
+that stands over 150 um from one of its registers, on a net that overlaps an SRAM, moves
+to the register nearest the centre of its loads, so that the long wire lies ahead of the
+buffer and not at the clock pins. These buffers are legalized with every other cell
+locked. Cutting every wide leaf net, 172 of them in the register file, moved the register
+file's logic aside and lengthened its read-port nets (run r20). In run r21 the flow made
+20 cuts by a copy and 3 by a level, and 4 moves. A tree buffer whose sinks see more
+than 0.17 ns of slew at the slow corner (about the 150 ps of the typical corner) is made
+one size larger, so that the tree meets the
 clock slew limit with its own buffers where it can. The sizing works on Steiner
-estimates, so it misses a leaf net whose wire runs round a macro, and the ECO's
-clock-pin buffers above cover those. Leaf nets whose registers see the clock more than
+estimates, so it misses a leaf net whose wire runs round a macro; the cut above and
+the ECO's clock-pin buffers cover those. Leaf nets whose registers see the clock more than
 0.38 ns ahead of the latest register get a buf_8 after their driver, in up to three
-rounds (runs r17 to r19: from 0.667 ns after the tree to 0.379 ns, on estimates).
+rounds (runs r17 to r19: from 0.667 ns after the tree to 0.379 ns on estimates, with 515
+pads over three rounds; run r21: from 0.413 to 0.379 ns, with 32 pads in one round).
 Each SRAM's clock pin is then driven by its own buffer beside the pin, on its branch as
 above. The flow measures the advance after the buf_8 cells go in and adds more until it
 lies between 0.35 and 0.55 ns. ``scripts/clock_report.tcl`` reports the insertion delay
@@ -636,7 +656,10 @@ then splits every read-port net that routes over 225 um on the database that it 
 from. Run r12's ECO split the long nets once, on the routed database, and left 1 of
 6,582 read-port nets over 250 um (251.46 um). In run r19 the ECO split 5 nets in its
 first round and 1 in its second, and on the final database every one of the 6,586
-read-port nets was within 250 um, the longest 219.69 um.
+read-port nets was within 250 um, the longest 219.69 um. In run r21 the ECO split 5 and
+2, and the second round's route took one split net to 319.60 um, which the ECO did not
+measure again (``read-port-after-eco`` in ``signoff/pending``). A read-port net over
+250 um after a round's route now calls for another round.
 
 Every net that crosses the middle macro row is to be driven by a register or a sized
 buffer at one edge of its gap and run to the other edge, so that the global and detailed
@@ -674,8 +697,9 @@ Each round then splits the long read-port nets, buffers the long wires of near-c
 paths, repairs and reroutes. Another round follows, up to three in all, when setup,
 hold, the limit report or the antenna check still fails after a round's route, when the
 register skew is over 0.47 ns, or when an advance over the capture registers lies
-outside 0.3 to 0.6 ns. It balances the skew and the advances again and repairs on the
-round's own extraction. Runs r18 and r19 took three rounds.
+outside 0.3 to 0.6 ns, or when a read-port net is over 250 um. It balances the skew and
+the advances again and repairs on the round's own extraction. Runs r18 and r19 took
+three rounds, run r21 two.
 
 The ECO's slack must come within about 50 ps of its own estimate, and its slew,
 capacitance and fanout within a few percent. In run r19, as in run r18, the routed setup slack came 49,

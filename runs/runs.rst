@@ -237,3 +237,14 @@ Area is the standard-cell area placed in the core, macros excluded.
      - 0
      - 1.116 (60,855 cells, routed)
      - ``r20_wide_leaves.rst``
+   * - r21
+     - 3fe85e6, one ``make signoff`` from an empty build folder
+     - Rebuild with buf_16 in the tree and the leaf nets across an SRAM cut, ECO (two
+       rounds), views, project checks, sign-off, unbroken; one read-port net over 250 um
+     - +0.176 sign-off
+     - 0
+     - +0.196 / +0.075 sign-off
+     - 0
+     - 0
+     - 1.115 (61,381 cells)
+     - ``r21_release_run.rst``

@@ -24,6 +24,17 @@ their functional launching registers (`flow/branches.tcl`). The register skew is
 mean of the registers that launch into it by 0.363 to 0.495 ns. `signoff/pending` lists
 the items that stay open, each with its figure and cause.
 
+A later rebuild, run r21 (`runs/r21_release_run.rst`), is not a release. It is one
+unbroken `make signoff NUM_CORES=11` of commit 3fe85e6, whose clock tree uses buf_16 with
+a buffer every 200 um and cuts the leaf nets that reach across an SRAM. It ends in
+`SIGNOFF PASS hog: 28 passed` with every project check passing but one: one
+register-file read-port net of 6,584 is 319.60 um long, against 250 um. Its clock meets
+both budgets that release 1.1 misses. The mean arrival at the port registers is 2.992 ns,
+and the tree's own leaves meet the clock slew at 90.4 ps, with no slew buffer from the
+ECO. The ECO fix for that net (761c403) has not been run yet. Run r20
+(`runs/r20_wide_leaves.rst`) tried a first version of the tree, which cut every wide leaf
+net, and was stopped in the ECO.
+
 Release 1.0 came from run r16, before the branches. Run r17 built them first and failed
 sign-off on a net and a cell of one name and on one capacitance pin, and run r18 passed
 with both fixed but was not unbroken (`runs/r17_clock_branches.rst`,
@@ -53,14 +64,14 @@ starting utilization to 56.2%.
 | Starting utilization, outline | 56%, 1.4:1 | 56.2%, die 2,131.68 x 1,530.90 um | r19 |
 | Scan | 16 chains of at most 500 | 16 chains of 495 to 497; shift passes on r19's final netlist | r19 |
 | Register skew, slow corner | at most 0.5 ns | 0.447 ns on the final extraction | r19 |
-| Insertion delay, slow corner | about 3 ns | not met: 3.889 ns mean arrival at the port registers (sign-off), 4.084 ns over every register with the 5% derate (clock report) | r19 |
+| Insertion delay, slow corner | about 3 ns | not met in the release: 3.889 ns mean arrival at the port registers (sign-off), 4.084 ns over every register with the 5% derate (clock report); met in r21 (2.992 ns and 3.141 ns), which is not a release | r19; r21, 3fe85e6 |
 | SRAM clock advance | 0.3 to 0.6 ns at the slow corner, each macro on one branch with its input and capture registers | 0.351 to 0.560 ns against the capture registers; 0.363 to 0.495 ns against the mean of the launching registers; every macro on a branch of its own | r19 |
-| Clock slew | 150 ps at the typical corner, met by the tree's own leaf buffers | 110.2 ps worst, no pin over (sign-off); the tree's leaves alone miss it, and the ECO puts a buf_8 beside 20 register clock pins | r19 |
+| Clock slew | 150 ps at the typical corner, met by the tree's own leaf buffers | 110.2 ps worst, no pin over (sign-off); the tree's leaves alone miss it, and the ECO puts a buf_8 beside 20 register clock pins. In r21 the tree's leaves meet it: 90.4 ps, no ECO slew buffer | r19; r21, 3fe85e6 |
 | Global-route overflow | none | 0 on every layer | r19 |
 | Detailed route | no violation | 0 router violations; DRC and LVS pass (590 PDK rules, extra rules off; LVS on 361,868 instances); 0 antenna nets | r19 |
 | Power | | 53.86 mW on the sustained workload, typical corner (sign-off) | r19 |
 | Static IR drop | 3% per rail | 0.103% (VSS, 1.24 mV) (worst rail, sign-off) | r19 |
-| Register-file read-port nets | at most 250 um | 0 over, longest 219.69 um | r19 |
+| Register-file read-port nets | at most 250 um | 0 over, longest 219.69 um; in r21 one over, 319.60 um | r19; r21 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; every project check passes on the same database | r19, 33c7efd |
 
 Closed: the specification and interface, the reference model, the full RTL at
@@ -73,8 +84,10 @@ clock branch, the read-port net lengths and the capture registers at their pins.
 SRAM clock advance against the registers that launch into the macro is in the band, as
 measured and reported (the clock report judges the capture registers only).
 Open: the ECO's 50 ps between estimate and route (missed in the first two of run r19's
-three rounds), the specification's cell count, the insertion delay of about 3 ns, and a
-clock slew met by the tree's own leaf buffers.
+three rounds, and in fast-corner hold in the first of run r21's two), the
+specification's cell count, and, in the release, the insertion delay of about 3 ns and
+a clock slew met by the tree's own leaf buffers. Run r21 meets those two but leaves one
+read-port net over 250 um, so they stay open until a run passes every check.
 
 ## Layout of the repository
 
