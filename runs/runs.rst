@@ -247,4 +247,4 @@ Area is the standard-cell area placed in the core, macros excluded.
      - 0
      - 0
      - 1.115 (61,381 cells)
-     - ``r21_release_run.rst``
+     - ``r21_faster_tree.rst``

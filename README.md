@@ -24,7 +24,7 @@ their functional launching registers (`flow/branches.tcl`). The register skew is
 mean of the registers that launch into it by 0.363 to 0.495 ns. `signoff/pending` lists
 the items that stay open, each with its figure and cause.
 
-A later rebuild, run r21 (`runs/r21_release_run.rst`), is not a release. It is one
+A later rebuild, run r21 (`runs/r21_faster_tree.rst`), is not a release. It is one
 unbroken `make signoff NUM_CORES=11` of commit 3fe85e6, whose clock tree uses buf_16 with
 a buffer every 200 um and cuts the leaf nets that reach across an SRAM. It ends in
 `SIGNOFF PASS hog: 28 passed` with every project check passing but one: one
