@@ -27,7 +27,7 @@ First review
      - Five columns only with a normalizer of at most 189 clocks a block and a two-block
        buffer; otherwise four
      - ``+test=workload``: 238.24 clocks per block position at ``COLUMNS = 4`` (sign-off
-       of runs r14 to r16, r18 and r19); the register file has two halves of ``COLUMNS``
+       of runs r14 to r16, r18, r19 and r23); the register file has two halves of ``COLUMNS``
        entries, so five columns would get ten entries
    * - R2
      - The first block row needs 21 pixel rows, so a short workload counted from the
@@ -80,7 +80,7 @@ First review
        59,801 cells and 1.063 mm2 after the closing ECO; run r10: 60,736 cells and
        1.078 mm2 after the closing ECO with its second repair round; run r16: 62,190
        cells and 1.109 mm2 on the final database; run r19, with the clock branches: 62,788
-       cells and 1.122 mm2
+       cells and 1.122 mm2; run r23, with the buf_16 tree: 61,435 cells and 1.116 mm2
    * - R8
      - The SRAM read time was taken at the smallest slew and load; at 0.19 ns and 5 fF
        it is 6.48 ns, leaving about 1.0 ns to the capture register.
@@ -88,9 +88,11 @@ First review
      - Corrected budget; capture registers at the macro pins and the macro clock
        advance
      - The SRAM read paths in ``flow/eco.tcl``'s last report and the advance in
-       ``scripts/clock_report.tcl``. In run r19 every advance lies within 0.351 to
-       0.560 ns on the final extraction, and the read paths keep 1.32 to 1.65 ns at the
-       slow corner (run r16: 0.398 to 0.483 ns and 1.34 to 1.56 ns). Earlier runs kept
+       ``scripts/clock_report.tcl``. In run r23 every advance lies within 0.433 to
+       0.512 ns on the final extraction, and the read paths keep 1.45 to 1.57 ns at the
+       slow corner (OpenSTA on the views' slow extraction, the worst path through each
+       macro's read data; run r19: 0.351 to 0.560 ns and 1.32 to 1.65 ns; run r16: 0.398
+       to 0.483 ns and 1.34 to 1.56 ns). Earlier runs kept
        0.63 to 1.07 ns at placement (r03) and 0.91 to 1.35 ns after the ECO (r10), where
        W led by 0.637 ns. In run r14 L1 led by only 0.138 ns
    * - R9
@@ -164,16 +166,16 @@ Review after the first full layout
      - Covered by
    * - A1
      - At the first estimate of 0.72 mm2 of cells the starting utilization would be 62% to
-       72%, and a placed count of 55,000 to 58,000 is below the 62,788 cells of run r19's
-       final database, even with its 2,441 hold-repair cells and 1,209 cells on scan links
+       72%, and a placed count of 55,000 to 58,000 is below the 61,435 cells of run r23's
+       final database, even with its 2,002 hold-repair cells and 1,053 cells on scan links
        taken out (``scripts/stage_counts.py``).
      - serious
      - None needed in the design, whose outline already came from the frozen netlist's
        0.87 mm2 of cells (die 2,131.68 x 1,530.90 um at 56%). The specification's
        floorplan and size sections give these figures and about 60,000 placed cells
      - ``scripts/check_floorplan.py`` in CI (die outline and starting utilization); cell
-       counts at every stage by ``make stage-counts``; run r19: 62,788 placed cells on the
-       final database (run r16: 62,190; run r10: 60,736)
+       counts at every stage by ``make stage-counts``; run r23: 61,435 placed cells on the
+       final database (run r19: 62,788; run r16: 62,190; run r10: 60,736)
    * - A2
      - A clock gate leads its own registers by its subtree, 0.5 to 1.8 ns under the
        fanout limit of 8, so a skew bound over register and gate pins together cannot be
@@ -183,11 +185,10 @@ Review after the first full layout
      - Skew is taken over register clock pins only, gated or not. Gates are balanced
        through to their registers, and their lead is reported on its own line
      - ``scripts/clock_report.tcl`` on the extraction, with skew over register pins
-       only and the gate leads on their own lines. In run r19 the skew is 0.447 ns on the
-       final extraction at the slow corner, after the ECO's balance in each round, and
-       the gate leads are 0.475 to 1.437 ns. Run r16 ended at 0.439 ns, runs r14 and r15
-       at 0.455 ns, and run r10 at 1.34 ns. Run r21 (buf_16 tree, not a release): 0.442 ns,
-       gate leads 0.475 to 1.127 ns
+       only and the gate leads on their own lines. In run r23 (release 1.2) the skew is
+       0.442 ns on the final extraction at the slow corner, after the ECO's balance in
+       each round, and the gate leads are 0.475 to 1.127 ns. Run r19 ended at 0.447 ns,
+       run r16 at 0.439 ns, runs r14 and r15 at 0.455 ns, and run r10 at 1.34 ns
    * - A3
      - The 3 ns insertion delay was taken to come out of the detection output's 4.3 ns
        budget.
@@ -195,9 +196,9 @@ Review after the first full layout
      - No change. The port budgets count from the mean clock arrival at the registers
        (``at_mean_arrival`` in ``constraints/hog_func.sdc`` and ``hog_shift.sdc``), so
        the insertion delay cancels
-     - Sign-off's ``clocks`` check holds the port registers near that mean. Run r19: every
-       port register within 0.13469 ns of the mean arrival of 3.889 ns (slow corner,
-       ``func``), against 0.5 ns
+     - Sign-off's ``clocks`` check holds the port registers near that mean. Run r23: every
+       port register within 0.20012 ns of the mean arrival of 2.993 ns (slow corner,
+       ``func``), against 0.5 ns (run r19: 0.13469 ns of 3.889 ns)
    * - A4
      - The SRAM advance is stated against the capture registers, but hold at the macro
        inputs depends on the registers that launch into it. A launching register 0.5 ns
@@ -213,12 +214,11 @@ Review after the first full layout
        to 0.58 ns
      - ``scripts/clock_report.tcl``: each macro's branch, failing on a missing or shared
        one, and the advance of each macro against both its capture and its launching
-       registers. Run r19: every macro on a branch that clocks only its own registers,
-       0.351 to 0.560 ns against the capture registers and 0.363 to 0.495 ns against the
-       mean of the launching registers (run r16, without branches: 0.398 to 0.483 ns and
-       0.384 to 0.535 ns); 2,441 hold-repair cells against 2,241 in run r16. Run r21
-       (buf_16 tree, not a release): 0.433 to 0.512 ns and 0.487 to 0.565 ns, every macro
-       on its own branch with 0 foreign registers, 1,955 hold-repair cells
+       registers. Run r23 (release 1.2): every macro on a branch that clocks only its own
+       registers, 0.433 to 0.512 ns against the capture registers and 0.487 to 0.565 ns
+       against the mean of the launching registers, 2,002 hold-repair cells. Run r19:
+       0.351 to 0.560 ns and 0.363 to 0.495 ns, 2,441 hold-repair cells; run r16, without
+       branches: 0.398 to 0.483 ns and 0.384 to 0.535 ns, 2,241 hold-repair cells
    * - A5
      - A south band 1.7 times the north band puts the front end's growth at synthesis in
        a band that would run at 52% to 84% density.

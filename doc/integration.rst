@@ -2,9 +2,9 @@
    (clock_arrival_clk_func_slow_1p08V_125C_ns and clock_arrival_clk_func_fast_1p32V_m40C_ns).
 
 .. |figure-insertion-slow| replace::
-   3.889 ns (run r19, release 1.1)
+   2.993 ns (run r23, release 1.2)
 .. |figure-insertion-fast| replace::
-   1.654 ns (run r19, release 1.1)
+   1.304 ns (run r23, release 1.2)
 
 Benue-HOG integration notes
 ===========================
@@ -18,7 +18,7 @@ straps, and TopMetal2 over the block belongs to the chip. The ports, packet form
 registers are specified in the interface document, and the budgets are derived in the
 specification.
 
-Release 1.1 comes from run r19 (``doc/release_notes.rst``). Sign-off passes on its
+Release 1.2 comes from run r23 (``doc/release_notes.rst``). Sign-off passes on its
 database (SIGNOFF PASS, 28 checks), and so does every project check. Every open item is
 in ``signoff/pending``. Its figures are given here where they exist, and each
 names its run.
@@ -61,10 +61,10 @@ them needs that file or its own equivalent.
 
 The abstract carries no antenna areas, because OpenROAD's abstract writer leaves them
 out. A chip's antenna check therefore sees no gate behind the block's input pins and
-passes any wire to them. Each input drives one cell near its pin, in run r19 an
-``sg13g2_buf_4`` (221 inputs, 0.3146 um2 of gate) or an ``sg13g2_dlygate4sd3_1`` (11
-inputs, 0.1092 um2), and one input an ``sg13g2_buf_1`` that already has seven antenna
-diodes. Each output is driven by an ``sg13g2_buf_4``. The chip should
+passes any wire to them. Each input drives one cell near its pin, in run r23 an
+``sg13g2_buf_4`` (218 inputs, 0.3146 um2 of gate) or an ``sg13g2_dlygate4sd3_1`` (14
+inputs, 0.1092 um2), and one input, ``scan_en``, an ``sg13g2_buf_1`` that already has an
+antenna diode. ``clk`` drives two ``sg13g2_buf_16`` of the tree. Each output is driven by an ``sg13g2_buf_4``. The chip should
 put an ``sg13g2_antennanp`` beside each of the block's input pins before its global
 route, to avoid an antenna break in the GDS that its router does not report.
 
@@ -87,7 +87,7 @@ floorplan and the power grid:
     python3 scripts/pin_table.py --lef build/views/hog_engine.lef --out doc/pins.rst
 
 The committed tables come from the abstract of run r14's final database, which runs r15,
-r16 (release 1.0), r18 and r19 (release 1.1) wrote again byte for byte.
+r16 (release 1.0), r18, r19 (release 1.1) and r23 (release 1.2) wrote again byte for byte.
 
 .. include:: pins.rst
 
@@ -98,7 +98,7 @@ Clock
 (40 ns) in scan shift. All three streams are synchronous to it, so the DMA and the vision
 interconnect must launch and capture on the same chip clock.
 
-The block's own tree carries ``clk`` from the pin to the registers (7,927 in run r19),
+The block's own tree carries ``clk`` from the pin to the registers (7,927 in run r23),
 the seven SRAM clock pins and the clock gates. Its insertion delay is taken as the mean
 clock arrival at the registers in ``func`` mode, because that is where the port
 budgets count from:
@@ -113,8 +113,8 @@ budgets count from:
    * - Fast (1.32 V, -40 C)
      - |figure-insertion-fast|
 
-The specification budgets about 3 ns at the slow corner, so run r19's tree is later than
-planned (``insertion-delay`` in ``signoff/pending``). In ``func`` mode, sign-off
+The specification budgets about 3 ns at the slow corner, and run r23's tree meets it
+(release 1.1, run r19: 3.889 ns). In ``func`` mode, sign-off
 holds every register on a port path within 0.5 ns of the mean at every corner. For the
 budgets to hold as the block was signed off, the chip's tree must deliver the edge to
 the block's ``clk`` pin earlier than to the chip registers that talk to the block, by
@@ -128,9 +128,9 @@ The Liberty views also give the earliest and latest clock sinks as
 clock pins and the clock gates, which are clocked ahead of the registers by design, so
 their midpoint is not the registers' mean.
 
-``scripts/clock_report.tcl`` gives a larger mean at the slow corner (4.084 ns in run
-r19, against sign-off's 3.889 ns) because it reads the late arrival with the 5% OCV
-derate of the clock path applied (3.889 x 1.05 = 4.084 ns).
+``scripts/clock_report.tcl`` gives a larger mean at the slow corner (3.142 ns in run
+r23, against sign-off's 2.993 ns) because it reads the late arrival with the 5% OCV
+derate of the clock path applied (2.993 x 1.05 = 3.142 ns).
 
 Port timing
 -----------
@@ -199,24 +199,24 @@ so the chip's own budget is what is left after the block's 3%.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run r19 sign-off
+   * - Figure, run r23 sign-off
      - Value
    * - Power on the sustained workload (estimate)
-     - 53.86 mW
+     - 55.01 mW
    * - Clock network
-     - 20.11 mW
+     - 21.28 mW
    * - Registers
-     - 13.46 mW
+     - 13.48 mW
    * - Logic
-     - 8.18 mW
+     - 8.14 mW
    * - SRAM macros
      - 12.11 mW
    * - Leakage, part of the total
      - 0.02 mW
    * - Static IR drop at that power, ``VSS`` (estimate)
-     - 0.103% (1.24 mV)
+     - 0.108% (1.29 mV)
    * - Static IR drop at that power, ``VDD`` (estimate)
-     - 0.095% (1.14 mV)
+     - 0.131% (1.57 mV)
 
 The power comes from the typical corner (1.20 V, 25 C) in ``func`` mode at 8.51 ns, with
 extracted parasitics. The activity is that of the testbench's sustained workload
@@ -284,7 +284,7 @@ Scan
 ----
 
 Scan is full, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are
-stitched at global placement, and run r19's placement (the same as run r12's) gave 495 to 497 scan flip-flops
+stitched at global placement, and run r23's placement gave 495 to 497 scan flip-flops
 a chain (7,927 in all). Their order follows the placement, so test patterns are built
 from the final netlist, and ``scripts/scan_shift.sh`` traces and shifts every chain of
 it.

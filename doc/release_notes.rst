@@ -1,28 +1,30 @@
-Benue-HOG release 1.1
+Benue-HOG release 1.2
 =====================
 
-Release 1.1 hands the ``hog`` block (top module ``hog_engine``) to chip integration: its
+Release 1.2 hands the ``hog`` block (top module ``hog_engine``) to chip integration: its
 layout, abstract, timing models, netlists, parasitics, constraints and the records of
-the runs that made them. The figures below come from run r19 (``runs/r19_release_run.rst``).
+the runs that made them. The figures below come from run r23 (``runs/r23_release_run.rst``).
 
-Sign-off passes on run r19's database: ``SIGNOFF PASS hog: 28 passed``, and every project
-check passes on the same database, among them the clock report (register skew 0.447 ns,
-every macro on a clock branch of its own, every SRAM clock 0.351 to 0.560 ns ahead of
-its capture registers and 0.363 to 0.495 ns ahead of the mean of its launching
-registers), the read-port net lengths and the scan shift. Four items of the
+Sign-off passes on run r23's database: ``SIGNOFF PASS hog: 28 passed``, and every project
+check passes on the same database, among them the clock report (register skew 0.442 ns,
+every macro on a clock branch of its own, every SRAM clock 0.433 to 0.512 ns ahead of
+its capture registers and 0.487 to 0.565 ns ahead of the mean of its launching
+registers), the read-port net lengths and the scan shift. Two items of the
 specification stay open and are listed below.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-Release 1.0 came from run r16. Since then each group of SRAMs gets a branch of the clock
-tree of its own (``flow/branches.tcl``): one for each of L0, L1 and W, and one for each of
-the H and P pairs, which share 31 launching registers. A branch carries the macros'
-clocks, their capture registers and their functional launching registers, and the
-closing ECO re-feeds a macro's clock only from inside its branch. The memory test's
-registers launch into up to all seven macros, so they stay on the main tree.
+Release 1.1 came from run r19. Since then the clock tree stage (``flow/cts.tcl``) gives
+the tree builder sg13g2_buf_16 with a buffer at least every 200 um, cuts each register
+leaf net that spreads over 150 um and overlaps an SRAM, and moves each leaf buffer that
+stands over 150 um from its registers across an SRAM. The mean clock arrival at the
+registers now meets the specification's budget of about 3 ns, and the tree's own leaf
+buffers meet the clock slew: the ECO adds no clock-slew buffer. The closing ECO now also
+measures the register-file read-port nets after each round's route and runs another
+round while one is over 250 um; in run r23 that took a third round.
 
-The RTL, the floorplan, the pins and the abstract are those of release 1.0 (the abstract
+The RTL, the floorplan, the pins and the abstract are those of release 1.1 (the abstract
 is byte-identical). The timing models, the netlists and the parasitics change with the
 tree:
 
@@ -30,41 +32,45 @@ tree:
    :header-rows: 1
 
    * - Figure
-     - Release 1.0 (r16)
      - Release 1.1 (r19)
+     - Release 1.2 (r23)
    * - Setup WNS, slow corner
-     - +0.094 ns
      - +0.217 ns
+     - +0.253 ns
    * - Hold WNS, fast corner
      - +0.076 ns
-     - +0.076 ns
+     - +0.095 ns
    * - Mean clock arrival at the registers, slow and fast
-     - 3.576 ns, 1.518 ns
      - 3.889 ns, 1.654 ns
+     - 2.993 ns, 1.304 ns
+   * - Clock slew, typical corner
+     - 110.2 ps, with 20 ECO buffers
+     - 90.4 ps, with none
    * - Power on the sustained workload
-     - 50.65 mW
      - 53.86 mW
+     - 55.01 mW
    * - Placed cells
-     - 62,190
      - 62,788
+     - 61,435
 
-A chip that was balanced to release 1.0 must take the later clock arrival into its
+A chip that was balanced to release 1.1 must take the earlier clock arrival into its
 tree, because the port budgets count from the mean arrival (``doc/integration.rst``).
+Power rose by 1.15 mW, of which 1.17 mW is the clock (21.28 mW in run r23, 20.11 mW in
+run r19), where the tree now uses buf_16 cells.
 
 How the release was built
 -------------------------
 
 ``make signoff NUM_CORES=11`` builds the block from RTL to GDS, writes the views, runs the
-project checks and then ``signoff run signoff/hog.toml --record``. Run r19 ran it once
-in a fresh clone of commit 33c7efd with an empty build folder, from synthesis to
-sign-off, without a stop and without a change of commit (4 h 12 min; ``12 passed, 0
-failed``). Up to the routed extraction its stages are those of run r18 (the same
-extraction, byte for byte apart from its date line).
+project checks and then ``signoff run signoff/hog.toml --record``. Run r23 ran it once
+in a fresh clone of commit 99ea66e with an empty build folder, from synthesis to
+sign-off, without a stop and without a change of commit (3 h 55 min; ``12 passed, 0
+failed``).
 
-The clone was then moved forward to commit 4c24201, which adds the first version of run
-r19's record, the pending rows and documents, and changes no stage's inputs.
-``signoff run signoff/hog.toml --release -j 11`` ran on the same build folder with the
-release bars applied and ended in ``SIGNOFF PASS hog: 29 passed``. Its ``rtl`` check
+The clone was then moved forward to commit 48a73bd, which changes only
+``runs/signoff.csv`` (the figures of that run's ``--record``) and the pending rows, and
+no stage's inputs. ``signoff run signoff/hog.toml --release -j 11`` ran on the same build
+folder with the release bars applied and ended in ``SIGNOFF PASS hog: 29 passed``. Its ``rtl`` check
 compares the final netlist with the RTL, and its ``record`` check compares the figures
 with ``runs/signoff.csv``. Its ``lock`` check had no locked limits to read in that clone;
 in the project's own checkout the lock check passes.
@@ -116,7 +122,7 @@ areas, so the chip must protect the nets to the block's pins itself
 Figures
 -------
 
-All from run r19; sign-off's figures are in ``runs/signoff.csv``.
+All from run r23; sign-off's figures are in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -125,41 +131,41 @@ All from run r19; sign-off's figures are in ``runs/signoff.csv``.
      - Value
      - Source
    * - Setup WNS, slow corner, func
-     - +0.217 ns
+     - +0.253 ns
      - sign-off
    * - Hold WNS, slow and fast corner
-     - +0.162 ns, +0.076 ns
+     - +0.194 ns, +0.095 ns
      - sign-off
    * - Clock arrival at the registers (mean), slow and fast
-     - 3.889 ns, 1.654 ns
+     - 2.993 ns, 1.304 ns
      - sign-off
    * - Register skew, slow corner
-     - 0.447 ns
+     - 0.442 ns
      - ``make clock-report``
    * - SRAM clock advance, slow corner, over the capture registers and over the mean of
        the launching registers
-     - 0.351 to 0.560 ns; 0.363 to 0.495 ns
+     - 0.433 to 0.512 ns; 0.487 to 0.565 ns
      - ``make clock-report``
    * - Clock slew, typical corner
-     - 110.2 ps, no pin over 150 ps
+     - 90.4 ps, no pin over 150 ps
      - sign-off
    * - Pins over a slew, capacitance or antenna limit
      - none
      - sign-off
    * - Power on the sustained workload, typical corner (estimate)
-     - 53.86 mW
+     - 55.01 mW
      - sign-off
    * - Static IR drop, worst rail (estimate)
-     - 0.103% (1.24 mV, VSS)
+     - 0.131% (1.57 mV, VDD)
      - sign-off
    * - DRC, LVS
-     - 0 markers (main rules); 361,868 instances, 62,978 nets, 449 ports compared
+     - 0 markers (main rules); 362,032 instances, 61,646 nets, 449 ports compared
      - sign-off
    * - Placed cells, cell area, wire
-     - 62,788; 1.122 mm2; 4.490 m
+     - 61,435; 1.116 mm2; 4.462 m
      - sign-off, ``make stage-counts``
    * - Read-port nets
-     - 0 over 250 um, longest 219.69 um
+     - 0 over 250 um, longest 233.18 um
      - ``make check-rf-nets``
    * - Scan
      - 16 chains, longest 497; shift passes on the final netlist
@@ -171,14 +177,9 @@ All from run r19; sign-off's figures are in ``runs/signoff.csv``.
 Checks skipped, waived or not met
 ---------------------------------
 
-* The ECO's routed setup slack came 49, 173 and 11 ps below its estimate in its three
-  rounds, against the specification's 50 ps, and fast-corner hold 104, 35 and 24 ps
-  below.
-* The mean clock arrival at the registers is 3.889 ns at the slow corner, against the
-  specification's budget of about 3 ns. The port budgets count from that mean, so it
-  costs the ports nothing, but the chip's tree must lead the block's ``clk`` pin by it.
-* The clock slew is met with 20 buf_8 cells that the ECO puts beside register clock
-  pins, and not by the tree's own leaf buffers.
+* The ECO's first round came 130 ps below its estimate in fast-corner hold, against the
+  specification's 50 ps. Its three rounds came 34 ps above, 40 ps below and 1 ps below
+  the estimate in setup, and 130, 25 and 5 ps below in fast-corner hold.
 * DRC ran the PDK's main rules only; the extra rules are left out, as sign-off does at a
   release of over 10,000 cells, and density was not checked (no fill).
 * The SRAM macros are black boxes to DRC and LVS: their pins, spacing and shorts to
@@ -204,10 +205,5 @@ Open items
 Every open item stands in ``signoff/pending`` with its best figure and cause:
 
 * ``eco-estimate``: the ECO's routed slack against its estimate (above).
-* ``insertion-delay``: 3.889 ns against about 3 ns (above). A trial tree with buf_16
-  and a buffer every 200 um gave 2.460 to 2.874 ns after the tree, against 3.140 to
-  3.807 ns, and has not yet been run to sign-off.
-* ``clock-slew-leaves``: the ECO's 20 clock-slew buffers (above), on leaf nets whose
-  registers lie on both sides of a macro row.
-* ``placed-cells``: 62,788 placed cells against the specification's corrected size of
-  about 60,000 and its first figure of about 34,000.
+* ``placed-cells``: 61,435 placed cells against the specification's corrected size of
+  about 60,000 and its first figure of about 34,000. Nothing is padded or cut.

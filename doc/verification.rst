@@ -155,7 +155,7 @@ the bad input that each one failed on, or says that it has not been seen to fail
 Mutants
 -------
 
-The sign-off command's mutant check passes in runs r14 to r16, r18 and r19. Each caught 30
+The sign-off command's mutant check passes in runs r14 to r16, r18, r19 and r23. Each caught 30
 of 30 mutants in its main draw, with two more proved equivalent and one set aside, and 17 of 20 in its
 control draw. The three control mutants that survive are ones that no test at the
 ports can tell from the design:
@@ -176,7 +176,7 @@ These are readings of the RTL and not proofs. The mutant check could not decide 
 Coverage
 --------
 
-In the sign-off of runs r14 to r16, r18 and r19 the eleven runs reach 99.4% of the RTL's
+In the sign-off of runs r14 to r16, r18, r19 and r23 the eleven runs reach 99.4% of the RTL's
 lines (1,248 of 1,256) and 99.1% of its branches (458 of 462). The four branches left are in the normalizer
 and the CORDIC.
 

@@ -6,7 +6,7 @@ and at the slow and fast corners (hold), with ideal clocks until the clock tree 
 Area is the standard-cell area placed in the core, macros excluded.
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run, as
-``signoff run signoff/hog.toml --record`` writes them (run r19). It is not edited by hand.
+``signoff run signoff/hog.toml --record`` writes them (run r23). It is not edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +248,14 @@ Area is the standard-cell area placed in the core, macros excluded.
      - 0
      - 1.115 (61,381 cells)
      - ``r21_faster_tree.rst``
+   * - r23
+     - 99ea66e, one ``make signoff`` from an empty build folder; release run at 48a73bd
+     - Rebuild with run r21's tree and a third ECO round for a read-port net, views,
+       project checks, sign-off, unbroken; release 1.2
+     - +0.253 sign-off
+     - 0
+     - +0.194 / +0.095 sign-off
+     - 0
+     - 0
+     - 1.116 (61,435 cells)
+     - ``r23_release_run.rst``

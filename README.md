@@ -7,33 +7,33 @@ and scores every 64 x 128 window with a linear SVM, reporting the windows that c
 programmed threshold. The block `hog` (top module `hog_engine`) is hardened flat in
 IHP SG13G2 at 117.5 MHz with seven SRAM macros.
 
-![Final layout, run r19](runs/r19_final.png)
+![Final layout, run r23](runs/r23_final.png)
 
 Runs are listed in `runs/runs.rst`; each run record names the commit that was run.
 
-Release 1.1 (`doc/release_notes.rst`) comes from run r19 (`runs/r19_release_run.rst`):
-one `make signoff NUM_CORES=11` in a fresh clone of commit 33c7efd with an empty build
-folder, from synthesis to sign-off without a stop (4 h 12 min). It ended with every project
-check passing and `SIGNOFF PASS hog: 28 passed`, and `signoff run signoff/hog.toml
---release` on the same database with `SIGNOFF PASS hog: 29 passed`. Setup is met at the
-slow corner (+0.217 ns), hold at every corner (+0.076 ns at the fast corner), and no pin
-is over a slew, capacitance, clock-slew or antenna limit. Each group of SRAMs has a
-clock branch of its own, which carries the macros' clocks, their capture registers and
-their functional launching registers (`flow/branches.tcl`). The register skew is
-0.447 ns, and every SRAM clock leads its capture registers by 0.351 to 0.560 ns and the
-mean of the registers that launch into it by 0.363 to 0.495 ns. `signoff/pending` lists
-the items that stay open, each with its figure and cause.
+Release 1.2 (`doc/release_notes.rst`) comes from run r23 (`runs/r23_release_run.rst`):
+one `make signoff NUM_CORES=11` in a fresh clone of commit 99ea66e with an empty build
+folder, from synthesis to sign-off without a stop (3 h 55 min). It ended with every project
+check passing (`12 passed, 0 failed`) and `SIGNOFF PASS hog: 28 passed`, and
+`signoff run signoff/hog.toml --release` on the same database with `SIGNOFF PASS hog: 29 passed`.
+Setup is met at the slow corner (+0.253 ns), hold at every corner (+0.095 ns at the fast
+corner), and no pin is over a slew, capacitance, clock-slew or antenna limit. The clock
+tree uses buf_16 with a buffer at least every 200 um, and the tree stage cuts the
+register leaf nets that reach across an SRAM, so the mean clock arrival at the port
+registers is 2.993 ns and the tree's own leaves meet the clock slew (90.4 ps, no slew
+buffer from the ECO). Each group of SRAMs has a clock branch of its own, which carries
+the macros' clocks, their capture registers and their functional launching registers
+(`flow/branches.tcl`). The register skew is 0.442 ns, and every SRAM clock leads its
+capture registers by 0.433 to 0.512 ns and the mean of the registers that launch into it
+by 0.487 to 0.565 ns. The ECO ran a third round for one register-file read-port net that
+its second round's route left at 319.60 um, and the longest read-port net is 233.18 um.
+`signoff/pending` lists the items that stay open, each with its figure and cause.
 
-A later rebuild, run r21 (`runs/r21_faster_tree.rst`), is not a release. It is one
-unbroken `make signoff NUM_CORES=11` of commit 3fe85e6, whose clock tree uses buf_16 with
-a buffer every 200 um and cuts the leaf nets that reach across an SRAM. It ends in
-`SIGNOFF PASS hog: 28 passed` with every project check passing but one: one
-register-file read-port net of 6,584 is 319.60 um long, against 250 um. Its clock meets
-both budgets that release 1.1 misses. The mean arrival at the port registers is 2.992 ns,
-and the tree's own leaves meet the clock slew at 90.4 ps, with no slew buffer from the
-ECO. The ECO fix for that net (761c403) has not been run yet. Run r20
-(`runs/r20_wide_leaves.rst`) tried a first version of the tree, which cut every wide leaf
-net, and was stopped in the ECO.
+Run r21 (`runs/r21_faster_tree.rst`) ran the same tree one commit earlier and stopped
+the ECO after two rounds with that net over 250 um; run r20 (`runs/r20_wide_leaves.rst`)
+tried a first version of the tree, which cut every wide leaf net, and was stopped in the
+ECO. Release 1.1 came from run r19 (`runs/r19_release_run.rst`), with a slower tree
+(3.889 ns mean arrival) and 20 clock-slew buffers from the ECO.
 
 Release 1.0 came from run r16, before the branches. Run r17 built them first and failed
 sign-off on a net and a cell of one name and on one capacitance pin, and run r18 passed
@@ -56,38 +56,37 @@ starting utilization to 56.2%.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock, slow corner | 8.51 ns | met, setup WNS +0.217 ns (sign-off, func) | r19, 33c7efd |
-| Hold, every corner | no violation | met, hold WNS +0.076 ns (sign-off, fast corner) | r19, 33c7efd |
-| Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload` in r19's sign-off |
+| Clock, slow corner | 8.51 ns | met, setup WNS +0.253 ns (sign-off, func) | r23, 99ea66e |
+| Hold, every corner | no violation | met, hold WNS +0.095 ns (sign-off, fast corner) | r23, 99ea66e |
+| Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload` in r23's sign-off |
 | Frame and pyramid | within 33.3 ms | 30.85 ms (3,624,901 clocks at 8.51 ns), every beat as the model's | `make frame` in r15, RTL of 1b7fc99 |
-| Placed standard cells | about 34,000, corrected to about 60,000 at `COLUMNS = 4` (specification, Size) | 62,788, fill excluded | r19 |
-| Starting utilization, outline | 56%, 1.4:1 | 56.2%, die 2,131.68 x 1,530.90 um | r19 |
-| Scan | 16 chains of at most 500 | 16 chains of 495 to 497; shift passes on r19's final netlist | r19 |
-| Register skew, slow corner | at most 0.5 ns | 0.447 ns on the final extraction | r19 |
-| Insertion delay, slow corner | about 3 ns | not met in the release: 3.889 ns mean arrival at the port registers (sign-off), 4.084 ns over every register with the 5% derate (clock report); met in r21 (2.992 ns and 3.141 ns), which is not a release | r19; r21, 3fe85e6 |
-| SRAM clock advance | 0.3 to 0.6 ns at the slow corner, each macro on one branch with its input and capture registers | 0.351 to 0.560 ns against the capture registers; 0.363 to 0.495 ns against the mean of the launching registers; every macro on a branch of its own | r19 |
-| Clock slew | 150 ps at the typical corner, met by the tree's own leaf buffers | 110.2 ps worst, no pin over (sign-off); the tree's leaves alone miss it, and the ECO puts a buf_8 beside 20 register clock pins. In r21 the tree's leaves meet it: 90.4 ps, no ECO slew buffer | r19; r21, 3fe85e6 |
-| Global-route overflow | none | 0 on every layer | r19 |
-| Detailed route | no violation | 0 router violations; DRC and LVS pass (590 PDK rules, extra rules off; LVS on 361,868 instances); 0 antenna nets | r19 |
-| Power | | 53.86 mW on the sustained workload, typical corner (sign-off) | r19 |
-| Static IR drop | 3% per rail | 0.103% (VSS, 1.24 mV) (worst rail, sign-off) | r19 |
-| Register-file read-port nets | at most 250 um | 0 over, longest 219.69 um; in r21 one over, 319.60 um | r19; r21 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; every project check passes on the same database | r19, 33c7efd |
+| Placed standard cells | about 34,000, corrected to about 60,000 at `COLUMNS = 4` (specification, Size) | 61,435, fill excluded | r23 |
+| Starting utilization, outline | 56%, 1.4:1 | 56.2%, die 2,131.68 x 1,530.90 um | r23 |
+| Scan | 16 chains of at most 500 | 16 chains of 495 to 497; shift passes on r23's final netlist | r23 |
+| Register skew, slow corner | at most 0.5 ns | 0.442 ns on the final extraction | r23 |
+| Insertion delay, slow corner | about 3 ns | 2.993 ns mean arrival at the port registers (sign-off), 3.142 ns over every register with the 5% derate (clock report) | r23 |
+| SRAM clock advance | 0.3 to 0.6 ns at the slow corner, each macro on one branch with its input and capture registers | 0.433 to 0.512 ns against the capture registers; 0.487 to 0.565 ns against the mean of the launching registers; every macro on a branch of its own | r23 |
+| Clock slew | 150 ps at the typical corner, met by the tree's own leaf buffers | 90.4 ps worst, no pin over (sign-off); the ECO added no slew buffer | r23 |
+| Global-route overflow | none | 0 on every layer | r23 |
+| Detailed route | no violation | 0 router violations; DRC and LVS pass (590 PDK rules, extra rules off; LVS on 362,032 instances); 0 antenna nets | r23 |
+| Power | | 55.01 mW on the sustained workload, typical corner (sign-off) | r23 |
+| Static IR drop | 3% per rail | 0.131% (VDD, 1.57 mV) (worst rail, sign-off) | r23 |
+| Register-file read-port nets | at most 250 um | 0 over, longest 233.18 um | r23 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; every project check passes on the same database | r23, 99ea66e |
 
 Closed: the specification and interface, the reference model, the full RTL at
 `COLUMNS = 4`, the testbench (eleven runs that compare every output beat with the model,
 all passing, with 99% line and branch coverage and the mutation thresholds met), the
 constraints by mode, the flow from synthesis to GDS, the hand-off views and their
 read-back check, setup and hold, the slew, capacitance, clock-slew and antenna limits,
-the register skew, every SRAM clock advance against its capture registers, each macro's
-clock branch, the read-port net lengths and the capture registers at their pins. Every
-SRAM clock advance against the registers that launch into the macro is in the band, as
-measured and reported (the clock report judges the capture registers only).
-Open: the ECO's 50 ps between estimate and route (missed in the first two of run r19's
-three rounds, and in fast-corner hold in the first of run r21's two), the
-specification's cell count, and, in the release, the insertion delay of about 3 ns and
-a clock slew met by the tree's own leaf buffers. Run r21 meets those two but leaves one
-read-port net over 250 um, so they stay open until a run passes every check.
+the register skew, the insertion delay, a clock slew met by the tree's own leaf buffers,
+every SRAM clock advance against its capture registers, each macro's clock branch, the
+read-port net lengths and the capture registers at their pins. Every SRAM clock advance
+against the registers that launch into the macro is in the band, as measured and
+reported (the clock report judges the capture registers only).
+Open: the ECO's 50 ps between estimate and route (missed in fast-corner hold in the first
+of run r23's three rounds, by 130 ps) and the specification's cell count (61,435 placed
+against about 60,000). Both are in `signoff/pending` with their attempts and causes.
 
 ## Layout of the repository
 
@@ -126,9 +125,9 @@ database in `build/flow/`.
     make gds views      # GDS stream and the hand-off views in build/views
     make views-check    # every view read back by OpenROAD, OpenSTA or KLayout
     make signoff        # all of the above, the project's checks and sign-off
-                        # (run r19 at 11 threads: 65 min to the routed extraction,
-                        # 124 min for the ECO, 10 min for the views and their checks,
-                        # 6 min for the project checks, 47 min for sign-off)
+                        # (run r23 at 11 threads: 65 min to the routed extraction,
+                        # 102 min for the ECO, 7 min for the views and their check,
+                        # 11 min for the project checks, 49 min for sign-off)
     make frame          # full frame and its pyramid against the model, outside sign-off
 
 The project checks that `make signoff` runs after the flow are `make clock-report`
