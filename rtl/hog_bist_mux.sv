@@ -138,9 +138,16 @@ module hog_bist_mux (
   end
 
   // Read data port
-  // A read sampled on the bus at edge E is on bist_dout after edge E+4.
-  always_ff @(posedge clk) begin
-    bist_dout <= enable_stage1 ? (select_stage4[2] ? south_crossing : north_crossing) : 64'd0;
+  // A read sampled on the bus at edge E is on bist_dout after edge E+4. The
+  // reset clears the port at once, like the other outputs that the reset holds
+  // low.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bist_dout <= 64'd0;
+    end
+    else begin
+      bist_dout <= enable_stage1 ? (select_stage4[2] ? south_crossing : north_crossing) : 64'd0;
+    end
   end
 
 endmodule

@@ -1,8 +1,10 @@
 // Pixel input stage. Beats enter through a skid buffer and are framed into
 // packets by pix_tuser: configuration packets write the registers or the
 // weights in W, and pixel packets are unpacked into one pixel a clock with its
-// position. A packet's first beat waits until the engine is idle, and beats
-// that arrive where no first beat is expected (after a reset) are dropped.
+// position. A packet's first beat is taken at the port only when it can be
+// decoded on the next edge, with the engine idle and the skid buffer empty, so
+// every beat that the port has taken is decoded before a reset can reach it.
+// Beats that arrive where no first beat is expected (after a reset) are dropped.
 module hog_input_stage (
   input  logic        clk,
   input  logic        reset_n,
@@ -58,6 +60,11 @@ module hog_input_stage (
   logic        skid_in_valid;
   logic        skid_in_ready;
   logic        skid_full_next;
+  logic        skid_empty_next;
+  logic        port_expect;
+  logic        port_expect_next;
+  logic        port_expect_after;
+  logic        header_wait;
   logic        head_valid;
   logic        head_ready;
   logic        head_open;
@@ -131,8 +138,9 @@ module hog_input_stage (
 
   // Input skid buffer
   // The skid buffer's in_ready is low exactly while its skid entry is full.
-  // pix_tready repeats that decision with engine_hold folded in, so the port is
-  // driven by a flop of its own and is never high while the buffer is full.
+  // pix_tready repeats that decision with engine_hold and header_wait folded
+  // in, so the port is driven by a flop of its own and is never high while the
+  // buffer is full.
   assign skid_in_valid = pix_tvalid & pix_tready;
 
   hog_skid_buffer #(
@@ -151,13 +159,38 @@ module hog_input_stage (
 
   assign head_open = head_ready | ~head_valid;
   assign skid_full_next = ~head_open & (~skid_in_ready | skid_in_valid);
+  assign skid_empty_next = head_open & skid_in_ready & ~skid_in_valid;
+
+  // Packet boundary at the port
+  // port_expect is high when the next beat that the port takes is framed as a
+  // possible first beat: after reset, after a last beat, and after a beat that
+  // the framer drops. It frames the beats as the framer below will, one to two
+  // edges ahead of it.
+  assign port_expect_next = port_expect ? ~(pix_tuser[1] & ~pix_tlast) : pix_tlast;
+  assign port_expect_after = skid_in_valid ? port_expect_next : port_expect;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      port_expect <= 1'b1;
+    end
+    else if (skid_in_valid) begin
+      port_expect <= port_expect_next;
+    end
+  end
+
+  // Between packets the port waits until a first beat taken on the next edge
+  // is decoded on the edge after it: the skid buffer is empty after this edge,
+  // and the engine is idle and is not starting a level on this edge. The engine
+  // stays idle until this stage starts a level, so the header never waits in
+  // the buffer.
+  assign header_wait = port_expect_after & ~(start_allowed & ~level_begin & skid_empty_next);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       pix_tready <= 1'b0;
     end
     else begin
-      pix_tready <= ~engine_hold & ~skid_full_next;
+      pix_tready <= ~engine_hold & ~skid_full_next & ~header_wait;
     end
   end
 
