@@ -60,7 +60,8 @@
       "+test=reset +seed=5",
       "+test=bist +seed=4",
       "+test=bistreset +seed=9",
-      "+test=testmode +seed=10"
+      "+test=testmode +seed=10",
+      "+test=resetkeep +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

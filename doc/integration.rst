@@ -235,10 +235,13 @@ For every frame the SoC's driver:
 #. For each level, writes ``width``, ``height``, ``level``, ``threshold`` and
    ``control`` in one register packet, then sends the level as one pixel packet.
 #. Collects the level output (when ``control.next_level`` is set) into memory as the
-   next level, and the detection packet, which ends with the end-of-level record.
+   next level, and the detection packet, which ends with the end-of-level record. The
+   DMA takes both outputs while it sends the level, because the engine stops taking
+   pixel beats while either output is stalled.
 
-The engine takes the next packet as soon as the previous level is finished, so the
-register packet of the next level can be queued behind the level.
+The engine takes the next packet's first beat as soon as the previous level is
+finished, so the DMA can present the register packet of the next level right behind
+the level: its first beat waits at the port with ``pix_tready`` low.
 
 Reset
 -----
@@ -249,8 +252,12 @@ changes. ``rst_n`` must stay low for at least 3 clocks with ``clk`` running. Whi
 block is in reset every TREADY and TVALID output and ``bist_dout`` are low. The SRAM
 contents, weights included, are kept.
 
-After a reset the input stage drops beats until the first beat of a packet, so the DMA
-restarts any packet that the reset cut. The first beat on ``det_`` is an end-of-level
+A configuration packet whose every beat was taken on an edge before the one on which
+``rst_n`` is first sampled low takes effect in full, since the engine takes a packet's
+first beat only when it can decode it at once. A configuration packet with a beat not
+taken by then is cut, and so is a level whose end-of-level record has not left ``det_``
+when the internal reset is asserted. After a reset the input stage drops beats until
+the first beat of a packet, so the DMA restarts any packet that the reset cut. The first beat on ``det_`` is an end-of-level
 record with only its ``reset`` flag set, and the driver discards the detection packet
 that it closes. A level packet cut on ``lvl_`` ends without TLAST, and the DMA restarts
 that channel.

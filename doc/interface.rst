@@ -100,8 +100,8 @@ Pixels are packed eight to a beat, lowest byte first, so pixel ``x`` of a row is
 ``ceil(width / 8)`` beats. The unused bytes of a row's last beat are ignored on input
 and zero on output. ``pix_tlast`` marks the last beat of the level.
 
-``pix_tlast`` alone ends a level. The number of rows received, ``rows``, is the number
-of beats divided by the beats per row, rounded up. When ``pix_tlast`` comes before the
+``pix_tlast`` alone ends a level. A level has at most 1,039 rows. The number of rows
+received, ``rows``, is the number of beats divided by the beats per row, rounded up. When ``pix_tlast`` comes before the
 end of a row, that row is completed with zero pixels and the ``row_cut`` flag is set.
 The ``height`` register does not frame the level. It sets the row count of the level
 output, and it is compared with ``rows``, where a difference sets ``rows_short`` or
@@ -142,11 +142,13 @@ the count are accepted and dropped. A packet that ends before its count writes o
 beats that it carries. Writes inside one packet happen in beat order, so of two beats
 that reach the same address the later one stays.
 
-A packet's first beat is decoded only when the engine is idle: the previous level has
+A packet's first beat is taken only when the engine is idle: the previous level has
 left the level output, its last detection record and its end-of-level record have left
-``det_``, and no memory test is on. Until then the input skid buffer holds the first
-two beats of the packet and ``pix_tready`` stays low. Configuration therefore always
-takes effect between levels.
+``det_``, and no memory test is on. After a reset, the reset record counts as the
+previous level's end-of-level record. Until then ``pix_tready`` stays low and the first
+beat waits at the port, so every beat that the port takes is decoded at once and none
+waits in the input skid buffer. Configuration therefore always takes effect between
+levels.
 
 Weights
 ^^^^^^^
@@ -296,9 +298,12 @@ A ``bist_men`` access sampled on edge ``E`` is carried out only when ``bist_en``
 also sampled high on edges ``E - 2`` and ``E - 1``, so no access reaches a macro in the
 clock before or after its BIST enable changes. Reads and writes use ``bist_addr``,
 ``bist_din`` and ``bist_bm`` (bit mask, 1 writes the bit); the 32-bit macros use bits
-31 to 0. The data of a read sampled on edge ``E`` is on ``bist_dout`` after edge
-``E + 4``, from the macro selected on edge ``E``, and stays there until the data of the
-next read replaces it. Reads may follow each other on every clock, to one macro or to
+31 to 0, and their reads give 0 in bits 63 to 32. Every access has exactly one of
+``bist_wen`` and ``bist_ren`` high. The data of a read sampled on edge ``E`` is on
+``bist_dout`` after edge ``E + 4``, from the macro selected on edge ``E``, and stays
+there until the data of the next read replaces it. From the second edge with
+``bist_en`` high until the data of the first read arrives, ``bist_dout`` is undefined.
+Reads may follow each other on every clock, to one macro or to
 different ones, so ``bist_sel`` may change on every clock. ``bist_dout`` is 0 after
 every edge that follows an edge on which ``bist_en`` was sampled low, so ``bist_en``
 must stay high through edge ``E + 3`` for a read on edge ``E``. A read sampled on edge
@@ -307,7 +312,8 @@ high on edge 103, and ``bist_en`` may be sampled low from edge 104 on.
 
 Memory test overwrites what the engine keeps in the macros. The weights must be loaded
 again after it. A level in progress when ``bist_en`` rises gives undefined records. A
-reset ends memory test at once, and the word that was being accessed in that clock is
+configuration packet in progress when ``bist_en`` rises leaves undefined what it
+writes. A reset ends memory test at once, and the word that was being accessed in that clock is
 undefined, so the controller lowers ``bist_en`` before it resets the block.
 
 Reset
@@ -317,6 +323,11 @@ Reset
 internal reset, which is asserted and released on a rising edge of ``clk``, so a
 transfer is never half taken. ``rst_n`` must stay low for at least 3 rising edges of
 ``clk``. The internal reset follows ``rst_n`` by two clocks at both ends.
+
+A configuration packet whose every beat was taken on an edge before the one on which
+``rst_n`` is first sampled low takes effect in full. A configuration packet with a beat
+not taken by then is cut, and is sent again. A level whose end-of-level record has not
+left ``det_`` when the internal reset is asserted is cut, and is sent again.
 
 While the internal reset is asserted:
 
@@ -350,7 +361,7 @@ Order and collisions
    * - Where requests meet
      - Outcome
    * - Packet header while a level is in progress
-     - Waits in the skid buffer, with ``pix_tready`` low, until the engine is idle
+     - Waits at the port, with ``pix_tready`` low, until the engine is idle
    * - Two weight or register writes to one address
      - The later beat of the packet stays
    * - Register write and the level that uses it

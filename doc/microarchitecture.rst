@@ -110,8 +110,11 @@ Engine idle
 ``frontend_idle`` (rescaler, level output, gradient and cell accumulator have finished
 the level, the level output's last beat has left) and ``backend_idle`` (normalizer,
 scheduler, partial sums and detection output have finished the level, the end-of-level
-record has left) are combined in ``hog_engine``. The input stage takes a packet's first
-beat only when both are high and ``engine_hold`` from the memory-test mux is low.
+record has left) are combined in ``hog_engine``. Between packets the input stage
+raises ``pix_tready`` only when both are high, ``engine_hold`` from the memory-test mux
+is low, its skid buffer is empty and no level starts on that edge, so a first beat that
+the port takes is decoded on the next edge. It follows the framing at the port with
+``port_expect``, which is high where the next beat may begin a packet.
 
 Pixel stream
 ^^^^^^^^^^^^

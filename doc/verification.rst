@@ -4,7 +4,9 @@ Benue-HOG verification
 The reference model (``model/hog_model.py``) follows the specification's arithmetic
 step by step, and its generator writes the vectors of the top-level testbench into
 ``tests/cases/``. The testbench ``tb/hog_tb.sv`` was written from the specification and
-the interface, without reading the RTL. It drives the pixel stream with random gaps,
+the interface, without reading the RTL; its ``resetkeep`` run and the two checks named
+after the run table were added later from the interface's Reset and Memory test
+sections, with the RTL known. It drives the pixel stream with random gaps,
 checks every level beat and every detection record against the model, and checks the
 stream rules, the reset rules and the memory-test latency on its own (not while
 ``scan_en`` is high, see Not covered yet).
@@ -51,6 +53,20 @@ Top-level runs
        a falling ``rst_n`` clears the outputs by the next edge, and a whole session
        matches the model. Scan shift and capture with random inputs follow, and after a
        reset and a weight reload a level matches the model
+   * - ``+test=resetkeep``
+     - A memory-test read of a macro, with a write of the same word on the edge before
+       it, overtaken by a reset whose ``rst_n`` is first sampled low 2 to 6 edges after
+       the read: ``bist_dout`` is 0 on every edge of the internal reset. Then the
+       ``queued_write`` case: a one-word weight write presented right behind a 64 x 128
+       level, and a reset 16 to 2,000 clocks after the level's last beat. The DMA sends
+       the write again after the reset only if the port had not taken all of it before
+       ``rst_n`` was first sampled low, and all 473 weight words read back through the
+       memory-test bus. Last, the same write with other data on the idle engine, with
+       ``rst_n`` first sampled low on the edge after its last beat was taken
+
+Every run also checks that a packet's first beat is taken only once the previous level
+has left ``lvl_`` and ``det_``, and that the outputs are held from the first edge on
+which the internal reset is asserted.
 
 ``make frame`` streams a full 960 x 540 frame and its four pyramid levels and compares
 every beat with the model, outside sign-off.
@@ -73,6 +89,10 @@ the bad input that each one failed on, or says that it has not been seen to fail
        words written in reset), and in which ``test_mode`` does not bypass the
        synchronizer, bypasses it one edge late, stays in effect after ``test_mode``
        falls, or opens the input stage's clock gates (``testmode`` fails on each).
+       The RTL of release 1.2: ``resetkeep`` fails on it (``bist_dout`` not 0 on the
+       first edge of the internal reset for each of the five reset points, and W word
+       311 read back with its old word), and the check on first beats fails its
+       ``backpressure``, ``config``, ``partial``, ``reset`` and ``bist`` runs.
        ``tests/bist_latency_bad.sh`` builds three broken copies of the memory-test mux
        (the earlier E+3 latency, no hold of the south word, ``bist_dout`` cleared a clock
        late) and requires the ``bist`` run to fail on each; CI runs it
@@ -90,7 +110,10 @@ the bad input that each one failed on, or says that it has not been seen to fail
        ``VDDARRAY!`` pin and a floating Metal5 strap each stopped the flow
    * - Unit testbenches in ``tb/unit/``
      - Each has a run with a deliberately wrong expectation that must fail; the
-       runners report an error when it passes
+       runners report an error when it passes. On the RTL of release 1.2 the input
+       bench fails (a first beat taken at the port while the engine was busy), and so
+       does the memory-test bench (``bist_dout`` not 0 in a reset asserted 1 to 5 edges
+       after a read)
    * - ``scripts/scan_shift.sh``
      - ``tests/scan_shift_bad.sh`` makes three broken copies of a netlist (one chain
        relinked to another's input, one cut, one flip-flop that does not shift) and
@@ -172,6 +195,17 @@ ports can tell from the design:
   entry being filled, whose quad is written again before its group is offered.
 
 These are readings of the RTL and not proofs. The mutant check could not decide them.
+
+Four edits of the input stage's port logic were also run by hand on scratch copies
+against the input unit bench and the twelve top-level runs. With ``pix_tready`` no
+longer held low between packets, five top-level runs and the input bench fail. Without
+the empty-buffer term or without the term for a level starting on the edge, only the
+``config`` run fails, on the level of one beat that ``config_between`` carries for this
+purpose. With ``port_expect`` following ``pix_tlast`` alone (no beat treated as dropped),
+every run passes. That copy differs from the design only after a beat that the framer
+drops, where it takes the next beat one clock sooner, with the engine idle as before;
+it then decodes the same packets at the same edges, so no port check can tell them
+apart. This is a reading of the RTL, not a proof.
 
 Coverage
 --------

@@ -232,6 +232,10 @@ def case_config_between():
     stream.load_weights(first)
     stream.image_level(image)
 
+    # a level of one beat, with the next packet right behind it
+    result = stream.level([0x0807060504030201])
+    assert result["det_beats"][-1][1] >> 50 & 1
+
     # dropped packet, ignored register address, sign-extended threshold
     second = random_weights(703)
     image = scene(704, 144, 112)
@@ -248,6 +252,22 @@ def case_config_between():
     stream.config(model.config_packet(model.OPERATION_WEIGHTS, 470, words[470:] + bad[:2], count=3))
     assert (stream.weights() == second).all()
     stream.image_level(image)
+    return stream
+
+
+def case_queued_write():
+    """A one-word weight write directly behind a 64 x 128 level, then a second level that
+    reads the new word."""
+    stream = Stream()
+    weights = random_weights(902)
+    stream.load_weights(weights)
+    stream.set_registers(64, 128, 0, -(1 << 27), 1)
+    stream.image_level(scene(901, 128, 64))
+    old = model.weight_words(weights)[311]
+    word = int(np.random.default_rng(903).integers(0, 1 << 63, dtype=np.uint64)) | (1 << 63)
+    assert word != old
+    stream.config(model.config_packet(model.OPERATION_WEIGHTS, 311, [word]))
+    stream.image_level(scene(904, 128, 64))
     return stream
 
 
@@ -268,6 +288,7 @@ CASES = {
     "height_short": lambda: case_height(-1),
     "row_cut": case_row_cut,
     "config_between": case_config_between,
+    "queued_write": case_queued_write,
     "frame": case_frame,
 }
 

@@ -45,7 +45,7 @@ reason = "the flow stitches the scan chains after global placement; scan_in driv
 [[allow]]
 what = "constant_output"
 names = ["det_tdata[15]", "det_tdata[19]", "det_tdata[20]", "det_tdata[21]", "det_tdata[22]", "det_tdata[23]", "det_tdata[24]", "det_tdata[25]", "det_tdata[26]", "det_tdata[27]", "det_tdata[28]", "det_tdata[29]", "det_tdata[30]", "det_tdata[31]", "det_tdata[60]", "det_tdata[61]", "det_tdata[62]"]
-reason = "reserved bits of the detection and end-of-level records are 0 by the interface, and the window row has seven bits, so bit 15 is 0 too"
+reason = "reserved bits of the detection and end-of-level records are 0 by the interface, and bit 15 is the top bit of wy, which is at most 113 since a level has at most 1,039 rows (interface, Pixel format)"
 
 # Registers that synthesis removed
 [[retimed]]
