@@ -27,7 +27,7 @@ First review
      - Five columns only with a normalizer of at most 189 clocks a block and a two-block
        buffer; otherwise four
      - ``+test=workload``: 238.24 clocks per block position at ``COLUMNS = 4`` (sign-off
-       of runs r14 to r16, r18, r19 and r23); the register file has two halves of ``COLUMNS``
+       of runs r14 to r16, r18, r19, r23 and r24); the register file has two halves of ``COLUMNS``
        entries, so five columns would get ten entries
    * - R2
      - The first block row needs 21 pixel rows, so a short workload counted from the
@@ -35,8 +35,9 @@ First review
      - moderate
      - The sustained figure is measured on full rows over whole block rows after the
        first, on at least 16 block rows; the fill counts in the frame time
-     - ``+test=workload``; ``make frame`` (five levels in 30.85 ms, 3,624,901 clocks,
-       on the RTL of commit 1b7fc99 in run r15, as on 8ffb5fd before the freeze)
+     - ``+test=workload``; ``make frame`` (five levels in 30.85 ms, 3,624,914 clocks, on
+       the RTL of release 1.3 at commit eb9a338; 3,624,901 clocks on the RTL of commit
+       1b7fc99 in run r15)
    * - R3
      - Two window updates in one step that share a P0 word (windows 4 and 6 at offset
        (1,0) of group 1) overwrite each other with read, read, write, write.
@@ -80,7 +81,8 @@ First review
        59,801 cells and 1.063 mm2 after the closing ECO; run r10: 60,736 cells and
        1.078 mm2 after the closing ECO with its second repair round; run r16: 62,190
        cells and 1.109 mm2 on the final database; run r19, with the clock branches: 62,788
-       cells and 1.122 mm2; run r23, with the buf_16 tree: 61,435 cells and 1.116 mm2
+       cells and 1.122 mm2; run r23, with the buf_16 tree: 61,435 cells and 1.116 mm2;
+       run r24 (release 1.3): 61,338 cells and 1.112 mm2
    * - R8
      - The SRAM read time was taken at the smallest slew and load; at 0.19 ns and 5 fF
        it is 6.48 ns, leaving about 1.0 ns to the capture register.
@@ -88,11 +90,12 @@ First review
      - Corrected budget; capture registers at the macro pins and the macro clock
        advance
      - The SRAM read paths in ``flow/eco.tcl``'s last report and the advance in
-       ``scripts/clock_report.tcl``. In run r23 every advance lies within 0.433 to
-       0.512 ns on the final extraction, and the read paths keep 1.45 to 1.57 ns at the
+       ``scripts/clock_report.tcl``. In run r24 every advance lies within 0.411 to
+       0.501 ns on the final extraction, and the read paths keep 1.46 to 1.57 ns at the
        slow corner (OpenSTA on the views' slow extraction, the worst path through each
-       macro's read data; run r19: 0.351 to 0.560 ns and 1.32 to 1.65 ns; run r16: 0.398
-       to 0.483 ns and 1.34 to 1.56 ns). Earlier runs kept
+       macro's read data; run r23: 0.433 to 0.512 ns and 1.45 to 1.57 ns; run r19: 0.351
+       to 0.560 ns and 1.32 to 1.65 ns; run r16: 0.398 to 0.483 ns and 1.34 to 1.56 ns).
+       Earlier runs kept
        0.63 to 1.07 ns at placement (r03) and 0.91 to 1.35 ns after the ECO (r10), where
        W led by 0.637 ns. In run r14 L1 led by only 0.138 ns
    * - R9
@@ -166,16 +169,16 @@ Review after the first full layout
      - Covered by
    * - A1
      - At the first estimate of 0.72 mm2 of cells the starting utilization would be 62% to
-       72%, and a placed count of 55,000 to 58,000 is below the 61,435 cells of run r23's
-       final database, even with its 2,002 hold-repair cells and 1,053 cells on scan links
+       72%, and a placed count of 55,000 to 58,000 is below the 61,338 cells of run r24's
+       final database, even with its 1,966 hold-repair cells and 875 cells on scan links
        taken out (``scripts/stage_counts.py``).
      - serious
      - None needed in the design, whose outline already came from the frozen netlist's
        0.87 mm2 of cells (die 2,131.68 x 1,530.90 um at 56%). The specification's
        floorplan and size sections give these figures and about 60,000 placed cells
      - ``scripts/check_floorplan.py`` in CI (die outline and starting utilization); cell
-       counts at every stage by ``make stage-counts``; run r23: 61,435 placed cells on the
-       final database (run r19: 62,788; run r16: 62,190; run r10: 60,736)
+       counts at every stage by ``make stage-counts``; run r24: 61,338 placed cells on the
+       final database (run r23: 61,435; run r19: 62,788; run r16: 62,190; run r10: 60,736)
    * - A2
      - A clock gate leads its own registers by its subtree, 0.5 to 1.8 ns under the
        fanout limit of 8, so a skew bound over register and gate pins together cannot be
@@ -185,9 +188,10 @@ Review after the first full layout
      - Skew is taken over register clock pins only, gated or not. Gates are balanced
        through to their registers, and their lead is reported on its own line
      - ``scripts/clock_report.tcl`` on the extraction, with skew over register pins
-       only and the gate leads on their own lines. In run r23 (release 1.2) the skew is
-       0.442 ns on the final extraction at the slow corner, after the ECO's balance in
-       each round, and the gate leads are 0.475 to 1.127 ns. Run r19 ended at 0.447 ns,
+       only and the gate leads on their own lines. In run r24 (release 1.3) the skew is
+       0.448 ns on the final extraction at the slow corner, after the ECO's balance in
+       each round, and the gate leads are 0.473 to 1.138 ns. Run r23 ended at 0.442 ns,
+       run r19 at 0.447 ns,
        run r16 at 0.439 ns, runs r14 and r15 at 0.455 ns, and run r10 at 1.34 ns
    * - A3
      - The 3 ns insertion delay was taken to come out of the detection output's 4.3 ns
@@ -196,9 +200,10 @@ Review after the first full layout
      - No change. The port budgets count from the mean clock arrival at the registers
        (``at_mean_arrival`` in ``constraints/hog_func.sdc`` and ``hog_shift.sdc``), so
        the insertion delay cancels
-     - Sign-off's ``clocks`` check holds the port registers near that mean. Run r23: every
-       port register within 0.20012 ns of the mean arrival of 2.993 ns (slow corner,
-       ``func``), against 0.5 ns (run r19: 0.13469 ns of 3.889 ns)
+     - Sign-off's ``clocks`` check holds the port registers near that mean. Run r24: every
+       port register within 0.17819 ns of the mean arrival of 3.008 ns (slow corner,
+       ``func``), against 0.5 ns (run r23: 0.20012 ns of 2.993 ns; run r19: 0.13469 ns of
+       3.889 ns)
    * - A4
      - The SRAM advance is stated against the capture registers, but hold at the macro
        inputs depends on the registers that launch into it. A launching register 0.5 ns
@@ -214,9 +219,10 @@ Review after the first full layout
        to 0.58 ns
      - ``scripts/clock_report.tcl``: each macro's branch, failing on a missing or shared
        one, and the advance of each macro against both its capture and its launching
-       registers. Run r23 (release 1.2): every macro on a branch that clocks only its own
-       registers, 0.433 to 0.512 ns against the capture registers and 0.487 to 0.565 ns
-       against the mean of the launching registers, 2,002 hold-repair cells. Run r19:
+       registers. Run r24 (release 1.3): every macro on a branch that clocks only its own
+       registers, 0.411 to 0.501 ns against the capture registers and 0.390 to 0.577 ns
+       against the mean of the launching registers, 1,966 hold-repair cells. Run r23: 0.433
+       to 0.512 ns and 0.487 to 0.565 ns, 2,002 hold-repair cells. Run r19:
        0.351 to 0.560 ns and 0.363 to 0.495 ns, 2,441 hold-repair cells; run r16, without
        branches: 0.398 to 0.483 ns and 0.384 to 0.535 ns, 2,241 hold-repair cells
    * - A5

@@ -2,9 +2,9 @@
    (clock_arrival_clk_func_slow_1p08V_125C_ns and clock_arrival_clk_func_fast_1p32V_m40C_ns).
 
 .. |figure-insertion-slow| replace::
-   2.993 ns (run r23, release 1.2)
+   3.008 ns (run r24, release 1.3)
 .. |figure-insertion-fast| replace::
-   1.304 ns (run r23, release 1.2)
+   1.320 ns (run r24, release 1.3)
 
 Benue-HOG integration notes
 ===========================
@@ -18,7 +18,7 @@ straps, and TopMetal2 over the block belongs to the chip. The ports, packet form
 registers are specified in the interface document, and the budgets are derived in the
 specification.
 
-Release 1.2 comes from run r23 (``doc/release_notes.rst``). Sign-off passes on its
+Release 1.3 comes from run r24 (``doc/release_notes.rst``). Sign-off passes on its
 database (SIGNOFF PASS, 28 checks), and so does every project check. Every open item is
 in ``signoff/pending``. Its figures are given here where they exist, and each
 names its run.
@@ -61,10 +61,10 @@ them needs that file or its own equivalent.
 
 The abstract carries no antenna areas, because OpenROAD's abstract writer leaves them
 out. A chip's antenna check therefore sees no gate behind the block's input pins and
-passes any wire to them. Each input drives one cell near its pin, in run r23 an
-``sg13g2_buf_4`` (218 inputs, 0.3146 um2 of gate) or an ``sg13g2_dlygate4sd3_1`` (14
-inputs, 0.1092 um2), and one input, ``scan_en``, an ``sg13g2_buf_1`` that already has an
-antenna diode. ``clk`` drives two ``sg13g2_buf_16`` of the tree. Each output is driven by an ``sg13g2_buf_4``. The chip should
+passes any wire to them. Each input drives one cell near its pin, in run r24 an
+``sg13g2_buf_4`` (225 inputs, 0.3146 um2 of gate) or an ``sg13g2_dlygate4sd3_1`` (7
+inputs, 0.1092 um2), and one input, ``scan_en``, two ``sg13g2_buf_1`` on a net that
+already has five antenna diodes. ``clk`` drives two ``sg13g2_buf_16`` of the tree. Each output is driven by an ``sg13g2_buf_4``. The chip should
 put an ``sg13g2_antennanp`` beside each of the block's input pins before its global
 route, to avoid an antenna break in the GDS that its router does not report.
 
@@ -88,6 +88,7 @@ floorplan and the power grid:
 
 The committed tables come from the abstract of run r14's final database, which runs r15,
 r16 (release 1.0), r18, r19 (release 1.1) and r23 (release 1.2) wrote again byte for byte.
+The tables written from run r24's abstract (release 1.3) are identical to them.
 
 .. include:: pins.rst
 
@@ -98,7 +99,7 @@ Clock
 (40 ns) in scan shift. All three streams are synchronous to it, so the DMA and the vision
 interconnect must launch and capture on the same chip clock.
 
-The block's own tree carries ``clk`` from the pin to the registers (7,927 in run r23),
+The block's own tree carries ``clk`` from the pin to the registers (7,928 in run r24),
 the seven SRAM clock pins and the clock gates. Its insertion delay is taken as the mean
 clock arrival at the registers in ``func`` mode, because that is where the port
 budgets count from:
@@ -113,8 +114,8 @@ budgets count from:
    * - Fast (1.32 V, -40 C)
      - |figure-insertion-fast|
 
-The specification budgets about 3 ns at the slow corner, and run r23's tree meets it
-(release 1.1, run r19: 3.889 ns). In ``func`` mode, sign-off
+The specification budgets about 3 ns at the slow corner, and run r24's tree meets it
+(release 1.2, run r23: 2.993 ns; release 1.1, run r19: 3.889 ns). In ``func`` mode, sign-off
 holds every register on a port path within 0.5 ns of the mean at every corner. For the
 budgets to hold as the block was signed off, the chip's tree must deliver the edge to
 the block's ``clk`` pin earlier than to the chip registers that talk to the block, by
@@ -128,9 +129,9 @@ The Liberty views also give the earliest and latest clock sinks as
 clock pins and the clock gates, which are clocked ahead of the registers by design, so
 their midpoint is not the registers' mean.
 
-``scripts/clock_report.tcl`` gives a larger mean at the slow corner (3.142 ns in run
-r23, against sign-off's 2.993 ns) because it reads the late arrival with the 5% OCV
-derate of the clock path applied (2.993 x 1.05 = 3.142 ns).
+``scripts/clock_report.tcl`` gives a larger mean at the slow corner (3.158 ns in run
+r24, against sign-off's 3.008 ns) because it reads the late arrival with the 5% OCV
+derate of the clock path applied (3.008 x 1.05 = 3.158 ns).
 
 Port timing
 -----------
@@ -199,29 +200,29 @@ so the chip's own budget is what is left after the block's 3%.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run r23 sign-off
+   * - Figure, run r24 sign-off
      - Value
    * - Power on the sustained workload (estimate)
-     - 55.01 mW
+     - 53.79 mW
    * - Clock network
-     - 21.28 mW
+     - 19.93 mW
    * - Registers
-     - 13.48 mW
+     - 13.36 mW
    * - Logic
-     - 8.14 mW
+     - 8.38 mW
    * - SRAM macros
      - 12.11 mW
    * - Leakage, part of the total
      - 0.02 mW
    * - Static IR drop at that power, ``VSS`` (estimate)
-     - 0.108% (1.29 mV)
+     - 0.128% (1.54 mV)
    * - Static IR drop at that power, ``VDD`` (estimate)
-     - 0.131% (1.57 mV)
+     - 0.103% (1.23 mV)
 
 The power comes from the typical corner (1.20 V, 25 C) in ``func`` mode at 8.51 ns, with
 extracted parasitics. The activity is that of the testbench's sustained workload
 (``+test=workload``: 260 rows of 960 pixels with a threshold that reports every window,
-900,469 clocks) simulated on the final netlist without cell delays. Glitch power is
+900,473 clocks) simulated on the final netlist without cell delays. Glitch power is
 therefore left out, and the slow and fast corners were not run, so the power and the
 drop that rests on it are estimates.
 
@@ -291,8 +292,8 @@ Scan
 ----
 
 Scan is full, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are
-stitched at global placement, and run r23's placement gave 495 to 497 scan flip-flops
-a chain (7,927 in all). Their order follows the placement, so test patterns are built
+stitched at global placement, and run r24's placement gave 495 to 497 scan flip-flops
+a chain (7,928 in all). Their order follows the placement, so test patterns are built
 from the final netlist, and ``scripts/scan_shift.sh`` traces and shifts every chain of
 it.
 

@@ -395,15 +395,17 @@ leaf net whose wire runs round W. The closing ECO therefore gives every register
 pin over 0.16 ns at the slow corner a buf_8 beside it (20 buffers in runs r14 to r16,
 r18 and r19, where sign-off read 110.16 ps at worst). Since the tree stage cuts the leaf
 nets that reach across an SRAM (below), the ECO of runs r21 and r23 found no clock pin
-over 0.16 ns and added no such buffer, so the tree's own leaves meet the limit: on run
-r23's final database (release 1.2) sign-off reads 90.403 ps at worst. Skew above the budget is paid for in
+over 0.16 ns and added no such buffer. In run r24 (release 1.3) it found 8, all on one
+leaf net of the P0/P1 branch, whose ungated registers the branch stage groups in order
+of x alone, and added 4 (``clock-slew-leaves`` in ``signoff/pending``); on run r24's
+final database sign-off reads 94.203 ps at worst. Skew above the budget is paid for in
 hold buffers on the functional and scan paths, which cost area and power and serve no
 function.
 
 The port budgets in the table below count from the mean clock arrival at the registers,
 so the insertion delay does not come out of them. Sign-off holds the registers at the
-ports close to that mean. In run r23 (release 1.2), with the tree described below, that
-mean is 2.993 ns at the slow corner, within the budget of about 3 ns; in run r19
+ports close to that mean. In run r24 (release 1.3), with the tree described below, that
+mean is 3.008 ns at the slow corner, within the budget of about 3 ns; in run r19
 (release 1.1), with the earlier tree, it was 3.889 ns.
 
 The SRAM clock pins are taken from the tree ahead of the register leaves, so that each
@@ -462,13 +464,13 @@ their paths are timed like any other. The clock report names each macro's branch
 fails a macro whose clock shares no buffer with its capture and functional launching
 registers, or whose branch also clocks a register that is neither of those nor behind
 one of their gates. The advance against the launching registers is reported, not
-judged. On run r23's final extraction every macro leads its capture registers by 0.433
-to 0.512 ns and the mean of its launching registers by 0.487 to 0.565 ns.
+judged. On run r24's final extraction every macro leads its capture registers by 0.411
+to 0.501 ns and the mean of its launching registers by 0.390 to 0.577 ns.
 
 The tree builder works with buf_2 to buf_16 and a buffer at least every 200 um
 (``flow/cts.tcl``). With buf_8 at most and a buffer every 100 um, as up to run r19, the
 registers arrived 3.140 to 3.807 ns after the tree; with the present settings they
-arrive 2.460 to 2.874 ns after it (runs r21 and r23). The tree builder left three small gated
+arrive 2.460 to 2.874 ns after it in runs r21 and r23 and 2.401 to 2.859 ns in run r24. The tree builder left three small gated
 trees with one buffer for 16 registers, so the flow splits any clock net with more than
 eight loads by position behind buffers of its own. Below the clock gates the tree
 builder also leaves leaf nets whose registers spread far wider than the 60 um cluster
@@ -482,7 +484,8 @@ to the register nearest the centre of its loads, so that the long wire lies ahea
 buffer and not at the clock pins. These buffers are legalized with every other cell
 locked. Cutting every wide leaf net, 172 of them in the register file, moved the register
 file's logic aside and lengthened its read-port nets (run r20). In runs r21 and r23 the flow
-made 20 cuts by a copy and 3 by a level, and 4 moves. A tree buffer whose sinks see more
+made 20 cuts by a copy and 3 by a level, and 4 moves; in run r24, 22 cuts by a copy and 2
+by a level, and 5 moves. A tree buffer whose sinks see more
 than 0.17 ns of slew at the slow corner (about the 150 ps of the typical corner) is made
 one size larger, so that the tree meets the
 clock slew limit with its own buffers where it can. The sizing works on Steiner
@@ -491,7 +494,7 @@ the ECO's clock-pin buffers cover those. Leaf nets whose registers see the clock
 0.38 ns ahead of the latest register get a buf_8 after their driver, in up to three
 rounds (runs r17 to r19: from 0.667 ns after the tree to 0.379 ns on estimates, with 515
 pads over three rounds; runs r21 and r23: from 0.413 to 0.379 ns, with 32 pads in one
-round).
+round; run r24: from 0.458 to 0.380 ns, with 136 pads in one round).
 Each SRAM's clock pin is then driven by its own buffer beside the pin, on its branch as
 above. The flow measures the advance after the buf_8 cells go in and adds more until it
 lies between 0.35 and 0.55 ns. ``scripts/clock_report.tcl`` reports the insertion delay
@@ -659,9 +662,10 @@ first round and 1 in its second, and on the final database every one of the 6,58
 read-port nets was within 250 um, the longest 219.69 um. In run r21 the ECO split 5 and
 2, and the second round's route took one split net to 319.60 um, which the ECO did not
 measure again. A read-port net over 250 um after a round's route now calls for another
-round: in run r23 (release 1.2) the same net came out of round 2 at 319.60 um, a third
-round split it again, and the longest of the 6,586 read-port nets on the final database
-is 233.18 um. The ECO does not measure them after its third round; the project check on
+round: in run r23 (release 1.2) the same net came out of round 2 at 319.60 um, and a third
+round split it again. In run r24 (release 1.3) the ECO split 1 net in its first round and
+none in its other two, and the longest of the 6,575 read-port nets on the final database
+is 215.06 um. The ECO does not measure them after its third round; the project check on
 the final database does.
 
 Every net that crosses the middle macro row is to be driven by a register or a sized
@@ -676,8 +680,9 @@ that path missed setup. The closing ECO now gives every driver of more than 0.12
 wire on a path within 0.15 ns of failing a buf_8 beside it (23 drivers in run r19's
 first round). In runs r14 to r19 this path, from the square-root unit to the
 register-file write data, is the worst in sign-off, and in run r19 it meets setup by
-0.217 ns. In run r23 the worst setup path is a column's accumulator carry chain, which
-meets setup by 0.253 ns.
+0.217 ns. In run r23 the worst was a column's accumulator carry chain (+0.253 ns); in
+run r24 (release 1.3) it is this path again, from ``u_normalizer.u_isqrt.root[16]`` to
+``u_normalizer.rf_write_data[31]``, at +0.235 ns.
 
 The design is detailed-routed once. The closing ECO works on the extraction of the
 routed design, changes only the cells that its repair touches and reroutes only their
@@ -685,7 +690,7 @@ nets. It first adds the clock-pin buffers and balances the register skew on the
 extraction. When the registers spread over more than 0.47 ns, early subtrees get buf_8
 cells after their driver until every register lies within 0.45 ns of the latest (run
 r19: 39 buffers, skew from 0.846 to 0.460 ns on the ECO's estimates; run r23: 70 buffers,
-from 0.960 to 0.475 ns).
+from 0.960 to 0.475 ns; run r24: 42 buffers, from 0.899 to 0.445 ns).
 
 Every macro's advance over its capture registers and over its launching registers is
 then brought into 0.34 to 0.58 ns. Capture registers that arrive more than 0.24 ns
@@ -704,17 +709,23 @@ hold, the limit report or the antenna check still fails after a round's route, w
 register skew is over 0.47 ns, or when an advance over the capture registers lies
 outside 0.3 to 0.6 ns, or when a read-port net is over 250 um. It balances the skew and
 the advances again and repairs on the round's own extraction. Runs r18 and r19 took
-three rounds, run r21 two, and run r23 three (its third for a read-port net alone).
+three rounds, run r21 two, run r23 three (its third for a read-port net alone), and run
+r24 three: after its first and second rounds' routes the register skew was 0.544 and
+0.536 ns, over 0.47 ns, against 0.445 and 0.443 ns on the estimates. The ECO tests the
+conditions in the order above and logs none after the first that holds, so whether an
+advance was also outside its band then is not known.
 
 The ECO's slack must come within about 50 ps of its own estimate, and its slew,
-capacitance and fanout within a few percent. In run r23 (release 1.2) the routed setup
-slack came 34 ps above, 40 ps below and 1 ps below the estimate in its three rounds, and
-fast-corner hold 130, 25 and 5 ps below, so the first round misses it in hold. In run
+capacitance and fanout within a few percent. In run r24 (release 1.3) the routed setup
+slack came 137 ps below, 1 ps above and 2 ps below the estimate in its three rounds, and
+fast-corner hold 67, 22 and 0 ps below, so the first round misses it in setup and hold.
+In run r23 setup came 34 ps above, 40 ps below and 1 ps below, and hold 130, 25 and 5 ps
+below. In run
 r19, as in run r18, setup came 49, 173 and 11 ps below and hold 104, 35 and 24 ps below;
 in run r16 setup came 92 and 61 ps below in two (``eco-estimate`` in
 ``signoff/pending``). The flow's last report of slew,
 capacitance and fanout, on the final extraction, must list the same pins as sign-off's
-electrical check, and it is read before sign-off is run. In runs r13 to r16, r18, r19 and r23 both
+electrical check, and it is read before sign-off is run. In runs r13 to r16, r18, r19, r23 and r24 both
 listed no pin over a slew or capacitance limit. In run r17 sign-off found one pin at 300.3 fF
 against 300 fF that the timer's violator list leaves out, since it takes a difference
 under about a femtofarad for none. The report therefore also counts the worst slew and
@@ -781,7 +792,7 @@ specification's figure kept beside it:
    * - Cells after synthesis, as the size check counts them
      - About 28,000
      - About 46,500
-     - 46,571 (run r03), 47,083 (runs r14 to r23)
+     - 46,571 (run r03), 47,083 (runs r14 to r23), 47,078 (run r24)
    * - Cell area with scan flip-flops
      - 0.72 mm2
      - 0.87 mm2
@@ -789,16 +800,17 @@ specification's figure kept beside it:
    * - Placed cells, fill excluded
      - About 34,000 (specification), 34,000 to 40,000
      - About 60,000
-     - 54,188 before the clock tree (run r03), 61,435 on the final database (run r23)
+     - 54,188 before the clock tree (run r03), 61,338 on the final database (run r24)
 
 The placed count adds the clock tree, tie cells for the reset pins of flip-flops without
 a reset (one for at most eight pins), the ``scan_en`` and read-select buffer trees under
 the PDK's fanout limit of 8, and the repair and hold buffers. No logic is added or
 removed to move the count toward 34,000. What can still be recovered lies in buffers
 that serve no function, above all the hold buffers and scan-link buffers that follow
-from clock skew. On run r23's final database ``scripts/stage_counts.py`` counts 61,435
-placed cells, with 2,002 hold-repair cells, 1,053 cells on scan links and 2,759 on clock
-nets (run r19, with the earlier tree: 62,788, 2,441, 1,209 and 3,726; run r16, before the
+from clock skew. On run r24's final database ``scripts/stage_counts.py`` counts 61,338
+placed cells, with 1,966 hold-repair cells, 875 cells on scan links and 2,659 on clock
+nets (run r23: 61,435, 2,002, 1,053 and 2,759; run r19, with the earlier tree: 62,788,
+2,441, 1,209 and 3,726; run r16, before the
 clock branches: 62,190, 2,241, 1,060 and 3,292). Run r10
 ended at 60,736 placed cells, with 2,056 hold-repair buffers and 974 on scan links by the
 same script.

@@ -46,11 +46,15 @@ The RTL is frozen as of run r07. The die is 2,131.68 x 1,530.90 um (3.263 mm2), 
 core of 2,111.52 x 1,508.22 um that a starting utilization of 56% gives for the frozen
 netlist with its scan flip-flops. The flow keeps that outline (`CORE_WIDTH`,
 `CORE_HEIGHT`), and `scripts/check_floorplan.py` holds the die to it. A later RTL change
-needs a reason from a report, a review or a failing test. One has been made since: the
-memory-test read data is registered in each band before it crosses the middle macro
+needs a reason from a report, a review or a failing test. Two have been made since.
+The memory-test read data is registered in each band before it crosses the middle macro
 row, because sign-off's electrical check on run r10 found its multiplexer's nets over
-the slew limit (`runs/r11_memory_test_crossing.rst`). Its 131 flip-flops take the
-starting utilization to 56.2%.
+the slew limit (`runs/r11_memory_test_crossing.rst`); its 131 flip-flops took the
+starting utilization to 56.2%. For release 1.3 the input stage takes a packet's first
+beat only when it can decode it on the next edge, so a reset no longer loses a packet
+whose beats were all taken, and `bist_dout` is reset with the other outputs; the
+`resetkeep` run fails on the RTL before the change. The starting utilization is now
+56.3% (floorplan log of run r24).
 
 ## Targets
 
