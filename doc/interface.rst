@@ -326,8 +326,8 @@ transfer is never half taken. ``rst_n`` must stay low for at least 3 rising edge
 
 A configuration packet whose every beat was taken on an edge before the one on which
 ``rst_n`` is first sampled low takes effect in full. A configuration packet with a beat
-not taken by then is cut, and is sent again. A level whose end-of-level record has not
-left ``det_`` when the internal reset is asserted is cut, and is sent again.
+not taken by then is cut, and so is a level whose end-of-level record has not left
+``det_`` when the internal reset is asserted.
 
 While the internal reset is asserted:
 

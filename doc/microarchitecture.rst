@@ -216,7 +216,9 @@ register ``north_crossing``, and a second multiplexer selects P0, P1 or W into
 under the select of the read in flight, and ``bist_dout`` takes one of them a clock
 later. A read sampled on edge ``E`` therefore reaches ``bist_dout`` after edge ``E + 4``
 (the bus registers on edge ``E``, the macro on ``E + 1``, its capture register on
-``E + 2``, a group register on ``E + 3`` and ``bist_dout`` on ``E + 4``).
+``E + 2``, a group register on ``E + 3`` and ``bist_dout`` on ``E + 4``). The
+``bist_dout`` register has the asynchronous reset of the other output registers, so it
+is 0 from the edge on which the internal reset is asserted.
 
 We register the north word before it crosses the middle macro row because the
 multiplexer's own gate-to-gate nets, left to cross the row, detoured round it and went

@@ -282,8 +282,9 @@ every window. Window row ``r`` completes in block row ``r + 14``, so that time c
 whole block rows, and it is divided by the block positions that they hold. The fill
 counts in the frame time, which the full-frame run reports. A frame and its pyramid
 take 3.57 million clocks, 30.3 ms, and about 30.8 ms with the fill of each level,
-against 33.3 ms at 30 frames a second. The full-frame run on the frozen RTL gave
-3,624,901 clocks, 30.85 ms (run r15).
+against 33.3 ms at 30 frames a second. The full-frame run on the RTL of release 1.3
+gave 3,624,914 clocks, 30.85 ms (``make frame`` at commit eb9a338; run r15, on the RTL
+of releases 1.0 to 1.2: 3,624,901 clocks).
 
 Memories
 --------

@@ -178,10 +178,13 @@ the bad input that each one failed on, or says that it has not been seen to fail
 Mutants
 -------
 
-The sign-off command's mutant check passes in runs r14 to r16, r18, r19 and r23. Each caught 30
-of 30 mutants in its main draw, with two more proved equivalent and one set aside, and 17 of 20 in its
-control draw. The three control mutants that survive are ones that no test at the
-ports can tell from the design:
+The sign-off command's mutant check passes in runs r14 to r16, r18, r19, r23 and r24.
+On the RTL of releases 1.0 to 1.2 each caught 30 of 30 mutants in its main draw, with two
+more proved equivalent and one set aside, and 17 of 20 in its control draw. On the RTL of
+release 1.3 (run r24's release run, twelve runs) it caught 30 of 30 in the main draw,
+again with two proved equivalent and one set aside, and 18 of 20 in the control draw.
+The control mutants that survive are ones that no test at the ports can tell from the
+design:
 
 * ``u_gradient.u_cordic.stage_vote`` without its reset. Stale vote bits leave the
   CORDIC within nine clocks of a reset, before any level can start, and the next
@@ -189,10 +192,11 @@ ports can tell from the design:
 * ``u_cell_accumulator.level_done`` stuck at 1 in the logic of ``level_cell_rows``.
   The value it loads is the one that the level ends with, and nothing reads it before
   ``cells_final``.
-* ``u_normalizer.rf_write_enable`` stuck at 1. The data and quad registers load only
-  with a real write, and the entry register moves only when the next block starts in
-  a half that is free, so the extra writes repeat the last quad or put it into the
-  entry being filled, whose quad is written again before its group is offered.
+* ``u_normalizer.rf_write_enable`` stuck at 1 (drawn on the RTL of releases 1.0 to 1.2,
+  not in release 1.3's draw). The data and quad registers load only with a real write,
+  and the entry register moves only when the next block starts in a half that is free,
+  so the extra writes repeat the last quad or put it into the entry being filled, whose
+  quad is written again before its group is offered.
 
 These are readings of the RTL and not proofs. The mutant check could not decide them.
 
@@ -211,8 +215,12 @@ Coverage
 --------
 
 In the sign-off of runs r14 to r16, r18, r19 and r23 the eleven runs reach 99.4% of the RTL's
-lines (1,248 of 1,256) and 99.1% of its branches (458 of 462). The four branches left are in the normalizer
-and the CORDIC.
+lines (1,248 of 1,256) and 99.1% of its branches (458 of 462). On the RTL of release 1.3
+the twelve runs reach 99.8% of the lines (1,264 of 1,266) and 99.6% of the branches (469
+of 471) in run r24's release run; the lines left are two in the CORDIC, and the branches
+one in the normalizer and one in the CORDIC. The eleven runs of the bench of commit
+a14170c reach 99.4% and 99.2% on the same RTL (1,258 of 1,266 and 467 of 471, run r24's
+sign-off).
 
 Not covered yet
 ---------------

@@ -6,7 +6,7 @@ and at the slow and fast corners (hold), with ideal clocks until the clock tree 
 Area is the standard-cell area placed in the core, macros excluded.
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run, as
-``signoff run signoff/hog.toml --record`` writes them (run r23). It is not edited by hand.
+``signoff run signoff/hog.toml --record`` writes them (run r24). It is not edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +259,14 @@ Area is the standard-cell area placed in the core, macros excluded.
      - 0
      - 1.116 (61,435 cells)
      - ``r23_release_run.rst``
+   * - r24
+     - a14170c, one ``make signoff`` from an empty build folder; release run at e7bece0
+     - Input stage and ``bist_dout`` repaired in the RTL; synthesis to sign-off with run
+       r23's flow, views, project checks, unbroken; release 1.3
+     - +0.235 sign-off
+     - 0
+     - +0.111 / +0.100 sign-off
+     - 0
+     - 0
+     - 1.112 (61,338 cells)
+     - ``r24_release_run.rst``

@@ -7,30 +7,39 @@ and scores every 64 x 128 window with a linear SVM, reporting the windows that c
 programmed threshold. The block `hog` (top module `hog_engine`) is hardened flat in
 IHP SG13G2 at 117.5 MHz with seven SRAM macros.
 
-![Final layout, run r23](runs/r23_final.png)
+![Final layout, run r24](runs/r24_final.png)
 
 Runs are listed in `runs/runs.rst`; each run record names the commit that was run.
 
-Release 1.2 (`doc/release_notes.rst`) comes from run r23 (`runs/r23_release_run.rst`):
-one `make signoff NUM_CORES=11` in a fresh clone of commit 99ea66e with an empty build
-folder, from synthesis to sign-off without a stop (3 h 55 min). It ended with every project
+Release 1.3 (`doc/release_notes.rst`) comes from run r24 (`runs/r24_release_run.rst`):
+one `make signoff NUM_CORES=11` in a fresh clone of commit a14170c with an empty build
+folder, from synthesis to sign-off without a stop (2 h 4 min). It ended with every project
 check passing (`12 passed, 0 failed`) and `SIGNOFF PASS hog: 28 passed`, and
-`signoff run signoff/hog.toml --release` on the same database with `SIGNOFF PASS hog: 29 passed`.
-Setup is met at the slow corner (+0.253 ns), hold at every corner (+0.095 ns at the fast
-corner), and no pin is over a slew, capacitance, clock-slew or antenna limit. The clock
-tree uses buf_16 with a buffer at least every 200 um, and the tree stage cuts the
-register leaf nets that reach across an SRAM, so the mean clock arrival at the port
-registers is 2.993 ns and the tree's own leaves meet the clock slew (90.4 ps, no slew
-buffer from the ECO). Each group of SRAMs has a clock branch of its own, which carries
-the macros' clocks, their capture registers and their functional launching registers
-(`flow/branches.tcl`). The register skew is 0.442 ns, and every SRAM clock leads its
-capture registers by 0.433 to 0.512 ns and the mean of the registers that launch into it
-by 0.487 to 0.565 ns. The ECO ran a third round for one register-file read-port net that
-its second round's route left at 319.60 um, and the longest read-port net is 233.18 um.
-`signoff/pending` lists the items that stay open, each with its figure and cause.
+`signoff run signoff/hog.toml --release` at commit e7bece0, on the same database and with
+the twelve bench runs of this release, ended in `SIGNOFF PASS hog: 29 passed`.
+Release 1.3 mends two defects of release 1.2's RTL: a reset no longer loses a
+configuration packet whose beats were all taken, and `bist_dout` is 0 from the first
+edge of the reset. Setup is met at the slow corner (+0.235 ns), hold at every corner
+(+0.100 ns at the fast corner), and no pin is over a slew, capacitance, clock-slew or
+antenna limit. The clock tree uses buf_16 with a buffer at least every 200 um, and the
+tree stage cuts the register leaf nets that reach across an SRAM, so the mean clock
+arrival at the port registers is 3.008 ns. The clock slew (94.2 ps) is met with 4
+buffers that the ECO put on one leaf net of the P0/P1 branch, where the branch stage
+grouped registers that spread over 741 um (x plus y). Each group of SRAMs has a clock branch of its own, which
+carries the macros' clocks, their capture registers and their functional launching
+registers (`flow/branches.tcl`). The register skew is 0.448 ns, and every SRAM clock
+leads its capture registers by 0.411 to 0.501 ns and the mean of the registers that
+launch into it by 0.390 to 0.577 ns. The longest register-file read-port net is
+215.06 um. `signoff/pending` lists the items that stay open, each with its figure and
+cause. No script or patch of an earlier ECO or metal change is tied to an earlier
+layout: the closing ECO is the flow's `make final` stage, and it ran on this layout as
+on run r23's.
 
-Run r21 (`runs/r21_faster_tree.rst`) ran the same tree one commit earlier and stopped
-the ECO after two rounds with that net over 250 um; run r20 (`runs/r20_wide_leaves.rst`)
+Release 1.2 came from run r23 (`runs/r23_release_run.rst`), on the RTL before the repair,
+with the same flow; its ECO needed no clock-slew buffer, and it ran a third round for a
+register-file read-port net that its second round's route left at 319.60 um. Run r21
+(`runs/r21_faster_tree.rst`) ran the same tree one commit earlier and stopped the ECO
+after two rounds with that net over 250 um; run r20 (`runs/r20_wide_leaves.rst`)
 tried a first version of the tree, which cut every wide leaf net, and was stopped in the
 ECO. Release 1.1 came from run r19 (`runs/r19_release_run.rst`), with a slower tree
 (3.889 ns mean arrival) and 20 clock-slew buffers from the ECO.
@@ -60,37 +69,39 @@ whose beats were all taken, and `bist_dout` is reset with the other outputs; the
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock, slow corner | 8.51 ns | met, setup WNS +0.253 ns (sign-off, func) | r23, 99ea66e |
-| Hold, every corner | no violation | met, hold WNS +0.095 ns (sign-off, fast corner) | r23, 99ea66e |
-| Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload` in r23's sign-off |
-| Frame and pyramid | within 33.3 ms | 30.85 ms (3,624,901 clocks at 8.51 ns), every beat as the model's | `make frame` in r15, RTL of 1b7fc99 |
-| Placed standard cells | about 34,000, corrected to about 60,000 at `COLUMNS = 4` (specification, Size) | 61,435, fill excluded | r23 |
-| Starting utilization, outline | 56%, 1.4:1 | 56.2%, die 2,131.68 x 1,530.90 um | r23 |
-| Scan | 16 chains of at most 500 | 16 chains of 495 to 497; shift passes on r23's final netlist | r23 |
-| Register skew, slow corner | at most 0.5 ns | 0.442 ns on the final extraction | r23 |
-| Insertion delay, slow corner | about 3 ns | 2.993 ns mean arrival at the port registers (sign-off), 3.142 ns over every register with the 5% derate (clock report) | r23 |
-| SRAM clock advance | 0.3 to 0.6 ns at the slow corner, each macro on one branch with its input and capture registers | 0.433 to 0.512 ns against the capture registers; 0.487 to 0.565 ns against the mean of the launching registers; every macro on a branch of its own | r23 |
-| Clock slew | 150 ps at the typical corner, met by the tree's own leaf buffers | 90.4 ps worst, no pin over (sign-off); the ECO added no slew buffer | r23 |
-| Global-route overflow | none | 0 on every layer | r23 |
-| Detailed route | no violation | 0 router violations; DRC and LVS pass (590 PDK rules, extra rules off; LVS on 362,032 instances); 0 antenna nets | r23 |
-| Power | | 55.01 mW on the sustained workload, typical corner (sign-off) | r23 |
-| Static IR drop | 3% per rail | 0.131% (VDD, 1.57 mV) (worst rail, sign-off) | r23 |
-| Register-file read-port nets | at most 250 um | 0 over, longest 233.18 um | r23 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; every project check passes on the same database | r23, 99ea66e |
+| Clock, slow corner | 8.51 ns | met, setup WNS +0.235 ns (sign-off, func) | r24, a14170c |
+| Hold, every corner | no violation | met, hold WNS +0.100 ns (sign-off, fast corner) | r24, a14170c |
+| Sustained throughput | at most 250 clocks per block position at four columns | 238.24 | `+test=workload` in r24's sign-off |
+| Frame and pyramid | within 33.3 ms | 30.85 ms (3,624,914 clocks at 8.51 ns), every beat as the model's | `make frame` at eb9a338 (RTL of a14170c) |
+| Placed standard cells | about 34,000, corrected to about 60,000 at `COLUMNS = 4` (specification, Size) | 61,338, fill excluded | r24 |
+| Starting utilization, outline | 56%, 1.4:1 | 56.3%, die 2,131.68 x 1,530.90 um | r24 |
+| Scan | 16 chains of at most 500 | 16 chains of 495 to 497; shift passes on r24's final netlist | r24 |
+| Register skew, slow corner | at most 0.5 ns | 0.448 ns on the final extraction | r24 |
+| Insertion delay, slow corner | about 3 ns | 3.008 ns mean arrival at the port registers (sign-off), 3.158 ns over every register with the 5% derate (clock report) | r24 |
+| SRAM clock advance | 0.3 to 0.6 ns at the slow corner, each macro on one branch with its input and capture registers | 0.411 to 0.501 ns against the capture registers; 0.390 to 0.577 ns against the mean of the launching registers; every macro on a branch of its own | r24 |
+| Clock slew | 150 ps at the typical corner, met by the tree's own leaf buffers | 94.2 ps worst, no pin over (sign-off), but with 4 slew buffers from the ECO on one branch leaf net: not met by the tree alone (`clock-slew-leaves`) | r24 |
+| Global-route overflow | none | 0 on every layer | r24 |
+| Detailed route | no violation | 0 router violations; DRC and LVS pass (590 PDK rules, extra rules off; LVS on 363,299 instances); 0 antenna nets | r24 |
+| Power | | 53.79 mW on the sustained workload, typical corner (sign-off) | r24 |
+| Static IR drop | 3% per rail | 0.128% (VSS, 1.54 mV) (worst rail, sign-off) | r24 |
+| Register-file read-port nets | at most 250 um | 0 over, longest 215.06 um | r24 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; every project check passes on the same database | r24, a14170c |
 
 Closed: the specification and interface, the reference model, the full RTL at
-`COLUMNS = 4`, the testbench (eleven runs that compare every output beat with the model,
+`COLUMNS = 4`, the testbench (twelve runs that compare every output beat with the model,
 all passing, with 99% line and branch coverage and the mutation thresholds met), the
 constraints by mode, the flow from synthesis to GDS, the hand-off views and their
 read-back check, setup and hold, the slew, capacitance, clock-slew and antenna limits,
-the register skew, the insertion delay, a clock slew met by the tree's own leaf buffers,
-every SRAM clock advance against its capture registers, each macro's clock branch, the
-read-port net lengths and the capture registers at their pins. Every SRAM clock advance
-against the registers that launch into the macro is in the band, as measured and
-reported (the clock report judges the capture registers only).
-Open: the ECO's 50 ps between estimate and route (missed in fast-corner hold in the first
-of run r23's three rounds, by 130 ps) and the specification's cell count (61,435 placed
-against about 60,000). Both are in `signoff/pending` with their attempts and causes.
+the register skew, the insertion delay, every SRAM clock advance against its capture
+registers, each macro's clock branch, the read-port net lengths and the capture
+registers at their pins. Every SRAM clock advance against the registers that launch
+into the macro is in the band, as measured and reported (the clock report judges the
+capture registers only).
+Open: the ECO's 50 ps between estimate and route (missed in the first of run r24's three
+rounds, by 137 ps in setup and 67 ps in fast-corner hold), the clock slew met by the
+tree's own leaf buffers (run r24's ECO added 4 on one branch leaf net) and the
+specification's cell count (61,338 placed against about 60,000). All three are in
+`signoff/pending` with their attempts and causes.
 
 ## Layout of the repository
 
@@ -129,9 +140,9 @@ database in `build/flow/`.
     make gds views      # GDS stream and the hand-off views in build/views
     make views-check    # every view read back by OpenROAD, OpenSTA or KLayout
     make signoff        # all of the above, the project's checks and sign-off
-                        # (run r23 at 11 threads: 65 min to the routed extraction,
-                        # 102 min for the ECO, 7 min for the views and their check,
-                        # 11 min for the project checks, 49 min for sign-off)
+                        # (run r24 at 11 threads: 48 min to the routed extraction,
+                        # 46 min for the ECO, 3 min for the views and their check,
+                        # 5 min for the project checks, 22 min for sign-off)
     make frame          # full frame and its pyramid against the model, outside sign-off
 
 The project checks that `make signoff` runs after the flow are `make clock-report`
