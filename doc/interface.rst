@@ -146,9 +146,9 @@ A packet's first beat is taken only when the engine is idle: the previous level 
 left the level output, its last detection record and its end-of-level record have left
 ``det_``, and no memory test is on. After a reset, the reset record counts as the
 previous level's end-of-level record. Until then ``pix_tready`` stays low and the first
-beat waits at the port, so every beat that the port takes is decoded at once and none
-waits in the input skid buffer. Configuration therefore always takes effect between
-levels.
+beat waits at the port. A first beat that the port takes is decoded on the next edge,
+and so is each later beat of a configuration packet, so none of them waits in the input
+skid buffer. Configuration therefore always takes effect between levels.
 
 Weights
 ^^^^^^^

@@ -11,29 +11,28 @@ IHP SG13G2 at 117.5 MHz with seven SRAM macros.
 
 Runs are listed in `runs/runs.rst`; each run record names the commit that was run.
 
-Release 1.3 (`doc/release_notes.rst`) comes from run r24 (`runs/r24_release_run.rst`):
-one `make signoff NUM_CORES=11` in a fresh clone of commit a14170c with an empty build
-folder, from synthesis to sign-off without a stop (2 h 4 min). It ended with every project
-check passing (`12 passed, 0 failed`) and `SIGNOFF PASS hog: 28 passed`, and
-`signoff run signoff/hog.toml --release` at commit e7bece0, on the same database and with
-the twelve bench runs of this release, ended in `SIGNOFF PASS hog: 29 passed`.
-Release 1.3 mends two defects of release 1.2's RTL: a reset no longer loses a
-configuration packet whose beats were all taken, and `bist_dout` is 0 from the first
-edge of the reset. Setup is met at the slow corner (+0.235 ns), hold at every corner
-(+0.100 ns at the fast corner), and no pin is over a slew, capacitance, clock-slew or
-antenna limit. The clock tree uses buf_16 with a buffer at least every 200 um, and the
-tree stage cuts the register leaf nets that reach across an SRAM, so the mean clock
-arrival at the port registers is 3.008 ns. The clock slew (94.2 ps) is met with 4
-buffers that the ECO put on one leaf net of the P0/P1 branch, where the branch stage
-grouped registers that spread over 741 um (x plus y). Each group of SRAMs has a clock branch of its own, which
-carries the macros' clocks, their capture registers and their functional launching
-registers (`flow/branches.tcl`). The register skew is 0.448 ns, and every SRAM clock
-leads its capture registers by 0.411 to 0.501 ns and the mean of the registers that
-launch into it by 0.390 to 0.577 ns. The longest register-file read-port net is
-215.06 um. `signoff/pending` lists the items that stay open, each with its figure and
-cause. No script or patch of an earlier ECO or metal change is tied to an earlier
-layout: the closing ECO is the flow's `make final` stage, and it ran on this layout as
-on run r23's.
+Release 1.3 (`doc/release_notes.rst`) comes from run r24 (`runs/r24_release_run.rst`): one
+`make signoff NUM_CORES=11` in a fresh clone of commit a14170c with an empty build folder,
+from synthesis to sign-off without a stop (2 h 4 min). It ended with every project check
+passing (`12 passed, 0 failed`) and `SIGNOFF PASS hog: 28 passed`, and `signoff run
+signoff/hog.toml --release` at commit e7bece0, on the same database and with the twelve
+bench runs of this release, ended in `SIGNOFF PASS hog: 29 passed`. Release 1.3 mends two
+defects of release 1.2's RTL: a reset no longer loses a configuration packet whose beats
+were all taken, and `bist_dout` is 0 from the first edge of the reset. Setup is met at the
+slow corner (+0.235 ns), hold at every corner (+0.100 ns at the fast corner), and no pin
+is over a slew, capacitance, clock-slew or antenna limit. The clock tree uses buf_16 with
+a buffer at least every 200 um, and the tree stage cuts the register leaf nets that reach
+across an SRAM, so the mean clock arrival at the port registers is 3.008 ns. The clock
+slew (94.2 ps) is met with 4 buffers that the ECO put on one leaf net of the P0/P1 branch,
+where the branch stage grouped registers that spread over 741 um (x plus y). Each group of
+SRAMs has a clock branch of its own, which carries the macros' clocks, their capture
+registers and their functional launching registers (`flow/branches.tcl`). The register
+skew is 0.448 ns, and every SRAM clock leads its capture registers by 0.411 to 0.501 ns
+and the mean of the registers that launch into it by 0.390 to 0.577 ns. The longest
+register-file read-port net is 215.06 um. `signoff/pending` lists the items that stay
+open, each with its figure and cause. No script or patch of an earlier ECO or metal change
+is tied to an earlier layout: the closing ECO is the flow's `make final` stage, and it ran
+on this layout as on run r23's.
 
 Release 1.2 came from run r23 (`runs/r23_release_run.rst`), on the RTL before the repair,
 with the same flow; its ECO needed no clock-slew buffer, and it ran a third round for a
