@@ -254,14 +254,14 @@ block is in reset every TREADY and TVALID output and ``bist_dout`` are low. The 
 contents, weights included, are kept.
 
 A configuration packet whose every beat was taken on an edge before the one on which
-``rst_n`` is first sampled low takes effect in full, since the engine takes a packet's
-first beat only when it can decode it on the next edge. A configuration packet with a
-beat not taken by then is cut, and so is a level whose end-of-level record has not left
-``det_`` when the internal reset is asserted. After a reset the input stage drops beats
-until the first beat of a packet, so the DMA restarts any packet that the reset cut. The
-first beat on ``det_`` is an end-of-level record with only its ``reset`` flag set, and
-the driver discards the detection packet that it closes. A level packet cut on ``lvl_``
-ends without TLAST, and the DMA restarts that channel.
+``rst_n`` is first sampled low takes effect in full, unless memory test leaves what it
+writes undefined (interface, Memory test). A configuration packet with a beat not taken
+by then is cut, and so is a level whose end-of-level record has not left ``det_`` when
+the internal reset is asserted. After a reset the input stage drops beats until the
+first beat of a packet, so the DMA restarts any packet that the reset cut. The first
+beat on ``det_`` is an end-of-level record with only its ``reset`` flag set, and the
+driver discards the detection packet that it closes. A level packet cut on ``lvl_`` ends
+without TLAST, and the DMA restarts that channel.
 
 Memory test
 -----------

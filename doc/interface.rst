@@ -147,8 +147,10 @@ left the level output, its last detection record and its end-of-level record hav
 ``det_``, and no memory test is on. After a reset, the reset record counts as the
 previous level's end-of-level record. Until then ``pix_tready`` stays low and the first
 beat waits at the port. A first beat that the port takes is decoded on the next edge,
-and so is each later beat of a configuration packet, so none of them waits in the input
-skid buffer. Configuration therefore always takes effect between levels.
+and so is each later beat of a configuration packet. The exception is a beat taken on
+the first edge on which ``bist_en`` is sampled high or on the edge after it, which waits
+in the input skid buffer until memory test ends (Memory test). Configuration therefore
+always takes effect between levels.
 
 Weights
 ^^^^^^^
@@ -312,9 +314,11 @@ high on edge 103, and ``bist_en`` may be sampled low from edge 104 on.
 
 Memory test overwrites what the engine keeps in the macros. The weights must be loaded
 again after it. A level in progress when ``bist_en`` rises gives undefined records. A
-configuration packet in progress when ``bist_en`` rises leaves undefined what it
-writes. A reset ends memory test at once, and the word that was being accessed in that clock is
-undefined, so the controller lowers ``bist_en`` before it resets the block.
+configuration packet in progress when ``bist_en`` rises, or with a beat taken on the
+first edge on which ``bist_en`` is sampled high or on the edge after it, leaves
+undefined what it writes, also across a reset. A reset ends memory test at once, and the
+word that was being accessed in that clock is undefined, so the controller lowers
+``bist_en`` before it resets the block.
 
 Reset
 -----
@@ -325,9 +329,10 @@ transfer is never half taken. ``rst_n`` must stay low for at least 3 rising edge
 ``clk``. The internal reset follows ``rst_n`` by two clocks at both ends.
 
 A configuration packet whose every beat was taken on an edge before the one on which
-``rst_n`` is first sampled low takes effect in full. A configuration packet with a beat
-not taken by then is cut, and so is a level whose end-of-level record has not left
-``det_`` when the internal reset is asserted.
+``rst_n`` is first sampled low takes effect in full, unless memory test leaves what it
+writes undefined (Memory test). A configuration packet with a beat not taken by then is
+cut, and so is a level whose end-of-level record has not left ``det_`` when the internal
+reset is asserted.
 
 While the internal reset is asserted:
 

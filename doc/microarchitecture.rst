@@ -113,8 +113,11 @@ scheduler, partial sums and detection output have finished the level, the end-of
 record has left) are combined in ``hog_engine``. Between packets the input stage
 raises ``pix_tready`` only when both are high, ``engine_hold`` from the memory-test mux
 is low, its skid buffer is empty and no level starts on that edge, so a first beat that
-the port takes is decoded on the next edge. It follows the framing at the port with
-``port_expect``, which is high where the next beat may begin a packet.
+the port takes is decoded on the next edge. The exception is a beat taken on the edge on
+which ``engine_hold`` rises or on the edge after it (``pix_tready`` follows
+``engine_hold`` one edge later): it waits in the skid buffer until ``engine_hold``
+falls. It follows the framing at the port with ``port_expect``, which is high where the
+next beat may begin a packet.
 
 Pixel stream
 ^^^^^^^^^^^^

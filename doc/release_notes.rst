@@ -23,10 +23,11 @@ block out again from synthesis with the same flow:
   of a packet into its skid buffer while the engine was busy, and the reset cleared
   them. A one-word weight write queued behind a level kept the old word. The input
   stage now raises ``pix_tready`` between packets only when a first beat taken on the
-  next edge is decoded on the edge after it, so every beat that the port takes is
-  decoded before a reset can reach it. A configuration packet whose every beat was
-  taken on an edge before the one on which ``rst_n`` is first sampled low takes effect
-  in full (interface, Reset).
+  next edge is decoded on the edge after it, so every beat that the port takes outside
+  memory-test entry is decoded before a reset can reach it. A configuration packet
+  whose every beat was taken on an edge before the one on which ``rst_n`` is first
+  sampled low takes effect in full, unless memory test leaves what it writes undefined
+  (interface, Reset and Memory test).
 * ``bist_dout`` kept the last read word on the first edge of the internal reset,
   because its register had no reset. It now has the asynchronous reset of the other
   outputs and is 0 on every edge of the reset.

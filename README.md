@@ -59,10 +59,10 @@ The memory-test read data is registered in each band before it crosses the middl
 row, because sign-off's electrical check on run r10 found its multiplexer's nets over
 the slew limit (`runs/r11_memory_test_crossing.rst`); its 131 flip-flops took the
 starting utilization to 56.2%. For release 1.3 the input stage takes a packet's first
-beat only when it can decode it on the next edge, so a reset no longer loses a packet
-whose beats were all taken, and `bist_dout` is reset with the other outputs; the
-`resetkeep` run fails on the RTL before the change. The starting utilization is now
-56.3% (floorplan log of run r24).
+beat only when it can decode it on the next edge (memory-test entry aside), so a reset
+no longer loses a packet whose beats were all taken, and `bist_dout` is reset with the
+other outputs; the `resetkeep` run fails on the RTL before the change. The starting
+utilization is now 56.3% (floorplan log of run r24).
 
 ## Targets
 
