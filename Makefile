@@ -22,7 +22,7 @@ CONSTRAINTS = constraints/hog_flow.sdc constraints/hog_func.sdc constraints/hog_
 OPEN_FILES = flow/libraries.tcl flow/constraints.tcl flow/wire_rc.tcl flow/config.mk $(CONSTRAINTS)
 
 .PHONY: all ci frame tcl synth floorplan scan grid global place congestion cts groute route final clock-report \
-  check-floorplan early check-rf-nets scan-shift crossing-nets stage-counts launch-report branch-picture power-sources signoff FORCE
+  check-floorplan early check-rf-nets check-antennas scan-shift crossing-nets stage-counts launch-report branch-picture power-sources signoff FORCE
 
 all: place check-floorplan early
 
@@ -128,7 +128,7 @@ $(FLOW)/cts.odb: $(SUMS)/cts.sum | $(FLOW)/placed.odb
 	scripts/timed.sh $(LOGS)/stage_times.log cts $(NUM_CORES) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
 $(SUMS)/groute.sum: $(SUMS)/cts.sum FORCE
-	$(call sum,$< flow/groute.tcl flow/reroute.tcl flow/rebuffer.tcl $(OPEN_FILES))
+	$(call sum,$< flow/groute.tcl flow/reroute.tcl flow/rebuffer.tcl flow/macro_diodes.tcl $(OPEN_FILES))
 
 $(FLOW)/groute.odb: $(SUMS)/groute.sum | $(FLOW)/cts.odb
 	scripts/timed.sh $(LOGS)/stage_times.log groute $(NUM_CORES) $(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log
@@ -147,7 +147,7 @@ $(FLOW)/extract/slow.spef: $(SUMS)/extract.sum | $(FLOW)/routed.odb
 	scripts/timed.sh $(LOGS)/stage_times.log extract $(NUM_CORES) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract.log
 
 $(SUMS)/final.sum: $(SUMS)/extract.sum FORCE
-	$(call sum,$< flow/eco.tcl flow/extraction.tcl flow/rebuffer.tcl flow/branches.tcl flow/clock_balance.tcl flow/split_net.tcl scripts/rf_net_length.py $(OPEN_FILES))
+	$(call sum,$< flow/eco.tcl flow/extraction.tcl flow/rebuffer.tcl flow/branches.tcl flow/clock_balance.tcl flow/split_net.tcl flow/macro_diodes.tcl scripts/rf_net_length.py $(OPEN_FILES))
 
 $(FLOW)/final.odb: $(SUMS)/final.sum | $(FLOW)/extract/slow.spef
 	scripts/timed.sh $(LOGS)/stage_times.log eco $(NUM_CORES) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
@@ -183,6 +183,11 @@ early: $(FLOW)/placed.odb
 check-rf-nets: $(FLOW)/final.odb
 	@mkdir -p $(FLOW)/reports
 	openroad -python -no_init scripts/rf_net_length.py --odb $(FLOW)/final.odb --report $(FLOW)/reports/rf_net_length.txt
+
+# Antenna ratios of the final GDS, with each diode and driver counted only from the metal that joins it
+check-antennas: $(FLOW)/final.odb
+	$(MAKE) gds
+	scripts/antenna_strict.sh $(FLOW)/final.gds $(DESIGN_NAME) $(FLOW)/antenna $(FLOW)/final.odb
 
 scan-shift: $(FLOW)/final.odb
 	$(MAKE) gds

@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 source flow/extraction.tcl
 source flow/rebuffer.tcl
+source flow/macro_diodes.tcl
 
 proc report_corners {stage} {
   foreach corner $::env(CORNERS) {
@@ -497,6 +498,10 @@ proc repair_round {round odb} {
   puts "ECO, round $round: [llength [rebuffer_chains]] cells in chains of four or more rebuffer cells"
   repair_timing -hold -hold_margin 0.1 -setup_margin 0.0 -skip_buffer_removal
   report_corners "Repaired, round $round"
+
+  # Buffers that repair put on an SRAM's nets leave its pins or their loads without a diode. The
+  # reach is wider than in the reroute, which left some diodes beyond its own.
+  protect_macro_pins 150 60
 
   # Legalization
   # Cells that kept their master stay where they are.

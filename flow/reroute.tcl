@@ -5,8 +5,18 @@ read_db build/flow/grepair.odb
 set ::clock_tree_built 1
 source flow/constraints.tcl
 
-# Legalization of the repair's cells
-detailed_placement
+# SRAM pin diodes and legalization of the repair's cells
+# The SRAM pins stand 0.5 um apart in places, with capture registers and memory-test muxes in front
+# of them, so legalization spreads their diodes up to about 140 um along the edge. A pin whose diode
+# lands over 100 um away, or a gate whose diode lands over 30 um away, gets another.
+source flow/macro_diodes.tcl
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set added [protect_macro_pins 100 30]
+  detailed_placement
+  if {!$added} {
+    break
+  }
+}
 check_placement
 global_connect
 

@@ -53,6 +53,7 @@ step unit-backend tb/unit/run_backend.sh
 step xcheck scripts/xcheck.sh
 step bist-latency-bad-input tests/bist_latency_bad.sh build/ci/bist_latency_bad
 step pin-table-bad-input tests/pin_table_bad.sh build/ci/pin_table_bad
+step antennas-bad-input tests/antenna_strict_bad.sh build/ci/antenna_strict
 
 # Flow through placement, its floorplan and scan targets, and the early sign-off run
 step flow make place NUM_CORES=8

@@ -38,6 +38,8 @@ step stage-counts make stage-counts
 step crossing-nets make crossing-nets
 step clock-report make clock-report CLOCK_STAGE=final NUM_CORES="$cores"
 step rf-net-length make check-rf-nets
+step antennas make check-antennas NUM_CORES="$cores"
+step antennas-bad-input tests/antenna_strict_bad.sh build/tests/antenna_strict
 step scan-shift make scan-shift
 
 # Sign-off, every check
