@@ -280,22 +280,16 @@ proc tap_nets {} {
 # LOW to HIGH ahead of both its capture and its launching registers, the nearest first. The wire to the buffer
 # is estimated at 0.6 ps/um at first and then corrected from each measurement. Returns the new net's
 # name, or {} with the old feed restored.
-# A connection changed through odb after the SPEF was read, ahead of any buffer that the resizer
-# inserted, stops the resizer's next command with an inconsistent parasitics state (EST-0104, run
-# r25's second ECO round). The parasitics are therefore loaded again once a clock buffer has moved.
-# A net whose pins changed since the extraction is then read from the SPEF with a warning for each
-# pin that left it (STA-1651).
+# An odb connection change made after the SPEF was read, before the resizer has inserted any
+# buffer, stops the resizer's next command with an inconsistent parasitics state (EST-0104, run r25's
+# second ECO round, where L0's buffer was the round's first change). Reading the SPEF again after
+# the change did not clear it. The buffer is therefore moved only once the session holds more cells
+# than when the SPEF was read, and otherwise the macro gets buffers as when no tree net serves.
 proc retap_sram_clock {memory low high} {
-  set result [try_sram_clock_taps $memory $low $high]
-  if {$::clock_taps_moved} {
-    load_parasitics $::parasitics_folder
-    set ::clock_taps_moved 0
+  if {[llength [[ord::get_db_block] getInsts]] <= $::cells_at_load} {
+    puts "Clock balance: ${memory}_clock_buffer stays, since no buffer was inserted after the SPEF was read"
+    return {}
   }
-  return $result
-}
-set clock_taps_moved 0
-
-proc try_sram_clock_taps {memory low high} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set buffer [$block findInst ${memory}_clock_buffer]
@@ -347,7 +341,6 @@ proc try_sram_clock_taps {memory low high} {
     }
     lassign $best net distance pin
     lappend tried $net
-    set ::clock_taps_moved 1
     $input disconnect
     $input connect [$block findNet $net]
     est::estimate_parasitic_net [get_nets $old_net]

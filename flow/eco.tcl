@@ -144,7 +144,7 @@ proc load_parasitics {folder} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $folder/$corner.spef
   }
-  set ::parasitics_folder $folder
+  set ::cells_at_load [llength [$::block getInsts]]
 }
 load_parasitics build/flow/extract
 file mkdir build/flow/reports
