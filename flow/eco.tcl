@@ -499,11 +499,12 @@ proc repair_round {round odb} {
   puts "ECO, round $round: [llength [rebuffer_chains]] cells in chains of four or more rebuffer cells"
   repair_timing -hold -hold_margin 0.1 -setup_margin 0.0 -skip_buffer_removal
   report_corners "Repaired, round $round"
+  route_changes "round $round"
+}
 
-  # Buffers that repair put on an SRAM's nets leave its pins or their loads without a diode. The
-  # reach is wider than in the reroute, which left some diodes beyond its own.
-  protect_macro_pins 150 60
-
+# Legalization of the added and resized cells, a detailed route of their nets, antenna repair
+# and extraction
+proc route_changes {stage} {
   # Legalization
   # Cells that kept their master stay where they are.
   foreach {inst master} $::locked {
@@ -553,7 +554,7 @@ proc repair_round {round odb} {
   }
   set ::retapped_nets {}
   set stored [llength [lsearch -all [dict values $cleared] 1]]
-  puts "ECO, round $round: $changed cells added, resized or moved; [dict size $cleared] nets to route again, $stored of them with wires cleared here"
+  puts "ECO, $stage: $changed cells added, resized or moved; [dict size $cleared] nets to route again, $stored of them with wires cleared here"
   global_route -end_incremental
 
   # Fill, detailed route and antennas
@@ -576,7 +577,7 @@ proc repair_round {round odb} {
   # The database is written ahead of extraction, which rewrites the wires.
   write_db build/flow/final.odb
   extract_corners build/flow/eco/nominal.spef [list slow build/flow/eco/slow.spef fast build/flow/eco/fast.spef]
-  report_corners "Routed, round $round"
+  report_corners "Routed, $stage"
 }
 
 # Rounds
@@ -605,6 +606,18 @@ while {$rounds < 3 && ([report_limits "Routed, round $rounds" build/flow/reports
   load_parasitics build/flow/eco
   incr rounds
   repair_round $rounds build/flow/final.odb
+}
+
+# SRAM pin diodes
+# Buffers that repair put on an SRAM's nets leave its pins or their loads without a diode. They are
+# added once the rounds are over, with reaches wider than the reroute's, which left some diodes
+# beyond its own. Added inside a round, through odb after the resizer's commands, they stopped the
+# next round's first resizer command with an inconsistent parasitics state (EST-0104).
+record_placement
+if {[protect_macro_pins 150 60] > 0} {
+  route_changes "diodes"
+} else {
+  global_route -end_incremental
 }
 
 # Slack against the repair's own estimate
