@@ -149,8 +149,15 @@ $(FLOW)/extract/slow.spef: $(SUMS)/extract.sum | $(FLOW)/routed.odb
 $(SUMS)/final.sum: $(SUMS)/extract.sum FORCE
 	$(call sum,$< flow/eco.tcl flow/extraction.tcl flow/rebuffer.tcl flow/branches.tcl flow/clock_balance.tcl flow/split_net.tcl flow/macro_diodes.tcl scripts/rf_net_length.py $(OPEN_FILES))
 
+# The ECO's second and third rounds run in sessions of their own, each when the round before it asks.
 $(FLOW)/final.odb: $(SUMS)/final.sum | $(FLOW)/extract/slow.spef
+	rm -f $(FLOW)/eco/next_round
 	scripts/timed.sh $(LOGS)/stage_times.log eco $(NUM_CORES) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+	while [ -f $(FLOW)/eco/next_round ]; do \
+	  round=$$(cat $(FLOW)/eco/next_round); rm $(FLOW)/eco/next_round; \
+	  ECO_ROUND=$$round scripts/timed.sh $(LOGS)/stage_times.log eco_round$$round $(NUM_CORES) $(OPENROAD) flow/eco.tcl 2>&1 \
+	    | tee $(LOGS)/eco_round$$round.log; \
+	done
 
 # Clock insertion delay and skew at each corner, on the clock tree's database or the final one
 CLOCK_STAGE ?= final

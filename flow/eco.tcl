@@ -2,7 +2,11 @@
 # that the repair changed
 
 source flow/libraries.tcl
-read_db build/flow/routed.odb
+
+# The first round starts from the routed database, and each later round, in a session of its own,
+# from the database that the round before it wrote.
+set start_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+read_db [expr {$start_round == 1 ? "build/flow/routed.odb" : "build/flow/final.odb"}]
 set ::clock_tree_built 1
 source flow/constraints.tcl
 set block [ord::get_db_block]
@@ -146,10 +150,12 @@ proc load_parasitics {folder} {
   }
   set ::cells_at_load [llength [$::block getInsts]]
 }
-load_parasitics build/flow/extract
+load_parasitics [expr {$start_round == 1 ? "build/flow/extract" : "build/flow/eco"}]
 file mkdir build/flow/reports
-report_corners "Routed"
-report_limits "Routed" build/flow/reports/routed_limits.rpt
+if {$start_round == 1} {
+  report_corners "Routed"
+  report_limits "Routed" build/flow/reports/routed_limits.rpt
+}
 
 # Centre of a pin's shapes in microns, so that a buffer for an SRAM pin goes to the macro's edge
 proc pin_location {pin} {
@@ -204,7 +210,7 @@ proc group_centre {pins} {
 # Port buffers
 # Placement gives every switching port a buffer. A port that meets another cell here gets one beside it.
 set unbuffered {}
-foreach bterm [$block getBTerms] {
+foreach bterm [expr {$start_round == 1 ? [$block getBTerms] : {}}] {
   set net [$bterm getNet]
   if {[$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
     continue
@@ -233,7 +239,9 @@ puts "ECO: $port_buffer ports met another cell than a buffer"
 # latest, and each SRAM clock is kept ahead of its capture and launching registers within its branch.
 source flow/branches.tcl
 source flow/clock_balance.tcl
-puts "ECO: [split_slow_clock_loads 0.16] clock buffers for register clock pins over 0.16 ns at the slow corner"
+if {$start_round == 1} {
+  puts "ECO: [split_slow_clock_loads 0.16] clock buffers for register clock pins over 0.16 ns at the slow corner"
+}
 
 # balance_register_skew STAGE: early subtrees get buffers when the register skew is over 0.47 ns, and
 # the SRAM clocks follow their capture and launching registers (into 0.34 to 0.58 ns, inside the
@@ -263,7 +271,9 @@ proc skew_over {limit} {
   lassign [register_skew] earliest latest
   return [expr {$latest - $earliest > $limit}]
 }
-balance_register_skew "Routed"
+if {$start_round == 1} {
+  balance_register_skew "Routed"
+}
 
 # Register-file read-port nets
 # The specification limits each to 250 um of routed wire. Repair after placement can still leave a
@@ -581,7 +591,7 @@ proc route_changes {stage} {
 }
 
 # Rounds
-# Up to two more rounds repair what the route of the last left, on this session's extraction.
+# Up to two more rounds repair what the route of the last left, on that route's extraction.
 proc met {stage} {
   foreach corner $::env(CORNERS) {
     lassign [dict get $::slacks $stage $corner] setup - hold -
@@ -591,21 +601,46 @@ proc met {stage} {
   }
   return 1
 }
-repair_round 1 build/flow/routed.odb
-set rounds 1
+
+# Numbering of the ECO's own cells goes on from the database that an earlier round wrote
+proc continue_numbering {} {
+  set patterns {port_buffer {^port_buffer_([0-9]+)$} read_split {^eco_read_split_([0-9]+)$}
+    electrical_buffer {^electrical_buffer_([0-9]+)$} long_wire_buffer {^long_wire_buffer_([0-9]+)$}
+    antenna_buffer {^antenna_buffer_([0-9]+)$} clock_pad {^clock_(?:pad|slew_buffer)_([0-9]+)$}
+    branch_delay {_delay_([0-9]+)$}}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    foreach {counter pattern} $patterns {
+      if {[regexp $pattern $name -> number] && $number > [set ::$counter]} {
+        set ::$counter $number
+      }
+    }
+  }
+}
+if {$start_round > 1} {
+  continue_numbering
+}
+repair_round $start_round [expr {$start_round == 1 ? "build/flow/routed.odb" : "build/flow/final.odb"}]
+set rounds $start_round
 # A read-port net that a round's route leaves over the specification's 250 um also calls for another
 # round, whose split starts from that route: run r21's last round rerouted net13727 to 319.60 um after
 # splitting it at 287.61 um, and nothing looked at it again before the project check failed.
 proc read_nets_over {round limit} {
   return [llength [long_read_nets build/flow/final.odb build/flow/reports/rf_net_length_after_round$round.txt $limit]]
 }
-while {$rounds < 3 && ([report_limits "Routed, round $rounds" build/flow/reports/eco_round${rounds}_limits.rpt] > 0
+# A later round runs in a new session, which make starts when this one has written its number. In
+# one session, run r25's second round stopped in its first resizer command with an inconsistent
+# parasitics state (EST-0104), whether or not the first round had moved a clock buffer or added
+# diodes, while the same commands in a new session on a database and SPEF went on.
+file delete build/flow/eco/next_round
+if {$rounds < 3 && ([report_limits "Routed, round $rounds" build/flow/reports/eco_round${rounds}_limits.rpt] > 0
     || ![met "Routed, round $rounds"] || $::antenna_left > 0 || [skew_over 0.47]
     || [sram_advance_outside 0.3 0.6] > 0 || [read_nets_over $rounds 250] > 0)} {
-  record_placement
-  load_parasitics build/flow/eco
-  incr rounds
-  repair_round $rounds build/flow/final.odb
+  set file [open build/flow/eco/next_round w]
+  puts $file [expr {$rounds + 1}]
+  close $file
+  puts "ECO: round [expr {$rounds + 1}] follows in a session of its own"
+  exit
 }
 
 # SRAM pin diodes
