@@ -492,12 +492,14 @@ proc repair_round {round odb} {
     buffer_antenna_pins $round build/flow/reports/eco_antennas.rpt
     balance_register_skew "Routed, round [expr {$round - 1}]"
   }
-  puts "ECO, round $round: [buffer_long_wires $round 0.15 0.12] drivers of long wires on paths within 0.15 ns of failing"
 
   # Slew and capacitance
   # Repair aims at 85% of the limits, a margin for the typical corner, which the flow does not load,
-  # and for the reroute.
+  # and for the reroute. The long wires are buffered after repair_design: a resize ahead of the
+  # round's first inserted buffer stops the resizer's next command with an inconsistent parasitics
+  # state (EST-0104), as in run r25's second round, whose first changes were four such resizes.
   repair_design -slew_margin 15 -cap_margin 15
+  puts "ECO, round $round: [buffer_long_wires $round 0.15 0.12] drivers of long wires on paths within 0.15 ns of failing"
   repair_limits
 
   # Setup and hold
