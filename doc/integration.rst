@@ -2,9 +2,9 @@
    (clock_arrival_clk_func_slow_1p08V_125C_ns and clock_arrival_clk_func_fast_1p32V_m40C_ns).
 
 .. |figure-insertion-slow| replace::
-   3.008 ns (run r24, release 1.3)
+   2.734 ns (run r25, release 1.4)
 .. |figure-insertion-fast| replace::
-   1.320 ns (run r24, release 1.3)
+   1.209 ns (run r25, release 1.4)
 
 Benue-HOG integration notes
 ===========================
@@ -18,8 +18,9 @@ straps, and TopMetal2 over the block belongs to the chip. The ports, packet form
 registers are specified in the interface document, and the budgets are derived in the
 specification.
 
-Release 1.3 comes from run r24 (``doc/release_notes.rst``). Sign-off passes on its
-database (SIGNOFF PASS, 28 checks), and so does every project check. Every open item is
+Release 1.4 comes from run r25 (``doc/release_notes.rst``). Sign-off passes on its
+database (SIGNOFF PASS, 28 checks), and so does every project check, among them the strict
+antenna check of the GDS. Every open item is
 in ``signoff/pending``. Its figures are given here where they exist, and each
 names its run.
 
@@ -61,10 +62,10 @@ them needs that file or its own equivalent.
 
 The abstract carries no antenna areas, because OpenROAD's abstract writer leaves them
 out. A chip's antenna check therefore sees no gate behind the block's input pins and
-passes any wire to them. Each input drives one cell near its pin, in run r24 an
-``sg13g2_buf_4`` (225 inputs, 0.3146 um2 of gate) or an ``sg13g2_dlygate4sd3_1`` (7
+passes any wire to them. Each input drives one cell near its pin, in run r25 an
+``sg13g2_buf_4`` (221 inputs, 0.3146 um2 of gate) or an ``sg13g2_dlygate4sd3_1`` (11
 inputs, 0.1092 um2), and one input, ``scan_en``, two ``sg13g2_buf_1`` on a net that
-already has five antenna diodes. ``clk`` drives two ``sg13g2_buf_16`` of the tree. Each output is driven by an ``sg13g2_buf_4``. The chip should
+already has four antenna diodes. ``clk`` drives two ``sg13g2_buf_16`` of the tree. Each output is driven by an ``sg13g2_buf_4``. The chip should
 put an ``sg13g2_antennanp`` beside each of the block's input pins before its global
 route, to avoid an antenna break in the GDS that its router does not report.
 
@@ -88,7 +89,8 @@ floorplan and the power grid:
 
 The committed tables come from the abstract of run r14's final database, which runs r15,
 r16 (release 1.0), r18, r19 (release 1.1) and r23 (release 1.2) wrote again byte for byte.
-The tables written from run r24's abstract (release 1.3) are identical to them.
+The tables written from the abstracts of run r24 (release 1.3) and run r25 (release 1.4)
+are identical to them, and run r25's abstract has the MD5 sum of run r24's.
 
 .. include:: pins.rst
 
@@ -99,7 +101,7 @@ Clock
 (40 ns) in scan shift. All three streams are synchronous to it, so the DMA and the vision
 interconnect must launch and capture on the same chip clock.
 
-The block's own tree carries ``clk`` from the pin to the registers (7,928 in run r24),
+The block's own tree carries ``clk`` from the pin to the registers (7,928 in run r25),
 the seven SRAM clock pins and the clock gates. Its insertion delay is taken as the mean
 clock arrival at the registers in ``func`` mode, because that is where the port
 budgets count from:
@@ -114,8 +116,10 @@ budgets count from:
    * - Fast (1.32 V, -40 C)
      - |figure-insertion-fast|
 
-The specification budgets about 3 ns at the slow corner, and run r24's tree meets it
-(release 1.2, run r23: 2.993 ns; release 1.1, run r19: 3.889 ns). In ``func`` mode, sign-off
+The specification budgets about 3 ns at the slow corner. Run r25's tree gives 2.734 ns
+(release 1.3, run r24: 3.008 ns; release 1.2, run r23: 2.993 ns; release 1.1, run r19:
+3.889 ns), so a chip balanced to release 1.3 sees the clock arrive 274 ps earlier at the
+slow corner and 111 ps earlier at the fast corner. In ``func`` mode, sign-off
 holds every register on a port path within 0.5 ns of the mean at every corner. For the
 budgets to hold as the block was signed off, the chip's tree must deliver the edge to
 the block's ``clk`` pin earlier than to the chip registers that talk to the block, by
@@ -129,9 +133,9 @@ The Liberty views also give the earliest and latest clock sinks as
 clock pins and the clock gates, which are clocked ahead of the registers by design, so
 their midpoint is not the registers' mean.
 
-``scripts/clock_report.tcl`` gives a larger mean at the slow corner (3.158 ns in run
-r24, against sign-off's 3.008 ns) because it reads the late arrival with the 5% OCV
-derate of the clock path applied (3.008 x 1.05 = 3.158 ns).
+``scripts/clock_report.tcl`` gives a larger mean at the slow corner (2.871 ns in run
+r25, against sign-off's 2.734 ns) because it reads the late arrival with the 5% OCV
+derate of the clock path applied.
 
 Port timing
 -----------
@@ -200,24 +204,24 @@ so the chip's own budget is what is left after the block's 3%.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run r24 sign-off
+   * - Figure, run r25 sign-off
      - Value
    * - Power on the sustained workload (estimate)
-     - 53.79 mW
+     - 53.69 mW
    * - Clock network
-     - 19.93 mW
+     - 19.85 mW
    * - Registers
      - 13.36 mW
    * - Logic
-     - 8.38 mW
+     - 8.36 mW
    * - SRAM macros
-     - 12.11 mW
+     - 12.13 mW
    * - Leakage, part of the total
      - 0.02 mW
    * - Static IR drop at that power, ``VSS`` (estimate)
-     - 0.128% (1.54 mV)
+     - 0.211% (2.53 mV)
    * - Static IR drop at that power, ``VDD`` (estimate)
-     - 0.103% (1.23 mV)
+     - 0.097% (1.16 mV)
 
 The power comes from the typical corner (1.20 V, 25 C) in ``func`` mode at 8.51 ns, with
 extracted parasitics. The activity is that of the testbench's sustained workload
@@ -292,7 +296,7 @@ Scan
 ----
 
 Scan is full, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are
-stitched at global placement, and run r24's placement gave 495 to 497 scan flip-flops
+stitched at global placement, and runs r24 and r25's placement gave 495 to 497 scan flip-flops
 a chain (7,928 in all). Their order follows the placement, so test patterns are built
 from the final netlist, and ``scripts/scan_shift.sh`` traces and shifts every chain of
 it.

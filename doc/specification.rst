@@ -666,7 +666,8 @@ measure again. A read-port net over 250 um after a round's route now calls for a
 round: in run r23 (release 1.2) the same net came out of round 2 at 319.60 um, and a third
 round split it again. In run r24 (release 1.3) the ECO split 1 net in its first round and
 none in its other two, and the longest of the 6,575 read-port nets on the final database
-is 215.06 um. The ECO does not measure them after its third round; the project check on
+is 215.06 um. In run r25 (release 1.4) it split 1 net in its first round and none in its
+second, and the longest is 216.02 um. The ECO does not measure them after its third round; the project check on
 the final database does.
 
 Every net that crosses the middle macro row is to be driven by a register or a sized
@@ -683,7 +684,28 @@ first round). In runs r14 to r19 this path, from the square-root unit to the
 register-file write data, is the worst in sign-off, and in run r19 it meets setup by
 0.217 ns. In run r23 the worst was a column's accumulator carry chain (+0.253 ns); in
 run r24 (release 1.3) it is this path again, from ``u_normalizer.u_isqrt.root[16]`` to
-``u_normalizer.rf_write_data[31]``, at +0.235 ns.
+``u_normalizer.rf_write_data[31]``, at +0.235 ns, and in run r25 (release 1.4) to
+``u_normalizer.rf_write_data[18]``, at +0.206 ns.
+
+Every SRAM input and every gate that an SRAM output drives has an ``sg13g2_antennanp`` on its
+net (``flow/macro_diodes.tcl``). OpenROAD's antenna check sees an SRAM pin only as the macro's
+LEF states it, not the macro's own wires, and a gate driven from inside an SRAM is joined to
+a diffusion only at the pin's layer, so a net into or out of an SRAM can break the ratio in
+the GDS while that check passes. The diodes go in
+before the reroute's global route, at their pins. The SRAM pins stand 0.5 um apart in
+places, with the capture registers and memory-test multiplexers in front of them, so the
+legalizer spreads the diodes up to about 140 um along the macro's edge. A pin whose diode
+lands more than 100 um away, or a gate whose diode lands more than 30 um away, gets
+another, in up to three passes. After its last round the closing ECO adds diodes, with
+reaches of 150 and 60 um, for the nets that its buffers created, and routes them. Added
+inside a round, they stopped the next round's first resizer command (EST-0104).
+
+``make check-antennas`` judges the final GDS, SRAMs included, with a copy of the PDK's
+antenna deck that counts a diode or a driver only from the metal layer that joins it to
+the gate. The PDK's own deck lets any diffusion on the net raise the limit to Ant.e's
+20,000, so it passes most of these nets. The check fails on any gate above a metal ratio of
+220 or a via ratio of 20, and lists every gate above 200, since a ratio up to 220 may stand
+with this copy of the deck.
 
 The design is detailed-routed once. The closing ECO works on the extraction of the
 routed design, changes only the cells that its repair touches and reroutes only their
@@ -691,33 +713,43 @@ nets. It first adds the clock-pin buffers and balances the register skew on the
 extraction. When the registers spread over more than 0.47 ns, early subtrees get buf_8
 cells after their driver until every register lies within 0.45 ns of the latest (run
 r19: 39 buffers, skew from 0.846 to 0.460 ns on the ECO's estimates; run r23: 70 buffers,
-from 0.960 to 0.475 ns; run r24: 42 buffers, from 0.899 to 0.445 ns).
+from 0.960 to 0.475 ns; run r24: 42 buffers, from 0.899 to 0.445 ns; run r25: 42 buffers,
+from 0.862 to 0.442 ns).
 
 Every macro's advance over its capture registers and over its launching registers is
 then brought into 0.34 to 0.58 ns. Capture registers that arrive more than 0.24 ns
 ahead of the launching registers get buffers in front of their clock gate, and the
 macro's clock buffer is fed from the nearest ungated net of its own branch whose
-arrival puts the clock inside the band against both sets. Where no such net lies within 300 um, a macro
+arrival puts the clock inside the band against both sets. The buffer is moved only after the
+ECO has inserted a buffer since it read the extraction, because a connection changed first
+stops the resizer's next command (EST-0104). Where no such net lies within 300 um, or
+the buffer may not be moved yet, a macro
 that leads by too much gets buffers in front of its clock pin, and one that leads by
 too little gets them in front of its capture gate, as long as the registers below that
 gate stay ahead of the latest register. In run r19 the second round fed W's clock
 buffer from a net of its own branch 94 um away (``clock_branch_w_delay_net_12916953``),
 and the third fed L1's from its own delay chain 21 um away.
 
-Each round then splits the long read-port nets, buffers the long wires of near-critical
-paths, repairs and reroutes. Another round follows, up to three in all, when setup,
+Each round then splits the long read-port nets, repairs slew and capacitance, buffers
+the long wires of near-critical paths, repairs timing and reroutes. The long wires come
+after repair_design because a resize ahead of the round's first inserted buffer stops the
+resizer's next command (EST-0104). Another round follows, in an OpenROAD session of its
+own, up to three in all, when setup,
 hold, the limit report or the antenna check still fails after a round's route, when the
 register skew is over 0.47 ns, or when an advance over the capture registers lies
 outside 0.3 to 0.6 ns, or when a read-port net is over 250 um. It balances the skew and
 the advances again and repairs on the round's own extraction. Runs r18 and r19 took
 three rounds, run r21 two, run r23 three (its third for a read-port net alone), and run
 r24 three: after its first and second rounds' routes the register skew was 0.544 and
-0.536 ns, over 0.47 ns, against 0.445 and 0.443 ns on the estimates. The ECO tests the
+0.536 ns, over 0.47 ns, against 0.445 and 0.443 ns on the estimates. Run r25 took two,
+the second because the first round's route left 5 pins over a slew limit at each corner. The ECO tests the
 conditions in the order above and logs none after the first that holds, so whether an
 advance was also outside its band then is not known.
 
 The ECO's slack must come within about 50 ps of its own estimate, and its slew,
-capacitance and fanout within a few percent. In run r24 (release 1.3) the routed setup
+capacitance and fanout within a few percent. In run r25 (release 1.4) the routed setup
+slack came 20 ps below and 0 ps from the estimate in its two rounds, and fast-corner hold
+56 and 58 ps below, so both rounds miss it in hold. In run r24 (release 1.3) the routed setup
 slack came 137 ps below, 1 ps above and 2 ps below the estimate in its three rounds, and
 fast-corner hold 67, 22 and 0 ps below, so the first round misses it in setup and hold.
 In run r23 setup came 34 ps above, 40 ps below and 1 ps below, and hold 130, 25 and 5 ps

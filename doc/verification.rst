@@ -167,6 +167,13 @@ the bad input that each one failed on, or says that it has not been seen to fail
        other six. It failed against the former ``with_output_to_variable`` call, which
        the limit reports of runs r10 to r12 used, and its good case stopped on the
        worst-pin reading until the made-up verbose report went in; CI runs it
+   * - ``scripts/antenna_strict.sh`` and ``scripts/antenna_report.py``
+     - ``tests/antenna_strict_bad.sh`` writes three small layouts with
+       ``tests/cases/antenna_cases.py``: an NMOS gate of 0.2 um2 behind a Metal1 wire at a
+       ratio of 400, the same at 210, and the first with a 1 um2 diffusion contacted to the
+       wire. It requires the check to reject the first, pass the second with its gate
+       listed at 210, pass the third with no gate listed, and reject a missing GDS. CI and
+       ``make signoff`` run it
    * - ``scripts/crossing_nets.py``
      - Not yet seen to fail. It counts the nets by gap and judges no limit. It stops
        when a macro is missing or a net has no global-route guides, but no bad-input

@@ -6,7 +6,7 @@ and at the slow and fast corners (hold), with ideal clocks until the clock tree 
 Area is the standard-cell area placed in the core, macros excluded.
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run, as
-``signoff run signoff/hog.toml --record`` writes them (run r24). It is not edited by hand.
+``signoff run signoff/hog.toml --record`` writes them (run r25). It is not edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +270,15 @@ Area is the standard-cell area placed in the core, macros excluded.
      - 0
      - 1.112 (61,338 cells)
      - ``r24_release_run.rst``
+   * - r25
+     - c77cff5 to the tree, 69ed23f to the extraction, 9063985 for the ECO and
+       ``make signoff`` (one clone and build folder)
+     - Diodes at every SRAM input and every gate an SRAM drives; ECO rounds in sessions of
+       their own; strict antenna check of the GDS; release 1.4
+     - +0.206 sign-off
+     - 0
+     - +0.101 / +0.042 sign-off
+     - 0
+     - 0
+     - 1.118 (62,890 cells)
+     - ``r25_release_run.rst``
