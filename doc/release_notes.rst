@@ -74,8 +74,14 @@ database is the one that a single run at 9063985 would build if the stages repea
 at 11 threads, as they did in runs r19 and r23. ``runs/r25_release_run.rst`` gives the
 details.
 
-The release run (``signoff run signoff/hog.toml --release``) on the same build folder had not
-ended when these notes were written.
+``signoff run signoff/hog.toml --release -j 11`` then ran on the same build folder at
+9063985, with ``runs/signoff.csv`` as ``--record`` had written it, and ended in
+``SIGNOFF PASS hog: 29 passed``. Its bench, gate-level runs (the twelve runs on the
+synthesized and the final netlist), coverage (99.842% of lines, 99.575% of branches) and
+mutants (30 of 30 in the main draw, 18 of 20 in the control draw) passed, its ``rtl``
+check compares the final netlist with the RTL, and its ``record`` check found the figures
+equal to ``runs/signoff.csv``. Its ``lock`` check had no locked limits to read in that
+clone; in the project's own checkout the lock check passes.
 
 Delivered views
 ---------------
@@ -208,6 +214,10 @@ Checks skipped, waived or not met
   on it are estimates.
 * Sign-off's ``lock``, ``frozen``, ``rebuilt``, ``levels``, ``faults`` had nothing to
   judge in this configuration (N/A, each with its reason in the report).
+* The release run's comparison of the final netlist with the RTL is not a full proof:
+  163 of 26,152 compare points (bits of the columns' products) rest on 64 random runs of
+  20,000 cycles, and 99 registers behind ``[[retimed]]`` never changed in those runs.
+  It compares with ``scan_en`` at 0 only and leaves the 16 scan outputs out.
 
 Open items
 ----------

@@ -239,7 +239,27 @@ The worst setup path runs from the square-root unit's root register to the regis
 write data, as in runs r14 to r19 and r24. Fast-corner hold is +0.042 ns, against +0.100
 ns in run r24; its worst path ends on P1's ``A_DIN[58]``.
 
-The release run on the same build folder had not ended when this record was written.
+Release run
+-----------
+
+``signoff run signoff/hog.toml --release -j 11 --out build/signoff_release`` ran on the
+same build folder at 9063985 from 02:47 to 03:17 UTC, alongside a ``make ci`` at nice 19::
+
+    PASS  bench        15 of 15 items passed, 42 s
+    PASS  coverage     3 of 3 items passed, 233 s
+    PASS  gatesim      24 of 24 items passed, 1551 s
+    PASS  mutants      2 of 2 items passed, 1575 s
+    PASS  rtl          7 of 7 items passed, 1723 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hog: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Coverage 99.842% of lines (1,264 of 1,266) and 99.575% of branches (469 of 471); mutants
+30 of 30 in the main draw (2 more proved equivalent, 1 set aside), 18 of 20 in the control
+draw. The ``rtl`` check proved 197 of 197 outputs and 8,076 of 8,239 registers' next
+states equal to the RTL, with 0 differences in 64 random runs of 20,000 cycles.
+
+``make ci`` in a fresh clone of 9063985 with an empty ``HOME`` ended in ``21 passed, 0
+failed``; at 243027d, before the ECO changes, it also gave 21 passed.
 
 Not run or weak
 ---------------

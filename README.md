@@ -20,7 +20,8 @@ stages in one clone and build folder over several commits, because the closing E
 second round stopped five times on an inconsistent parasitics state (EST-0104) before the
 ECO was changed; no commit after the routing stages changed their inputs. `make signoff
 NUM_CORES=11` then ended with every project check passing (`14 passed, 0 failed`) and `SIGNOFF PASS
-hog: 28 passed`. Setup is met at the slow corner (+0.206 ns), hold at every
+hog: 28 passed`, and `signoff run signoff/hog.toml --release` on the same database
+ended in `SIGNOFF PASS hog: 29 passed`. Setup is met at the slow corner (+0.206 ns), hold at every
 corner (+0.042 ns at the fast corner), and no pin is over a slew, capacitance or clock-slew
 limit. In the GDS, SRAMs included, the strict antenna check passes: no gate is over 220, and 6 gates inside P0 and W stand at 206.1 to 212.2 against 200 (Metal3 and Metal4) (`make check-antennas`). The clock tree uses buf_16 with a buffer at least every 200 um, and the
 tree stage cuts the register leaf nets that reach across an SRAM, so the mean clock
