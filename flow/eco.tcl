@@ -630,10 +630,7 @@ set rounds $start_round
 proc read_nets_over {round limit} {
   return [llength [long_read_nets build/flow/final.odb build/flow/reports/rf_net_length_after_round$round.txt $limit]]
 }
-# A later round runs in a new session, which make starts when this one has written its number. In
-# one session, run r25's second round stopped in its first resizer command with an inconsistent
-# parasitics state (EST-0104), whether or not the first round had moved a clock buffer or added
-# diodes, while the same commands in a new session on a database and SPEF went on.
+# A later round runs in a new session, which make starts when this one has written its number.
 file delete build/flow/eco/next_round
 if {$rounds < 3 && ([report_limits "Routed, round $rounds" build/flow/reports/eco_round${rounds}_limits.rpt] > 0
     || ![met "Routed, round $rounds"] || $::antenna_left > 0 || [skew_over 0.47]

@@ -264,6 +264,11 @@ failed``; at 243027d, before the ECO changes, it also gave 21 passed.
 Not run or weak
 ---------------
 
+* After this run a comment in ``flow/eco.tcl`` was corrected, because it gave the separate
+  sessions as the cure for EST-0104, which run r25 disproved. The change is a comment
+  only, but the ECO stage hashes its script, so ``make`` at a later commit runs the ECO
+  again on this build folder.
+
 * Run r25 is not one unbroken ``make signoff``; see the table at the top.
 * The causes of EST-0104 were found by trial in scratch sessions, not in OpenROAD's
   source, and the cause of the stop on a resize ahead of any inserted buffer was not found.
